@@ -1,0 +1,400 @@
+Chios-OFDR specification
+========================
+
+Chios-OFDR is the acquisition front end of a fiber-sensor interrogator. It takes four 14-bit ADC streams at 128 MHz, measures the optical frequency of the swept laser from an auxiliary interferometer, resamples both polarization beat channels at equal optical-frequency steps, and sends windowed 512-point spectra of both channels to the SoC's DMA. The block is ``chios_ofdr``, one flat IHP SG13G2 layout with 11 SRAM macros.
+
+The ports and registers are listed in the Chios-OFDR interface document. This document defines what the block computes, exactly enough that the reference model (``model/chios_model.py``) reproduces every output bit, and how the block is clocked, reset, laid out and tested.
+
+Overview
+--------
+
+A sweep of the laser is announced by ``sweep_active``. While it is high, the tracking unit measures the phase of the auxiliary interferometer (``adc_i``, ``adc_q``) and filters its per-sample increment. At ``sweep_sync`` the timing unit starts to accumulate the increment. Each time the accumulated phase crosses the programmed step, it issues a strobe with a fractional delay. On each strobe, the two resamplers interpolate the beat channels (``adc_x``, ``adc_y``) at that instant. The window unit packs the two resampled channels into one complex sample, keeps the last 512 of them, and folds the 1,024-tap window over two segments for each FFT engine. The two engines transform overlapping frames, and the readout separates the spectra of the two channels and sends them as 64-bit beats.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Unit
+     - Clock
+   * - ``u_tracking``
+     - Offset and gain, CORDIC, phase difference, tracking loop
+     - ``clk``, gated
+   * - ``u_timing``
+     - Increment clamp, accumulator, strobe, divider
+     - ``clk``, gated
+   * - ``u_beat_delay``
+     - Delay of ``adc_x`` and ``adc_y`` to the strobe
+     - ``clk``, gated
+   * - ``u_resample_x``, ``u_resample_y``
+     - Cubic Farrow interpolators
+     - ``clk``, gated
+   * - ``u_window``
+     - Packing, segment delay line, window fold
+     - ``clk``, gated
+   * - ``u_fft_a``, ``u_fft_b``
+     - 512-point FFT engines with their result buffers
+     - ``clk``, gated
+   * - ``u_readout``
+     - Separation of the two spectra, DMA port
+     - ``clk``, gated
+   * - ``u_sequencer``
+     - Sweep sequencing, configuration snapshot, counters, gate enables
+     - ``clk``
+   * - ``u_axi``
+     - AXI4-Lite slave and register file
+     - ``aclk``
+
+Number formats
+--------------
+
+All arithmetic is two's complement unless a quantity is called unsigned. ``>>`` is an arithmetic shift right, which rounds towards minus infinity. ``sat16(v)`` limits v to the range -32768 to 32767. A phase is an unsigned fraction of a turn, and wraps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC sample
+     - 14-bit two's complement
+   * - Internal sample
+     - 16-bit, the ADC sample times 4
+   * - Offset
+     - 16-bit, in internal-sample units
+   * - Gain
+     - 16-bit unsigned Q2.14 (0x4000 is 1.0)
+   * - Phase
+     - 16-bit unsigned fraction of a turn
+   * - Increment, step, accumulator
+     - 32-bit unsigned, in units of 2^-32 turn of the auxiliary interferometer
+   * - Fractional delay
+     - 12-bit unsigned, in units of 1/4096 sample
+   * - Window coefficient
+     - 16-bit unsigned Q0.16
+   * - FFT data and twiddles
+     - 16-bit; twiddles in Q1.15
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 128 MHz and ``aclk`` at 64 MHz. The SoC derives both from the ADC clock and delivers them aligned at the block's pins, so every rising edge of ``aclk`` coincides with a rising edge of ``clk``. Paths between the two clocks are ordinary synchronous paths and need no synchronizer. The ``aclk`` domain holds only the AXI4-Lite slave and the register file. Everything else runs on ``clk`` and is called the core.
+
+``rst_n`` resets the core and ``aresetn`` the ``aclk`` domain. Each reset pin passes through a two-stage synchronizer of its own clock (``reset_sync``), in both directions. A reset is therefore asserted and released at a clock edge of its domain, and the registers of the other domain, the SRAMs and the snapshot never see a change between edges. In scan mode (``scan_mode`` high) the synchronizers are bypassed and the pins drive the resets directly.
+
+A domain's reset takes effect 2 cycles of its clock after the pin falls and ends 2 cycles after the pin rises. Both clocks must run while a reset is asserted.
+
+.. list-table:: Reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it must clear
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 2 cycles of synchronizer, then the window-memory handshake of the ``aclk`` domain, which sees the core in reset within 2 ``aclk`` cycles and drops its request within 2 more (8 ``clk`` cycles), with margin
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - 2 cycles of synchronizer, then the core's side of the window-memory handshake, which sees the request fall within 2 ``clk`` cycles
+
+What a reset of one domain alone does:
+
+* ``rst_n`` alone clears the core. A sweep in progress is abandoned at once, with no drain. ``dma_valid`` falls, so a frame that is leaving is cut off without ``dma_last``. The counters clear. The configuration registers and the sticky status flags in the ``aclk`` domain keep their values. While the core is in reset, any AXI4-Lite access that needs the core (the window memory and the counters) is answered with SLVERR and has no effect, and ``STATUS.CORE_RESET`` reads 1. Register accesses work as usual. The window memories keep their contents, because the SRAMs are not accessed while the core is in reset.
+* ``aresetn`` alone clears the ``aclk`` domain. The slave accepts no transfer while the reset lasts (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low). Every register returns to its reset value. The core sees ``CTRL.ENABLE`` fall, which ends a sweep in progress as if ``sweep_active`` had fallen, so it drains and delivers its complete frames. A window access whose request reached the core before the reset took effect is completed in the SRAM, and its response is lost.
+
+A core access that is accepted by the slave in the first 4 ``aclk`` cycles after ``rst_n`` rises can get SLVERR, because the core may still be in reset. Later accesses get OKAY. An access presented in the first cycle after ``aresetn`` rises waits until the slave leaves reset (at most 3 ``aclk`` cycles) and then completes normally.
+
+After ``rst_n`` the registers that hold the previous value of ``sweep_active`` are 1. A sweep can therefore start only after a low level of ``sweep_active`` has been sampled, and a reset that ends in the middle of a sweep never starts a sweep with an unsettled loop.
+
+Sweep sequencing
+----------------
+
+A sweep goes through these phases. Sample n denotes the samples on the ADC ports in one ``clk`` cycle, together with ``sweep_active`` and ``sweep_sync`` of the same cycle.
+
+1. **Start.** Sample a is the first with ``sweep_active`` high after one with it low. The sweep starts there if ``CTRL.ENABLE`` is 1 and no earlier sweep is busy. If a sweep is still busy, the rise is ignored and ``STATUS.OVERLAP`` is set. If ``CTRL.ENABLE`` is 0, the rise is ignored. At a start, the tracking fields of the configuration (``OFFSET_I``, ``OFFSET_Q``, ``GAIN_I``, ``GAIN_Q``, ``LOOP``, ``INIT_INC``) are copied into the core's snapshot, and the tracking unit is primed: sample a gives the first phase, and the loop restarts from ``INIT_INC``.
+2. **Tracking.** The tracking unit runs on every sample from a on.
+3. **Sync.** Sample s is the first with ``sweep_sync`` high at or after a. If ``STEP`` is zero at that point, the pulse is ignored and ``STATUS.ZERO_STEP`` is set, and a later pulse of the same sweep is taken instead. When the pulse is taken, ``STEP`` and ``FRAME_LIMIT`` are copied into the snapshot, the counters clear, and the accumulator is set to zero at sample s. Pulses of ``sweep_sync`` after s, and pulses outside a started sweep, are ignored.
+4. **Strobes.** Samples s + 1 to e can give strobes, where e is the last sample with ``sweep_active`` high. ``CTRL.ENABLE`` at 0 counts as ``sweep_active`` low.
+5. **Drain.** After sample e, the units after the timing unit receive 512 flush samples of value zero, one per cycle. These push every complete frame out of the FFT engines, whose pipelines are built so that 512 samples after a frame's last one suffice. A frame that contains flush samples is never delivered.
+6. **Readout.** The sweep stays busy until every complete frame has been written to a result buffer and has left through the DMA port, or has been dropped. Then it is idle.
+
+A sweep that ends before its ``sweep_sync`` is taken gives no strobes and no drain, and it is idle at the end of the tracking pipeline.
+
+The snapshot decouples the data path from the register file, so writes to the configuration during a sweep take effect at the next sweep. A user must keep these rules at the pins:
+
+* ``sweep_sync`` follows the rise of ``sweep_active`` by at least 512 cycles, which is the settling time of the tracking loop at ``LOOP`` gains of 2 and 6 and an increment within 1% of ``INIT_INC``. Larger shifts settle more slowly.
+* The next rise of ``sweep_active`` comes at least 1,280 cycles after its fall, which covers the drain and the readout with ``dma_ready`` high. A rise while the block is busy is ignored and flagged.
+* The window memory is loaded before the first sweep. Accesses to it while a sweep is busy get SLVERR, so it cannot change under a sweep.
+
+Tracking unit
+-------------
+
+The tracking unit turns each auxiliary sample into a filtered phase increment. Its stages are given in the order of the pipeline, with the registers of the reference implementation.
+
+**Offset and gain.** For channel I (Q alike), with ``OFFSET_I`` as signed o and ``GAIN_I`` as unsigned g:
+
+.. code-block:: text
+
+   x16 = adc_i * 4
+   d   = sat16(x16 - o)
+   p   = d * g                       (signed 33-bit product)
+   ic  = sat16((p + 8192) >> 14)
+
+**CORDIC.** The phase θ of (ic, qc) is found by a vectoring CORDIC with 18-bit x and y and a 20-bit angle z in units of 2^-20 turn, all wrapping at their widths.
+
+.. code-block:: text
+
+   if ic < 0:   x = -ic, y = -qc, z = 0x80000     (half a turn)
+   else:        x = ic,  y = qc,  z = 0
+   for i in 0 .. 15:
+       if y >= 0:  x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+       else:       x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+   theta = ((z + 8) >> 4) mod 65536
+
+A[i] is floor(2^20 * atan(2^-i) / (2 pi) + 0.5):
+
+.. code-block:: text
+
+   131072  77376  40884  20753  10417  5213  2607  1304
+      652    326    163     81     41    20    10     5
+
+**Phase difference.** dθ[n] = θ[n] - θ[n-1], taken modulo 65536 as a signed 16-bit number. Sample a has no difference.
+
+**Tracking loop.** The loop is a second-order phase tracking loop with proportional gain 2^-kp and integral gain 2^-ki, where kp is ``LOOP[3:0]`` and ki is ``LOOP[11:8]`` from the snapshot. Its state is the phase error ε, the integrator v and the output increment f, all 36-bit and wrapping. D[n] = dθ[n] * 65536, sign-extended.
+
+.. code-block:: text
+
+   at sample a:   ε = 0, v = INIT_INC, f = INIT_INC
+   for n > a:     v[n] = v[n-1] + (ε[n-1] >> ki)
+                  ε[n] = ε[n-1] + D[n] - f[n-1]
+                  f[n] = v[n] + (ε[n] >> kp)
+
+f[n] is the filtered increment of sample n. Because ε and v depend only on their own previous values, each is a one-cycle recurrence in hardware.
+
+Timing unit
+-----------
+
+**Clamp.** With the snapshot's ``STEP`` as S, the increment used by the accumulator is
+
+.. code-block:: text
+
+   inc[n] = 0        if f[n] < 0           (sets STATUS.CLAMP_LOW)
+          = S - 1    if f[n] > S - 1       (sets STATUS.CLAMP_HIGH)
+          = f[n]     otherwise
+
+The flags are set only for samples s + 1 to e. Because inc[n] < S and the accumulator stays below S, there is at most one crossing per sample.
+
+**Accumulator and strobe.** acc[s] = 0. For n from s + 1 to e:
+
+.. code-block:: text
+
+   sum = acc[n-1] + inc[n]
+   if sum >= S:  strobe at n, acc[n] = sum - S
+   else:         no strobe,   acc[n] = sum
+
+The hardware forms acc + inc and acc + inc - S in parallel from a carry-save stage and two 33-bit parallel-prefix adders (the fast adders reference, sections on parallel prefix networks and conditional-sum addition), and the sign of the second selects the next state and the strobe. This loop is the one that sets the clock, and its strobe leaves the unit only through a register.
+
+**Fractional delay.** At a strobe, the crossing lies between samples n - 1 and n, at a delay behind sample n of
+
+.. code-block:: text
+
+   mu[n] = min(4095, floor(4096 * acc[n] / inc[n]))
+
+in units of 1/4096 sample. inc[n] is never zero at a strobe, and acc[n] < inc[n], so the saturation never acts on a valid sweep. A pipelined restoring divider, 2 quotient bits a stage, computes mu.
+
+**Latency.** Sample n is captured by the input registers at clock edge k. acc[n] is loaded at edge k + 16. The path from an auxiliary sample at its port to its effect on the accumulator is therefore 17 cycles, which is the bound. The reference pipeline is: input register (1), offset (1), gain product (1), gain rounding with CORDIC pre-rotation (1), CORDIC at two iterations a cycle (8), phase rounding and difference (1), loop state (1), loop output (1), clamp (1), accumulator. The divider adds 6 cycles, so the strobe and mu of sample n leave the timing unit at edge k + 22. The RTL contains an assertion of the bound, which every testbench run executes.
+
+Beat delay and resamplers
+-------------------------
+
+The beat delay holds ``adc_x`` and ``adc_y`` (times 4, as 16-bit samples) until the strobe of their sample arrives, so that each strobe of sample n meets x[n-2], x[n-1], x[n] and x[n+1]. It is a plain shift register of 14-bit samples.
+
+Each resampler is a cubic Lagrange interpolator in Farrow form, evaluated in Horner form in the fraction t = mu[n] (0 to 4095, as t/4096 of a sample behind x[n]). With xm = x[n+1], x0 = x[n], x1 = x[n-1], x2 = x[n-2]:
+
+.. code-block:: text
+
+   K3 = -xm + 3*x0 - 3*x1 + x2
+   K2 = 3*xm - 6*x0 + 3*x1
+   K1 = -2*xm - 3*x0 + 6*x1 - x2
+   H2 = K2 + ((K3 * t) >> 12)
+   H1 = K1 + ((H2 * t) >> 12)
+   H0 = (H1 * t) >> 12
+   r  = sat16(x0 + ((H0 * 10923 + 32768) >> 16))
+
+K1 to K3 are six times the Lagrange coefficients, and the last multiplication by 10923/65536 divides by six. K3 fits 20 bits, H2 21 bits and H1 and H0 22 bits. r is the resampled sample. The resampled samples of a sweep are numbered by strobe, t = 0, 1, 2 and so on from the first strobe after s (this index t is the strobe index, not the fraction).
+
+Window unit
+-----------
+
+The window unit packs the two resampled samples of strobe t into one complex sample, s[t] = rx[t] + j ry[t], stored as one 32-bit word with the real part in bits 15:0 and the imaginary part in bits 31:16. The segment delay line (``u_delay``, a two-port 512x32 SRAM) keeps the last 512 of them, so that s[t - 512] is read at the strobe that writes s[t].
+
+The window w[0] to w[1023] is loaded through AXI4-Lite. Word n (0 to 511) of the window memory holds w[n] in bits 15:0 and w[n + 512] in bits 31:16. Words 0 to 255 lie in ``u_coef_lo`` and words 256 to 511 in ``u_coef_hi``.
+
+For each strobe t, each engine takes one folded sample. Engine A uses n = t mod 512 and engine B n = (t + 256) mod 512. With w in Q0.16 as unsigned 16-bit numbers, the real and imaginary parts are folded alike:
+
+.. code-block:: text
+
+   u_re = sat16((w[n] * s_re[t - 512] + w[n + 512] * s_re[t] + 32768) >> 16)
+   u_im = sat16((w[n] * s_im[t - 512] + w[n + 512] * s_im[t] + 32768) >> 16)
+
+The two engines are 256 apart in n, so one reads ``u_coef_lo`` while the other reads ``u_coef_hi``, and each coefficient memory is read once per strobe.
+
+During the drain, flush samples enter the window unit as s = 0.
+
+Frames
+------
+
+Frame f of a sweep covers strobes 256f to 256f + 1023. Engine A takes the even frames and engine B the odd ones. Frame f enters its engine as the folded samples u[0] to u[511] of strobes 256f + 512 to 256f + 1023, in that order. A frame is complete if all 1,024 of its strobes are real (none is a flush sample). With T strobes in a sweep, the complete frames are those with 256f + 1023 < T. A sweep of fewer than 1,024 strobes therefore delivers nothing. The folds of strobes 0 to 511 for engine A and 0 to 767 for engine B belong to no frame and are discarded, as is everything that was in an engine before the sweep.
+
+FFT engines
+-----------
+
+Each engine computes the 512-point DFT of the folded frame, Z[k] = sum over n of u[n] W^(nk) with W = exp(-2 pi j / 512), by radix-2 decimation in frequency in a single-path delay-feedback pipeline of 9 stages, scaled by one half at each stage.
+
+**Stages.** Stage m (1 to 9) works on blocks of L = 512 / 2^(m-1) samples. Within a block, it pairs sample i with sample i + L/2 (i from 0 to L/2 - 1) and computes, for a = the earlier and b = the later sample:
+
+.. code-block:: text
+
+   top    = ((a + b + 1) >> 1)                       (real and imaginary parts alike)
+   bottom = sat16((a - b + 1) >> 1) * W^(i * 2^(m-1))
+
+top takes the place of sample i and bottom that of sample i + L/2 in the block passed to the next stage. The feedback buffer of stage m holds L/2 samples: 256 for stage 1 (``u_fb1``, a two-port 256x32 SRAM), 128 for stage 2 (``u_fb2``, a single-port 64x64 SRAM with two samples a word, read and written on alternate samples), 64 for stage 3 (``u_fb3``, a two-port 256x32 SRAM of which 64 words are used) and 32, 16, 8, 4, 2 and 1 in flip-flops for stages 4 to 9.
+
+**Twiddles.** The multiplication by W^k, k from 0 to 255, uses c[k] = floor(32768 cos(2 pi k / 512) + 0.5) and s[k] = floor(32768 sin(2 pi k / 512) + 0.5), with W^k = (c - j s) / 32768. For a bottom value d = dr + j di:
+
+.. code-block:: text
+
+   k = 0:        result = d                                 (exact)
+   k = 128:      result = di + j sat16(-dr)                 (exact, times -j)
+   otherwise:    re = sat16((dr * c[k] + di * s[k] + 16384) >> 15)
+                 im = sat16((di * c[k] - dr * s[k] + 16384) >> 15)
+
+Outside k = 0 and k = 128 every c[k] and s[k] lies within 32767 in magnitude. The twiddle tables are generated by ``model/twiddles.py`` into ``rtl/fft/fft_twiddle_rom.v``.
+
+**Output order.** The engine delivers Z in bit-reversed order: output number m of a frame (0 to 511) is Z[rev9(m)], where rev9 reverses the 9 bits of m. Consecutive outputs 2j and 2j + 1 are Z[rev8(j)] and Z[rev8(j) + 256], and the engine writes them together as word j of a frame slot in its result buffer: bits 31:0 hold Z[rev8(j)] and bits 63:32 hold Z[rev8(j) + 256], each with the imaginary part over the real part.
+
+Result buffers
+--------------
+
+Each engine's result buffer (``u_result``, a single-port 512x64 SRAM) holds two frame slots of 256 words: slot 0 in words 0 to 255 and slot 1 in words 256 to 511.
+
+**Parity.** A free-running cycle parity bit of the core, cleared by reset, splits the cycles. Engine A writes its result buffer only in cycles of parity 0 and the readout reads it only in cycles of parity 1. Engine B does the opposite. A write and a read therefore never meet on one buffer. Each engine keeps one word pair in a holding register until its write slot comes.
+
+**Slots.** A frame is written into the slot that does not hold the engine's most recently completed frame. The first frame of a sweep goes into slot 0, because no frame of an earlier sweep is left unread. A frame is complete in the buffer once its 256th word is written, and then waits to be read.
+
+**Drop rule.** Before each word write, the engine checks whether the word that it would overwrite belongs to a complete frame and has not yet been read. If so, the incoming frame is dropped: it writes no further words, ``DROPS`` counts it, ``STATUS.DROP`` is set, and its slot is used again for the engine's next frame. A frame that has begun to leave the block is therefore always completed, and every delivered frame comes from one transform.
+
+**Frame limit.** When the snapshot's ``FRAME_LIMIT`` is not zero, frames with numbers at or above it are neither written nor counted as dropped.
+
+Readout
+-------
+
+The readout sends each complete frame as 256 beats on the DMA port. Beat k of a frame (bin k, 0 to 256) carries X[k] in bits 31:0 and Y[k] in bits 63:32, each with the imaginary part in the upper and the real part in the lower 16 bits.
+
+**Separation.** Z = X + j Y holds the two channels, whose inputs are real. With Z[k] = a + j b and Z[512 - k] = c + j d, for k from 1 to 255 and for k = 128:
+
+.. code-block:: text
+
+   X_re = sat16((a + c + 1) >> 1)     X_im = sat16((b - d + 1) >> 1)
+   Y_re = sat16((b + d + 1) >> 1)     Y_im = sat16((c - a + 1) >> 1)
+
+Bins 0 and 256 are real. Beat 0 carries Re Z[0] in bits 15:0 (X[0]), Re Z[256] in bits 31:16 (X[256]), Im Z[0] in bits 47:32 (Y[0]) and Im Z[256] in bits 63:48 (Y[256]).
+
+**Beat order.** Word j of a slot holds bins rev8(j) and rev8(j) + 256, so the word of bin k also holds the partner that bin 256 - k needs, and the words of k and 256 - k together give beats k and 256 - k. The readout reads the words of a frame in this order and sends the beats in the same order:
+
+.. code-block:: text
+
+   word 0 (beat 0), word 1 (beat 128),
+   then for q = 1 to 7, for r = 0 to 2^(q-1) - 1:
+       words j = 2^q + r and j' = 2^(q+1) - 1 - r,
+       beats rev8(j) and rev8(j')
+
+rev8(j') is 256 - rev8(j), and both words lie in the same octave of the write order, so a frame is read roughly in the order in which it was written.
+
+**Interleaving.** The readout serves engine A in cycles of parity 1 and engine B in cycles of parity 0. With frames pending in both engines, it sends beats of the two frames alternately, so each frame leaves at up to one beat every second cycle and the port carries one beat per cycle. ``dma_frame`` carries the number of the beat's frame (engine A's even, engine B's odd), and ``dma_last`` marks the frame's last beat. Frames of one engine leave in order. The DMA sorts beats by ``dma_frame``.
+
+**Handshake.** A beat moves when ``dma_valid`` and ``dma_ready`` are both high at a rising edge of ``clk``. The output registers load a new beat in any cycle in which ``dma_valid`` is low or ``dma_ready`` is high, and ``dma_ready`` drives that load enable directly. A beat offered is held unchanged until it is taken.
+
+Throughput
+----------
+
+At one strobe per cycle each engine completes a frame every 512 strobes and the block one every 256. The sustained testbench run measures ``FIGURE samples_per_frame N``: the strobes between the first and the last delivered frame, divided by the number of delivered frames less one. The strobe count of a frame is taken at the strobe that completes it (256f + 1023). With no frame dropped this is exactly 256, which is the specification's limit.
+
+Clock structure and power
+-------------------------
+
+The block idles between sweeps, and its standard-cell power with the clocks running and no sweep must stay under 15% of the power at full load. Each unit's registers and SRAM clock pins hang below that unit's own clock gate (``clock_gate``, an sg13g2_slgcp_1 cell), placed where the unit's branch leaves the trunk. A gate samples its enable before the edge, so each enable is raised one cycle before the first edge that the unit needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enabled while
+   * - tracking, timing, beat delay
+     - a sweep is started, until the tracking pipeline has emptied after the sweep's end
+   * - resamplers, window unit (logic)
+     - strobes or flush samples are in flight
+   * - window memories
+     - as the window unit, or an AXI4-Lite window access is pending
+   * - each FFT engine
+     - strobes or flush samples are in flight, or its last frame is being written
+   * - result buffers and readout
+     - a frame is being written or waits to be read
+   * - AXI4-Lite register file
+     - an access is in progress, or a status flag is being set
+
+The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the registers, which eases hold on their inputs and gives the read data more of the cycle.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 62% utilization, cells and macros over the core. The macros take 1.036 mm2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_2P_512x32
+     - 685.5 x 219.8
+     - 1
+     - 0.151
+   * - RM_IHPSG13_1P_256x32
+     - 416.6 x 118.8
+     - 2
+     - 0.099
+   * - RM_IHPSG13_2P_256x32
+     - 702.8 x 137.0
+     - 4
+     - 0.385
+   * - RM_IHPSG13_1P_64x64
+     - 784.5 x 64.4
+     - 2
+     - 0.101
+   * - RM_IHPSG13_1P_512x64
+     - 784.5 x 191.3
+     - 2
+     - 0.300
+
+With about 2.6 mm2 of cells after the clock tree and repair, the core is (2.6 + 1.04) / 0.62 = 5.9 mm2, about 2,970 by 1,980 um, under the 7 mm2 limit. Until RTL freeze the trial outline is 3,000 by 2,000 um. The outline is fixed at freeze from the measured cell area.
+
+Data flows from west to east. Every macro has its pins on its bottom edge in Metal2. Macros on the north side are placed R0, with their pins facing south, and those on the south side MX, with their pins facing north. None is rotated.
+
+* North edge, from x of about 250 um eastwards: engine A's stage 1, stage 2 and stage 3 buffers, 60 um apart (702.8 + 784.5 + 702.8 + 2 x 60 = 2,310 um). South edge: engine B's, mirrored. The floorplan script computes the positions from the core that it queries, and stops if a row does not fit.
+* West third: tracking, timing, beat delay and resamplers, next to the ADC pins, with the sweep pins at the west end of the north edge.
+* Centre-west: the window unit between its delay line (R0, above) and its two coefficient memories (MX, below), so that folded samples go north to engine A and south to engine B.
+* Centre-east: the two result buffers, engine A's above (R0) and engine B's below (MX), with the readout in the channel between them and about 200 um of logic between them and the east edge for the DMA and AXI4-Lite pins.
+
+Macros keep a 40 um halo. Signals use Metal1 to Metal5, and Metal5 also crosses the macros. The power grid uses Metal1 rails, Metal5 stripes (which cross the macros' Metal4 supply pins) and TopMetal1 stripes, which are the block's supply pins. TopMetal2 is left to the SoC. Static IR drop must stay under 3% per rail, fed at the crossings of the SoC's TopMetal2 straps.
+
+Each macro's read data goes straight into a register placed at its pins. The macros' clock-to-output at the slow corner is 5.1 to 5.3 ns for the 256- and 64-word macros and 6.4 to 6.9 ns for the 512-word ones, so the 512-word macros leave under 1 ns for the wire to that register.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. There are eight chains: chains 0 to 6 on ``clk``, balanced in length, and chain 7 on ``aclk``, each stitched by placement. No chain mixes clocks, and no chain ends on a reset synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. In scan mode the reset synchronizers are bypassed. The RTL declares the scan ports and drives ``scan_out`` low; the flow swaps the flip-flops and stitches the chains.
+
+Sizing
+------
+
+The parameter ``FFT_ENGINES`` of ``chios_ofdr`` is 2 as planned and may be 1. With one engine, engine B and its four memories are absent, only even frames exist, and a frame follows every 512 strobes with no overlap.
