@@ -11,3 +11,5 @@ rtl/timing/timing_unit.v
 rtl/timing/timing_divider.v
 rtl/timing/timing_prefix_adder.v
 rtl/beat_delay/beat_delay.v
+rtl/resampler/resampler.v
+rtl/window/window_unit.v
