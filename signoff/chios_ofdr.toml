@@ -1,0 +1,63 @@
+# Chios-OFDR sign-off configuration
+
+include = "signoff/chios_ofdr.limits.toml"
+design = "design.json"
+
+# The clocks come from the SoC aligned at the pins, 2:1, and the SDC times paths between them as synchronous
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/chios_ofdr/synth.v"
+def = "build/chios_ofdr/final.def"
+gds = "build/chios_ofdr/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros of the kit
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Resets
+# Shift mode has no entry of its own: with scan_en high every flip-flop loads its scan input, so crossings are not
+# searched there, and an entry for the synchronizer bypass would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted at any time and passed through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func"]
+reason = "AXI4-Lite reset pin, asserted at any time and passed through a two-stage synchronizer on aclk"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains after placement"
+
+# Power on the sustained run
+[power]
+workload = "test=sustained"
