@@ -1,0 +1,19 @@
+# Tool commands and options
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_COMMAND = gatesyn tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_CLOCK_GATE = sg13g2_slgcp_1
+SYNTH_SDC_DIR = /opt/signoff
+
+# Place and route, one Tcl script a stage
+PNR_COMMAND = laypnr -threads $(THREADS) -no_splash -exit
+
+# Layout pictures and checks on DEF, in the open tool
+VIEW_COMMAND = openroad -threads $(THREADS) -no_splash -exit
+VIEW_IMAGE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT)
