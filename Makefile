@@ -1,0 +1,101 @@
+# chios_ofdr implementation
+
+DESIGN := chios_ofdr
+BUILD ?= build/$(DESIGN)
+FILE_LIST ?= rtl/files.f
+SDC ?= constraints/func.sdc
+
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+    RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+
+RTL_FILES := $(shell sed -e 's/\#.*//' $(FILE_LIST) 2>/dev/null)
+FLOW_COMMON := flow/settings.tcl flow/session.tcl $(SDC) $(TOOL_FILES)
+
+export DESIGN_TOP := $(DESIGN)
+export FLOW_BUILD := $(BUILD)
+export FLOW_SDC := $(SDC)
+export FLOW_NETLIST := $(BUILD)/synth.v
+
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_NETLIST)
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/detail_place.odb
+
+# Refresh a stage's input sum only when the content of its inputs changes
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+$(BUILD)/synth.sum: $(FILE_LIST) $(RTL_FILES) $(SDC) $(TOOL_FILES)
+
+$(FLOW_NETLIST): $(BUILD)/synth.sum
+	@mkdir -p $(BUILD)/synth $(BUILD)/logs
+	@echo "make: synthesis, log in $(BUILD)/logs/synth.log"
+	@RTL_FILE_LIST=$(FILE_LIST) SYNTH_NETLIST=$@ SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=$(SDC) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef CELL_LEF=$(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	$(SYNTH_COMMAND) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@cat $(BUILD)/synth/unit_cells.rpt
+
+# Each stage reads the database of the one before
+define stage_rule
+$(BUILD)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(2).sum
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).sum | $(3)
+	@mkdir -p $(BUILD)/logs
+	@rm -f $$@
+	@echo "make: $(1), log in $(BUILD)/logs/$(1).log"
+	@start=$$$$(date +%s); \
+	$(PNR_COMMAND) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; \
+	grep '^flow:' $(BUILD)/logs/$(1).log; echo "make: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+	@test -f $$@
+endef
+
+$(eval $(call stage_rule,floorplan,synth,$(FLOW_NETLIST)))
+$(eval $(call stage_rule,macros,floorplan,$(BUILD)/floorplan.odb))
+$(eval $(call stage_rule,pins,macros,$(BUILD)/macros.odb))
+$(eval $(call stage_rule,pdn,pins,$(BUILD)/pins.odb))
+$(eval $(call stage_rule,scan_swap,pdn,$(BUILD)/pdn.odb))
+$(eval $(call stage_rule,global_place,scan_swap,$(BUILD)/scan_swap.odb))
+$(eval $(call stage_rule,repair,global_place,$(BUILD)/global_place.odb))
+$(eval $(call stage_rule,detail_place,repair,$(BUILD)/repair.odb))
+
+$(BUILD)/detail_place.def: $(BUILD)/detail_place.odb
+	@test -f $@
+
+# Layout picture of the placed design
+picture: $(BUILD)/chios_ofdr.png
+
+$(BUILD)/chios_ofdr.png: $(BUILD)/detail_place.def scripts/picture.tcl
+	@FLOW_DEF=$(BUILD)/detail_place.def FLOW_PICTURE=$@ $(VIEW_IMAGE_COMMAND) scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	@test -s $@ && echo "make: picture in $@"
+
+# Floorplan and scan rules on the placed design
+check-floorplan: $(BUILD)/detail_place.def
+	FLOW_DEF=$(BUILD)/detail_place.def $(VIEW_COMMAND) scripts/check_floorplan.tcl
+
+# The same check must fail on a layout that breaks the rules
+check-floorplan-bad: $(BUILD)/detail_place.def
+	FLOW_DEF=$(BUILD)/detail_place.def FLOW_BAD_DEF=$(BUILD)/bad_floorplan.def \
+	    $(VIEW_COMMAND) scripts/bad_floorplan.tcl
+	@if FLOW_DEF=$(BUILD)/bad_floorplan.def $(VIEW_COMMAND) scripts/check_floorplan.tcl; then \
+	    echo "make: the floorplan check passed a bad layout"; exit 1; \
+	else echo "make: the floorplan check failed the bad layout, as it must"; fi
+
+clean:
+	rm -rf $(BUILD)

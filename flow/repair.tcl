@@ -1,0 +1,18 @@
+# Timing repair
+
+source [file dirname [info script]]/session.tcl
+open_stage global_place
+estimate_parasitics -placement
+
+# Buffer the ports, then mend slew, capacitance and fanout
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+
+# Mend setup; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+
+connect_supplies
+report_stage_timing repair
+report_stage_area repair
+save_stage repair

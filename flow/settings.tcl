@@ -1,0 +1,145 @@
+# Flow settings
+
+# Design and kit
+set design_top chios_ofdr
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Take the technology LEF of the open flow's platform, which sign-off reads too, because the kit's own copy names its
+# TopMetal via rules otherwise and its DEF does not read back there
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set macro_lefs [lmap master $sram_masters { string cat $kit_ref/sg13g2_sram/lef/$master.lef }]
+
+# Timing corners
+set corners {slow fast}
+set corner_libs(slow) [concat $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    [lmap master $sram_masters { string cat $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]]
+# The SRAMs are characterised at -55 C for the fast corner; no -40 C view exists
+set corner_libs(fast) [concat $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    [lmap master $sram_masters { string cat $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
+set setup_corner slow
+set wire_rc_file $platform_dir/setRC.tcl
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set port_buffer sg13g2_buf_4
+
+# Floorplan: a 3:2 die, fixed at RTL freeze from measured area
+set die_width 3000.0
+set die_height [expr {$die_width * 2.0 / 3.0}]
+set core_margin 20.0
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_tracks {
+    TopMetal1 {1.46 2.28 1.46 2.28}
+    TopMetal2 {2.0 4.0 2.0 4.0}
+}
+
+# Macros: rows of FFT feedback buffers along the north and south edges
+set macro_halo 40.0
+set row_start_x 250.0
+set row_gap 60.0
+set north_row {
+    u_fft_a/u_fb1 RM_IHPSG13_2P_256x32
+    u_fft_a/u_fb2 RM_IHPSG13_1P_64x64
+    u_fft_a/u_fb3 RM_IHPSG13_2P_256x32
+}
+set south_row {
+    u_fft_b/u_fb1 RM_IHPSG13_2P_256x32
+    u_fft_b/u_fb2 RM_IHPSG13_1P_64x64
+    u_fft_b/u_fb3 RM_IHPSG13_2P_256x32
+}
+
+# Macros: window memories at the centre-west, result buffers at the centre-east
+set window_delay {u_window/u_delay RM_IHPSG13_2P_512x32}
+set window_coefficients {
+    u_window/u_coef_lo RM_IHPSG13_1P_256x32
+    u_window/u_coef_hi RM_IHPSG13_1P_256x32
+}
+set window_centre 0.40
+set window_channel 240.0
+set coefficient_gap 80.0
+set result_buffers {
+    u_fft_a/u_result RM_IHPSG13_1P_512x64
+    u_fft_b/u_result RM_IHPSG13_1P_512x64
+}
+set result_east_logic 200.0
+set readout_channel 300.0
+
+# Pins: port patterns by edge and stretch of that edge
+set pin_regions {
+    adc_*     west  whole
+    sweep_*   north west_end
+    clk       north centre
+    rst_n     north centre
+    dma_*     east  whole
+    s_axi_*   east  whole
+    aclk      east  whole
+    aresetn   east  whole
+    scan_*    south west_end
+}
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+set pin_corner_avoidance 30.0
+set clock_pin_span 100.0
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set core_stripe_layer Metal5
+set core_stripe_width 2.0
+set core_stripe_pitch_rows 26
+set core_stripe_offset_rows 6
+set core_stripe_spacing_rows 7
+set macro_stripe {Metal5 1.6 12.0 2.0}
+set supply_stripe {TopMetal1 6.0 75.6 13.6}
+set supply_pin_layers {TopMetal1}
+set macro_supply_pins {
+    {^VDD!$}      VDD
+    {^VDDARRAY!$} VDD
+    {^VSS!$}      VSS
+}
+
+# Scan: each plain flip-flop and its scan twin
+set scan_enable_port scan_en
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Scan: the clock gate and its test enable pin
+set clock_gates {sg13g2_slgcp_1 SCE}
+
+# Routing layers for signals and clocks
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# Global placement
+set place_density 0.68
+
+# Timing repair
+set setup_margin 0.05
+set repair_max_utilization 80
+set slew_margin 10
+set cap_margin 10
+
+# Checks on the placed design
+set utilization_max 70.0
+set report_path_count 20
