@@ -65,10 +65,20 @@
       "tb/tb_chios_ofdr.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=sustained",
-      "+test=idle"
+      "+test=idle",
+      "+test=sweeps",
+      "+test=backpressure",
+      "+test=backpressure +ready=40 +verilator+seed+2",
+      "+test=window",
+      "+test=clamps",
+      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=axi"
     ]
   },
   "spec": "doc/specification.rst",
