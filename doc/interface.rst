@@ -211,7 +211,7 @@ The slave has all five channels, a 12-bit byte address and 32-bit data, and runs
 * **Reads.** The slave takes a read address while no read response is pending, and returns the data on the R channel.
 * **Responses.** OKAY (``00``) or SLVERR (``10``). An access to an address that the map does not list gets OKAY, reads as 0 and has no effect.
 * **Order.** The read and write channels are independent. When a read and a write of the same register are taken in the same cycle, the read returns the value from before the write. Window accesses are carried out one at a time in the order in which they were taken, and a read taken in the same cycle as a write goes first.
-* **Window memory.** An access to the window memory is carried out by the core and gets SLVERR, with no effect and read data 0, while a sweep is busy (``STATUS.BUSY``) or the core is in reset.
+* **Window memory.** An access to the window memory is carried out by the core and gets SLVERR, with no effect and read data 0, while a sweep is busy (``STATUS.BUSY``) or the core is in reset. A window write that is under way when ``rst_n`` takes effect also gets SLVERR, and the word then holds either its old or its new value.
 * **Counters.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` gets SLVERR and read data 0 while the core is in reset.
 * **Reset.** While ``aresetn`` is in effect the slave takes no transfer and every valid and ready output is low.
 

@@ -97,7 +97,7 @@ A domain's reset takes effect 2 cycles of its clock after the pin falls and ends
 
 What a reset of one domain alone does:
 
-* ``rst_n`` alone clears the core. A sweep in progress is abandoned at once, with no drain. ``dma_valid`` falls, so a frame that is leaving is cut off without ``dma_last``. The counters clear. The configuration registers and the sticky status flags in the ``aclk`` domain keep their values. While the core is in reset, any AXI4-Lite access that needs the core (the window memory and the counters) is answered with SLVERR and has no effect, and ``STATUS.CORE_RESET`` reads 1. Register accesses work as usual. The window memories keep their contents, because the SRAMs are not accessed while the core is in reset.
+* ``rst_n`` alone clears the core. A sweep in progress is abandoned at once, with no drain. ``dma_valid`` falls, so a frame that is leaving is cut off without ``dma_last``. The counters clear. The configuration registers and the sticky status flags in the ``aclk`` domain keep their values. While the core is in reset, any AXI4-Lite access that needs the core (the window memory and the counters) is answered with SLVERR and has no effect, and ``STATUS.CORE_RESET`` reads 1. An access that is already under way in the core when the reset takes effect is answered with SLVERR too. If it is a window write that the core had already carried out, the word keeps the new value, so after such an answer the word holds either its old or its new value (the order of the write and the reset is free). Register accesses work as usual. The window memories keep their contents, because the SRAMs are not accessed while the core is in reset.
 * ``aresetn`` alone clears the ``aclk`` domain. The slave accepts no transfer while the reset lasts (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low). Every register returns to its reset value. The core sees ``CTRL.ENABLE`` fall, which ends a sweep in progress as if ``sweep_active`` had fallen, so it drains and delivers its complete frames. A window access whose request reached the core before the reset took effect is completed in the SRAM, and its response is lost.
 
 A core access that is accepted by the slave in the first 4 ``aclk`` cycles after ``rst_n`` rises can get SLVERR, because the core may still be in reset. Later accesses get OKAY. An access presented in the first cycle after ``aresetn`` rises waits until the slave leaves reset (at most 3 ``aclk`` cycles) and then completes normally.

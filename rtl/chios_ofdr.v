@@ -177,6 +177,10 @@ module chios_ofdr #(
         .reset_n_out (core_reset_n)
     );
 
+    // Hold the design checks off while the reset pin is low, because the synchronized reset holds random values for
+    // its first two edges after power-up, and the units' state means nothing before the reset has acted
+    wire checks_on = rst_n & core_reset_n;
+
     reset_sync u_axi_reset_sync (
         .clk         (aclk),
         .reset_n_in  (aresetn),
@@ -275,7 +279,6 @@ module chios_ofdr #(
     timing_unit u_timing (
         .clk              (clk_timing),
         .core_reset_n     (core_reset_n),
-        .track_sync       (track_sync),
         .increment        (increment),
         .increment_sync   (increment_sync),
         .increment_active (increment_active),
@@ -412,6 +415,14 @@ module chios_ofdr #(
                 .dropped          (dropped_b),
                 .engine_busy      (engine_busy_b)
             );
+
+            // Check that prefetched feedback words wait for every sample of engine B
+            assert property (@(posedge clk) disable iff (!checks_on)
+                u_fft_b.u_stage1.in_valid |-> u_fft_b.u_stage1.outstanding > {1'b0, u_fft_b.u_stage1.read_issued_1} + {1'b0, u_fft_b.u_stage1.read_issued_2});
+            assert property (@(posedge clk) disable iff (!checks_on)
+                u_fft_b.u_stage2.in_valid |-> u_fft_b.u_stage2.outstanding > {1'b0, u_fft_b.u_stage2.read_issued_1} + {1'b0, u_fft_b.u_stage2.read_issued_2});
+            assert property (@(posedge clk) disable iff (!checks_on)
+                u_fft_b.u_stage3.in_valid |-> u_fft_b.u_stage3.outstanding > {1'b0, u_fft_b.u_stage3.read_issued_1} + {1'b0, u_fft_b.u_stage3.read_issued_2});
         end else begin : g_no_engine_b
             assign word_valid_b = 1'b0;
             assign word_data_b = 64'd0;
@@ -565,9 +576,20 @@ module chios_ofdr #(
     );
 
     // Check the latency bound. Sample s is on the pins in the cycle before edge k, and the accumulator must clear at edge k + 16
-    // at the latest, 17 cycles after the pins. The timing unit sets running with that clear, so running shows that it has happened.
-    // The delay is nested because the simulator handles short $past chains cheaply.
-    assert property (@(posedge clk) disable iff (!core_reset_n)
-        $past($past(u_sequencer.track_sync, 8), 7) |-> u_timing.running);
+    // at the latest, 17 cycles after the pins. The delay is nested because the simulator handles short $past chains cheaply.
+    assert property (@(posedge clk) disable iff (!checks_on)
+        $past($past(u_sequencer.track_sync, 8), 7) |-> (u_timing.running && u_timing.accumulator == 32'd0));
+
+    // Check that the window memory port takes one access at a time
+    assert property (@(posedge clk) disable iff (!checks_on)
+        u_window.window_request |-> !(u_window.access_pending | u_window.access_read_wait | u_window.access_read_ready));
+
+    // Check that prefetched feedback words wait for every sample of engine A
+    assert property (@(posedge clk) disable iff (!checks_on)
+        u_fft_a.u_stage1.in_valid |-> u_fft_a.u_stage1.outstanding > {1'b0, u_fft_a.u_stage1.read_issued_1} + {1'b0, u_fft_a.u_stage1.read_issued_2});
+    assert property (@(posedge clk) disable iff (!checks_on)
+        u_fft_a.u_stage2.in_valid |-> u_fft_a.u_stage2.outstanding > {1'b0, u_fft_a.u_stage2.read_issued_1} + {1'b0, u_fft_a.u_stage2.read_issued_2});
+    assert property (@(posedge clk) disable iff (!checks_on)
+        u_fft_a.u_stage3.in_valid |-> u_fft_a.u_stage3.outstanding > {1'b0, u_fft_a.u_stage3.read_issued_1} + {1'b0, u_fft_a.u_stage3.read_issued_2});
 
 endmodule

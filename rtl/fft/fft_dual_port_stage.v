@@ -103,7 +103,4 @@ module fft_dual_port_stage (
         end
     end
 
-    // Check that prefetched data waits for every sample
-    assert property (@(posedge clk) disable iff (!core_reset_n) in_valid |-> outstanding > {1'b0, read_issued_1} + {1'b0, read_issued_2});
-
 endmodule

@@ -126,7 +126,4 @@ module fft_paired_stage (
         end
     end
 
-    // Check that prefetched data waits for every pair
-    assert property (@(posedge clk) disable iff (!core_reset_n) in_valid |-> outstanding > {1'b0, read_issued_1} + {1'b0, read_issued_2});
-
 endmodule

@@ -3,7 +3,6 @@
 module timing_unit (
     input  wire        clk,
     input  wire        core_reset_n,
-    input  wire        track_sync,
     input  wire [35:0] increment,
     input  wire        increment_sync,
     input  wire        increment_active,
@@ -192,11 +191,5 @@ module timing_unit (
             front_busy <= pipeline_active | (flush_remaining != 9'd0) | divider_busy;
         end
     end
-
-    // Check the latency bound
-    // The sync flag enters the tracking unit at edge k + 1 and must clear the accumulator at edge k + 16. The delay
-    // is split in two to stay within the simulator's cheap range of past samples.
-    assert property (@(posedge clk) disable iff (!core_reset_n)
-        $past($past(track_sync, 8), 7) |-> (running && accumulator == 32'd0));
 
 endmodule

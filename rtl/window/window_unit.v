@@ -337,7 +337,4 @@ module window_unit (
         end
     end
 
-    // One access at a time
-    assert property (@(posedge clk) window_request |-> !(access_pending | access_read_wait | access_read_ready));
-
 endmodule

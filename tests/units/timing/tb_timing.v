@@ -84,7 +84,6 @@ module tb_timing;
         .adc_q            (adc_q),
         .start_now        (start_now),
         .track_start      (track_start),
-        .track_sync       (track_sync),
         .track_active     (track_active),
         .cfg_offset_i     (cfg_offset_i),
         .cfg_offset_q     (cfg_offset_q),
