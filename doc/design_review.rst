@@ -1,7 +1,7 @@
 Chios-OFDR design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each worked concrete cases through it. A second reading of the plan and the requirements later gave the cases D1 to D5. The table keeps every fault that was shown with a failing case, the fix that the specification now contains, and the test that covers it. Tests are named by their testbench run (``+test=NAME``).
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each worked concrete cases through it. A second reading of the plan and the requirements later gave the cases D1 to D5, and the testbench found D6. The table keeps every fault that was shown with a failing case, the fix that the specification now contains, and the test that covers it. Tests are named by their testbench run (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -77,3 +77,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``rst_n`` alone is pulsed while ``sweep_active`` is high. The input register leaves reset at 0 and then samples 1, which looks like a rise, and the sweep starts with an unsettled loop.
      - The ``sweep_active`` input register and its previous value reset to 1, so a sweep starts only after a low level has been sampled.
      - ``resets``: ``rst_n`` ending while ``sweep_active`` is high gives no sweep until the next real rise.
+   * - D6
+     - low
+     - ``rst_n`` falls while a window write is under way. The core writes the word, then its reset clears the handshake before the ``aclk`` domain sees the acknowledge, so the slave answers SLVERR for a write that took effect.
+     - The specification states the outcome: an access under way when ``rst_n`` takes effect gets SLVERR, and the word then holds its old or its new value.
+     - ``resets``: ``rst_n`` in each cycle of a window write and read, with the response and the word checked.

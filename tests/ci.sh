@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one named check and keep its result
+check() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    echo "ci: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED after $(( $(date +%s) - start )) s"
+    fi
+}
+
+# Pass a sign-off run only on an accepted verdict, which is its last line
+signoff_verdict() {
+    local log=$1
+    shift
+    signoff run signoff/chios_ofdr.toml -j "$threads" "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 25 "$log"
+    [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+
+# Reference model and unit benches
+check model python3 model/check_model.py
+for unit in tests/units/*/run.sh; do
+    check "unit $(basename "$(dirname "$unit")")" sh "$unit"
+done
+
+# Sign-off of the sources and the bench
+check signoff-function signoff_verdict build/ci/function.log --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Flow at full size, and the checks on its result
+check flow make THREADS="$threads" place
+check floorplan-rules make check-floorplan
+check floorplan-rules-bad make check-floorplan-bad
+check signoff-early signoff_verdict build/ci/early.log --early build/chios_ofdr/detail_place.def --out build/signoff/ci_early
+check equivalence make eqcheck
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
