@@ -9,8 +9,10 @@ SYNTH_DONT_USE = sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_CLOCK_GATE = sg13g2_slgcp_1
 SYNTH_SDC_DIR = /opt/signoff
 
-# Place and route, one Tcl script a stage
+# Place and route, one Tcl script a stage; the clock tree and routing stages take more threads
 PNR_COMMAND = laypnr -threads $(THREADS) -no_splash -exit
+ROUTE_THREADS ?= 8
+PNR_ROUTE_COMMAND = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
 # Layout pictures and checks on DEF, in the open tool
 VIEW_COMMAND = openroad -threads $(THREADS) -no_splash -exit
