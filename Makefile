@@ -26,12 +26,16 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad clean FORCE
+.PHONY: synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
+cts: $(BUILD)/cts_repair.odb
+route: $(BUILD)/detail_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # Refresh a stage's input sum only when the content of its inputs changes
 $(BUILD)/%.sum: FORCE
@@ -51,7 +55,7 @@ $(FLOW_NETLIST): $(BUILD)/synth.sum
 	$(SYNTH_COMMAND) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	@cat $(BUILD)/synth/unit_cells.rpt
 
-# Each stage reads the database of the one before
+# Each stage reads the database of the one before; a fourth argument gives another command
 define stage_rule
 $(BUILD)/$(1).sum: flow/$(1).tcl $(FLOW_COMMON) $(BUILD)/$(2).sum
 
@@ -60,7 +64,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum | $(3)
 	@rm -f $$@
 	@echo "make: $(1), log in $(BUILD)/logs/$(1).log"
 	@start=$$$$(date +%s); \
-	$(PNR_COMMAND) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; \
+	$(or $(4),$(PNR_COMMAND)) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; exit 1; }; \
 	grep '^flow:' $(BUILD)/logs/$(1).log; echo "make: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 	@test -f $$@
 endef
@@ -71,18 +75,51 @@ $(eval $(call stage_rule,pins,macros,$(BUILD)/macros.odb))
 $(eval $(call stage_rule,pdn,pins,$(BUILD)/pins.odb))
 $(eval $(call stage_rule,scan_swap,pdn,$(BUILD)/pdn.odb))
 $(eval $(call stage_rule,global_place,scan_swap,$(BUILD)/scan_swap.odb))
-$(eval $(call stage_rule,repair,global_place,$(BUILD)/global_place.odb))
+$(eval $(call stage_rule,scan_stitch,global_place,$(BUILD)/global_place.odb))
+$(eval $(call stage_rule,repair,scan_stitch,$(BUILD)/scan_stitch.odb))
 $(eval $(call stage_rule,detail_place,repair,$(BUILD)/repair.odb))
+$(eval $(call stage_rule,cts,detail_place,$(BUILD)/detail_place.odb,$(PNR_ROUTE_COMMAND)))
+$(eval $(call stage_rule,cts_repair,cts,$(BUILD)/cts.odb,$(PNR_ROUTE_COMMAND)))
+$(eval $(call stage_rule,global_route,cts_repair,$(BUILD)/cts_repair.odb,$(PNR_ROUTE_COMMAND)))
+$(eval $(call stage_rule,detail_route,global_route,$(BUILD)/global_route.odb,$(PNR_ROUTE_COMMAND)))
+$(eval $(call stage_rule,final,detail_route,$(BUILD)/detail_route.odb))
 
-$(BUILD)/detail_place.def: $(BUILD)/detail_place.odb
+$(BUILD)/detail_place.def $(BUILD)/final.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-# Layout picture of the placed design
+$(BUILD)/final.v: $(BUILD)/final.odb
+	@test -f $@
+
+# Chain order for the scan flush test
+$(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+	@test -f $@
+
+# Routed layout merged with the kit's cell and SRAM layouts
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
+	@echo "make: GDS merge, log in $(BUILD)/logs/gds.log"
+	@$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/final.def --top $(DESIGN) \
+	    --map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(KIT_GDS)) --output $@.new > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@mv $@.new $@ && tail -1 $(BUILD)/logs/gds.log
+
+# Layout pictures of the placed and the routed design
 picture: $(BUILD)/chios_ofdr.png
+pictures: $(BUILD)/chios_ofdr.png $(BUILD)/chios_ofdr_routed.png
 
 $(BUILD)/chios_ofdr.png: $(BUILD)/detail_place.def scripts/picture.tcl
 	@FLOW_DEF=$(BUILD)/detail_place.def FLOW_PICTURE=$@ $(VIEW_IMAGE_COMMAND) scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	@test -s $@ && echo "make: picture in $@"
+
+$(BUILD)/chios_ofdr_routed.png: $(BUILD)/final.def scripts/picture.tcl
+	@FLOW_DEF=$(BUILD)/final.def FLOW_PICTURE=$@ FLOW_ROUTED=1 $(VIEW_IMAGE_COMMAND) scripts/picture.tcl \
+	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
 	@test -s $@ && echo "make: picture in $@"
 
 # Floorplan and scan rules on the placed design

@@ -1,7 +1,7 @@
 # Timing repair
 
 source [file dirname [info script]]/session.tcl
-open_stage global_place
+open_stage scan_stitch
 estimate_parasitics -placement
 
 # Buffer the ports, then mend slew, capacitance and fanout

@@ -24,8 +24,17 @@ proc read_physical_libraries {} {
     }
 }
 
+# Stages after the tree set this before they open the design, so that the constraints count the port budgets from the
+# registers' mean clock arrival
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 
     # Free the scan enable, which the functional constraints hold at 0, so that repair buffers its fanout
     unset_case_analysis [get_ports $::scan_enable_port]
@@ -125,8 +134,13 @@ proc report_stage_area {stage} {
     set cell_area 0.0
     set macro_area 0.0
     set cells 0
+    set fill 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            incr fill
+            continue
+        }
         set area [expr {double([$master getWidth]) * [$master getHeight]}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
@@ -138,10 +152,83 @@ proc report_stage_area {stage} {
     set units [expr {double([$block getDbUnitsPerMicron])}]
     set summary [open $::report_dir/$stage.area.rpt w]
     puts $summary [format "cells %d" $cells]
+    puts $summary [format "fill_cells %d" $fill]
     puts $summary [format "cell_area_um2 %.0f" [expr {$cell_area / $units / $units}]]
     puts $summary [format "macro_area_um2 %.0f" [expr {$macro_area / $units / $units}]]
     puts $summary [format "core_area_um2 %.0f" [expr {$core_area / $units / $units}]]
     puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     close $summary
     puts "flow: $stage has $cells cells, [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]% of the core with macros"
+}
+
+# Mean late arrival of a clock's registers
+proc register_mean {clock} {
+    set gate_master [lindex $::clock_gates 0]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro] || [get_property [get_property $inst liberty_cell] name] eq $gate_master} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+# Late arrival at the slow corner of each register clock pin and SRAM clock pin, by clock
+proc clock_pin_arrivals {} {
+    set gate_master [lindex $::clock_gates 0]
+    set found {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach pin [all_registers -clock $name -clock_pins] {
+            set inst [$pin instance]
+            if {[get_property $inst is_macro] || [get_property [get_property $inst liberty_cell] name] eq $gate_master} continue
+            dict set found $name [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+    }
+    set ::sram_clock_pin_names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach name $::sram_clock_pins {
+            set pin [get_pins -quiet [$inst getName]/$name]
+            if {![llength $pin] || ![llength [get_property $pin clocks]]} continue
+            dict set found [get_name [lindex [get_property $pin clocks] 0]] [get_full_name $pin] [get_property $pin arrival_max_rise]
+            lappend ::sram_clock_pin_names [get_full_name $pin]
+        }
+    }
+    return $found
+}
+
+proc report_clock_tree {stage} {
+    set arrivals [clock_pin_arrivals]
+    set report [open $::report_dir/$stage.clock.rpt w]
+    puts $report [format "%-8s %8s %10s %10s %10s %10s" clock pins mean_ns min_ns max_ns skew_ns]
+    set all {}
+    dict for {clock pins} $arrivals {
+        set times [dict values $pins]
+        lappend all {*}$times
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set means($clock) $mean
+        puts $report [format "%-8s %8d %10.3f %10.3f %10.3f %10.3f" $clock [llength $times] $mean $low $high [expr {$high - $low}]]
+        puts [format "flow: %s clock %s, %d pins, insertion %.3f ns, skew %.3f ns" $stage $clock [llength $times] $high \
+            [expr {$high - $low}]]
+    }
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    puts $report [format "%-8s %8d %10s %10.3f %10.3f %10.3f" both [llength $all] - $low $high [expr {$high - $low}]]
+    puts [format "flow: %s both clocks, insertion %.3f ns, skew %.3f ns" $stage $high [expr {$high - $low}]]
+
+    # Lead of each SRAM clock pin on the registers of its clock
+    puts $report ""
+    puts $report [format "%-48s %10s %10s" sram_clock_pin arrival_ns lead_ns]
+    dict for {clock pins} $arrivals {
+        dict for {pin time} $pins {
+            if {$pin ni $::sram_clock_pin_names} continue
+            puts $report [format "%-48s %10.3f %10.3f" $pin $time [expr {$means($clock) - $time}]]
+        }
+    }
+    close $report
 }

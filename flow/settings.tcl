@@ -121,6 +121,35 @@ set scan_twins {
 # Scan: the clock gate and its test enable pin
 set clock_gates {sg13g2_slgcp_1 SCE}
 
+# Scan: chains by clock, stitched along bands of placement, with chain numbers in this order
+set scan_chains {clk 7 aclk 1}
+set scan_band_height 30.0
+set reset_synchronizers {u_core_reset_sync u_axi_reset_sync}
+set scan_out_buffer sg13g2_buf_2
+set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+set scan_enable_fanout 8
+
+# Clock tree: leaf clusters within the fanout limit, and SRAM clock pins taken from the tree ahead of the registers
+set cts_cluster_size 8
+set cts_max_skew 0.25
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_lead 0.25
+set sram_clock_lead_min 0.20
+set sram_clock_lead_max 0.29
+set sram_tap_buffer sg13g2_buf_4
+set sram_tap_delay 0.12
+set sram_tap_wire_delay 0.0003
+set sram_tap_reaches {400.0 800.0 1600.0}
+set sram_tap_tries 8
+set sram_trim_buffer sg13g2_buf_1
+set sram_trim_limit 4
+
+# Clock tree: trees delayed at their root to the first clock's mean arrival by buffers, while the gap passes half the
+# delay of one. Delay cells would match at the slow corner only, since they scale unlike the tree's buffers.
+set balanced_clocks {clk aclk}
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_step 0.04
+
 # Routing layers for signals and clocks
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
@@ -131,14 +160,24 @@ set layer_adjustments {
     Metal5 0.15
 }
 
+# Antenna repair after global routing
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 20
+
 # Global placement
 set place_density 0.68
 
 # Timing repair
 set setup_margin 0.05
+# Hold into the SRAMs, whose input hold reaches 1.04 ns at the slow corner, needs this margin after routing
+set hold_margin 0.1
 set repair_max_utilization 80
 set slew_margin 10
 set cap_margin 10
+
+# Fill and extraction
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Checks on the placed design
 set utilization_max 70.0

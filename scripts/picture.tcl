@@ -10,9 +10,13 @@ foreach lef $macro_lefs {
 }
 read_def $::env(FLOW_DEF)
 
-# Hide the supply nets and names, so that macros and cells show
+# Hide the supply nets and names, so that macros and cells show, and on a routed layout the fill cells too
 set options {}
-foreach control {Nets/Power Nets/Ground Misc/Instances/Names} {
+set hidden {Nets/Power Nets/Ground Misc/Instances/Names}
+if {[info exists ::env(FLOW_ROUTED)]} {
+    lappend hidden {Instances/Physical/Fill cell}
+}
+foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 

@@ -1,0 +1,28 @@
+# Fill, final database and sign-off timing
+
+source [file dirname [info script]]/session.tcl
+set ::clock_tree_built 1
+open_stage detail_route
+
+# Fill the rows with plain filler cells, since decap cells break the kit's rule M1.b
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# Write the database, the DEF and the netlist before extraction
+save_stage final 1
+write_verilog $build_dir/final.v
+puts "flow: wrote $build_dir/final.v"
+
+# Time both corners on extracted wires, from one extraction read for each corner
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_clock_tree final
+report_stage_timing final
+report_checks -path_delay min -corner fast -group_path_count $report_path_count -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 3 > $report_dir/final.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.rpt
+report_stage_area final
