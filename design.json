@@ -78,6 +78,7 @@
       "+test=clamps",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=restarts",
       "+test=axi"
     ]
   },

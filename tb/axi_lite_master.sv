@@ -39,6 +39,8 @@ module axi_lite_master (
   bit read_pending = 0;
   int reset_edges = 0;
   int release_edges = 100;
+  bit write_busy = 0;
+  bit read_busy = 0;
 
   logic        held_bvalid = 0;
   logic        held_bready = 0;
@@ -60,6 +62,18 @@ module axi_lite_master (
     rready = 1;
   end
 
+  // Scramble the address and data pins whenever no transfer drives them, so that a slave that takes them
+  // in any cycle but the handshake gets a wrong value.
+  always @(negedge clk) begin
+    if (!write_busy && !awvalid) begin
+      awaddr = 12'($urandom);
+      wdata = $urandom;
+      wstrb = 4'($urandom);
+    end
+    if (!read_busy && !arvalid)
+      araddr = 12'($urandom);
+  end
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 40)
@@ -74,6 +88,7 @@ module axi_lite_master (
     accepted = 0;
     answered = 0;
     response = 2'b11;
+    write_busy = 1;
     if (!at_once)
       @(negedge clk);
     awaddr = address;
@@ -95,11 +110,19 @@ module axi_lite_master (
     @(negedge clk);
     awvalid = 1'b0;
     wvalid = 1'b0;
-    if (!accepted)
+
+    // move every pin away from the value just offered
+    awaddr = address ^ 12'hFFC;
+    wdata = ~data;
+    wstrb = ~strobe;
+    if (!accepted) begin
+      write_busy = 0;
       return;
+    end
     waited = 0;
     forever begin
       @(posedge aclk);
+      write_busy = 0;
       waited++;
       if (bvalid && bready) begin
         answered = 1;
@@ -120,6 +143,7 @@ module axi_lite_master (
     answered = 0;
     response = 2'b11;
     data = 0;
+    read_busy = 1;
     if (!at_once)
       @(negedge clk);
     araddr = address;
@@ -137,11 +161,15 @@ module axi_lite_master (
     end
     @(negedge clk);
     arvalid = 1'b0;
-    if (!accepted)
+    araddr = address ^ 12'hFFC;
+    if (!accepted) begin
+      read_busy = 0;
       return;
+    end
     waited = 0;
     forever begin
       @(posedge aclk);
+      read_busy = 0;
       waited++;
       if (rvalid && rready) begin
         answered = 1;

@@ -733,6 +733,39 @@ module tb_chios_ofdr;
     check_flags(4, 0);
   endtask
 
+  // sweeps that end mid-block, each followed by one with an early sync
+  task automatic test_restarts();
+    load_case("restarts");
+    power_on();
+    load_window(entry(0, F_WINDOW));
+
+    // sweep_active falls mid-block
+    configure(0);
+    run_sweep(0);
+
+    // early sync, with new offsets and gains
+    configure(1);
+    run_sweep(1);
+
+    // enable cleared mid-block
+    configure(2);
+    begin_sweep(2);
+    fork
+      play_sweep(2);
+      begin
+        u_player.wait_position(entry(2, F_EVENT) - 6);
+        reg_write(ADDR_CTRL, 32'd0);
+        $display("%s: enable cleared at %0.1f ns", test_name, $realtime);
+      end
+    join
+    finish_sweep(2, 0);
+    check_flags(2, 0);
+
+    // early sync once more, after the enable was cleared
+    configure(3);
+    run_sweep(3);
+  endtask
+
   // resets
 
   task automatic check_core_reset_answers();
@@ -1004,6 +1037,44 @@ module tb_chios_ofdr;
     expect_read(address, new_value, 32'hFFFF_FFFF, OKAY, {what, ", after"});
   endtask
 
+  // write one window word and read the next, the second taken lag cycles after the first
+  task automatic overlapped(input logic [11:0] word, input int lag, input bit write_first);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] other_value;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    string what;
+    string first;
+    string second;
+    first = write_first ? "write" : "read";
+    second = write_first ? "read" : "write";
+    old_value = 32'h6100_0000 | (32'(lag) << 16) | 32'(word);
+    new_value = 32'h9E00_0000 | (32'(lag) << 16) | 32'(word);
+    other_value = 32'h3C00_0000 | (32'(lag) << 16) | 32'(word + 1);
+    what = $sformatf("window %s taken %0d cycles ahead of a %s", first, lag, second);
+    expect_write(ADDR_WINDOW + 4 * word, old_value, 4'hF, OKAY, "setup");
+    expect_write(ADDR_WINDOW + 4 * (word + 1), other_value, 4'hF, OKAY, "setup");
+    fork
+      begin
+        if (!write_first)
+          repeat (lag) @(posedge aclk);
+        u_axi.write(ADDR_WINDOW + 4 * word, new_value, 4'hF, write_response);
+      end
+      begin
+        if (write_first)
+          repeat (lag) @(posedge aclk);
+        u_axi.read(ADDR_WINDOW + 4 * (word + 1), value, read_response);
+      end
+    join
+    if (write_response !== OKAY)
+      fail($sformatf("%s: write answered %b", what, write_response));
+    if (read_response !== OKAY || value !== other_value)
+      fail($sformatf("%s: read answered %b with %h, expected %h", what, read_response, value, other_value));
+    expect_read(ADDR_WINDOW + 4 * word, new_value, 32'hFFFF_FFFF, OKAY, {what, ", written word"});
+  endtask
+
   task automatic test_axi();
     logic [11:0] address;
     logic [31:0] masks [2:9];
@@ -1109,6 +1180,13 @@ module tb_chios_ofdr;
     expect_write(ADDR_WINDOW + 12'h00C, 32'h0F0F_0F0F, 4'hF, OKAY, "window setup");
     same_cycle(ADDR_WINDOW + 12'h00C, 32'h1111_2222, 32'h3333_4444, "window word");
 
+    // window accesses taken while another is carried out
+    for (int lag = 1; lag <= 4; lag++) begin
+      overlapped(12'(40 + 4 * lag), lag, 1);
+      overlapped(12'(42 + 4 * lag), lag, 0);
+    end
+    $display("%s: overlapping window accesses checked", test_name);
+
     // a second write waits for the first response
     u_axi.hold_bready = 1;
     u_axi.write_timed(ADDR_INIT_INC, 32'hCAFE_0001, 4'hF, 20, 0, response, accepted, answered);
@@ -1192,6 +1270,10 @@ module tb_chios_ofdr;
       "resets": begin
         start_watchdog(150000);
         test_resets();
+      end
+      "restarts": begin
+        start_watchdog(80000);
+        test_restarts();
       end
       "axi": begin
         start_watchdog(60000);

@@ -388,6 +388,55 @@ def case_resets(rng):
     return case
 
 
+def end_at_strobe(cfg, signals, strobes):
+    """The same sweep, with sweep_active falling right after strobe number strobes - 1."""
+    full = run_model(cfg, signals)
+    return truncate(signals, full.strobes[strobes - 1].n)
+
+
+def case_restarts(rng):
+    case = Case("restarts")
+    hann = case.window(model.hann_window())
+    increment = 1 / 40
+    step = int(1.4 * increment * TURN)
+
+    # end mid-block in both engines, 132 folds into A's block and 388 into B's
+    signals = segment(rng, 3400, increment, variation=0.1, step=step)
+    cfg = tracking_config(signals["delta"][LEAD], step=step)
+    signals = end_at_strobe(replace(cfg, window=case.windows[hann]), signals, 2180)
+    result = case.sweep(cfg, signals, hann, note="ends mid-block")
+    assert result.T == 2180 and len(result.frames) == 5
+
+    # sync 12 samples after the rise, with new offsets and gains
+    offset = (180, -120)
+    gain = (1.05, 0.95)
+    signals = segment(rng, 2600, increment, variation=-0.1, aux_offset=offset, aux_gain=gain, step=step,
+                      syncs=(12,), active_cycles=12 + 2600, bins=(45.0, 150.0))
+    cfg = tracking_config(signals["delta"][LEAD], aux_offset=offset, aux_gain=gain, step=step)
+    signals = end_at_strobe(replace(cfg, window=case.windows[hann]), signals, 1700)
+    result = case.sweep(cfg, signals, hann, note="sync 12 after the rise")
+    assert result.sync == LEAD + 12 and result.T == 1700 and len(result.frames) == 3
+
+    # clear the enable bit mid-block, and let sweep_active fall soon after
+    offset = (-150, 90)
+    signals = segment(rng, 3600, increment, aux_offset=offset, step=step, bins=(30.0, 99.0))
+    cfg = tracking_config(signals["delta"][LEAD], aux_offset=offset, step=step)
+    result, cut, strobes = cut_sweep(replace(cfg, window=case.windows[hann]), signals, 2430)
+    signals = truncate(signals, cut + 2 * CUT_MARGIN)
+    case.sweep(cfg, signals, hann, result=result, strobe_range=strobes, event=cut, note=f"enable cleared at {cut}")
+    assert len(result.frames) == 6
+
+    # sync 12 samples after the rise again
+    offset = (220, 140)
+    gain = (0.9, 1.1)
+    signals = segment(rng, 2700, increment, variation=0.15, aux_offset=offset, aux_gain=gain, step=step,
+                      syncs=(12,), active_cycles=12 + 2700, bins=(70.0, 11.0))
+    cfg = tracking_config(signals["delta"][LEAD], aux_offset=offset, aux_gain=gain, kp=3, ki=7, step=step)
+    result = case.sweep(cfg, signals, hann, note="sync 12 after the rise")
+    assert result.sync == LEAD + 12 and len(result.frames) >= 3
+    return case
+
+
 CASES = {
     "sustained": case_sustained,
     "sweeps": case_sweeps,
@@ -395,6 +444,7 @@ CASES = {
     "window": case_window,
     "clamps": case_clamps,
     "resets": case_resets,
+    "restarts": case_restarts,
 }
 
 
