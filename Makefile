@@ -26,7 +26,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -136,3 +136,7 @@ check-floorplan-bad: $(BUILD)/detail_place.def
 
 clean:
 	rm -rf $(BUILD)
+
+# Continuous integration: the test command of the README
+ci:
+	bash tests/ci.sh

@@ -45,8 +45,9 @@ done
 # Sign-off of the sources and the bench
 check signoff-function signoff_verdict build/ci/function.log --only lock,design,bench,mutants --out build/signoff/ci_function
 
-# Flow at full size, and the checks on its result
-check flow make THREADS="$threads" place
+# Flow at full size through detailed routing, and the checks on its result
+check flow make THREADS="$threads" final
+check flow-gate python3 tests/flow_gate.py build/chios_ofdr
 check floorplan-rules make check-floorplan
 check floorplan-rules-bad make check-floorplan-bad
 check signoff-early signoff_verdict build/ci/early.log --early build/chios_ofdr/detail_place.def --out build/signoff/ci_early
