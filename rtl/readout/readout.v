@@ -204,8 +204,16 @@ module readout (
     always @(posedge clk) begin
         if (pop) begin
             dma_data <= queue[read_pointer][63:0];
-            dma_last <= queue[read_pointer][64];
             dma_frame <= queue[read_pointer][76:65];
+        end
+    end
+
+    // Reset the last flag, a control output that must be known before the first beat
+    always @(posedge clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            dma_last <= 1'b0;
+        end else if (pop) begin
+            dma_last <= queue[read_pointer][64];
         end
     end
 
