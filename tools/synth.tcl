@@ -50,8 +50,10 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 
-synthesize
+# Keep the inner stages and the gating hints for the equivalence check
+synthesize -stages $out_dir/hints
 write_netlist -flat -paths $netlist
+write_hints $out_dir/hints
 
 # Report the result
 report_results > $out_dir/results.rpt

@@ -1,0 +1,193 @@
+# Project checks
+
+CHECKS := build/checks
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM_MODELS = $(foreach master,$(SRAM_MASTERS),$(CHECK_KIT)/sg13g2_sram/verilog/$(master).v) \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Take the routed netlist once it exists, else write one from the placed database
+CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(CHECKS)/netlist/detail_place.v)
+
+.PHONY: checks checks-bad eqcheck eqcheck-bad reset-check reset-check-bad scan-flush scan-flush-bad \
+    clock-report clock-report-bad
+
+checks: eqcheck reset-check scan-flush clock-report
+checks-bad: eqcheck-bad reset-check-bad scan-flush-bad clock-report-bad
+
+$(CHECKS)/netlist/detail_place.v: $(BUILD)/detail_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_COMMAND) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
+	@echo "checks: wrote $@"
+
+# Equivalence
+# The netlist after layout is proved against the synthesized netlist register by register, and that one against
+# the RTL with the stages of synthesis as hints. A direct proof of the layout against the RTL did not end in 40 minutes,
+# because repair and the tree rebuild the logic that the hints describe.
+EQ_DIR = $(CHECKS)/eqcheck
+EQ_HINTS ?= $(BUILD)/synth/hints
+EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define eqcheck_job
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" tools/eqcheck/$(2).yaml > $(1)/job.yaml
+endef
+
+define eqcheck_run
+	@echo "checks: eqcheck $(2), log in $(1)/run.log"
+	@cd "$$(realpath $(1))" && start=$$(date +%s) && \
+	{ timeout 3600 eqcheck --config job.yaml > run.log 2>&1; code=$$?; } ; \
+	grep -h 'Verdict:' run.log | tail -1 | sed "s/^.*Verdict:/eqcheck:/"; \
+	echo "checks: eqcheck $(2) took $$(( $$(date +%s) - start )) s, exit $$code"; \
+	test $$code -eq 0
+endef
+
+eqcheck: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eqcheck/layout.yaml
+	@test -f $(EQ_HINTS)/hints.lec || { echo "checks: no hints in $(EQ_HINTS), synthesize again"; exit 1; }
+	$(call eqcheck_job,$(EQ_DIR)/reference,reference)
+	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
+	    --findings $(EQ_DIR)/reference/in/reference.findings -o $(EQ_DIR)/reference/in/reference.v $(RTL_FILES) \
+	    > $(EQ_DIR)/reference/ref.log 2>&1 || { tail -20 $(EQ_DIR)/reference/ref.log; exit 1; }
+	@python3 scripts/remove_ports.py $(FLOW_NETLIST) $(EQ_DIR)/reference/in/netlist.v --top $(DESIGN) --port scan_out
+	@cp -r $(EQ_HINTS) $(EQ_DIR)/reference/in/hints
+	$(call eqcheck_run,$(EQ_DIR)/reference,RTL against the synthesized netlist)
+	$(call eqcheck_job,$(EQ_DIR)/layout,layout)
+	@cp $(EQ_DIR)/reference/in/netlist.v $(EQ_DIR)/layout/in/synthesized.v
+	@python3 scripts/remove_ports.py $(CHECK_NETLIST) $(EQ_DIR)/layout/in/netlist.v --top $(DESIGN) --port scan_out
+	$(call eqcheck_run,$(EQ_DIR)/layout,synthesized netlist against $(CHECK_NETLIST))
+
+# Both jobs must find a flip-flop whose reset is cut
+eqcheck-bad: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eqcheck/layout.yaml
+	@test -f $(EQ_HINTS)/hints.lec || { echo "checks: no hints in $(EQ_HINTS), synthesize again"; exit 1; }
+	$(call eqcheck_job,$(EQ_DIR)/reference_bad,reference)
+	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
+	    -o $(EQ_DIR)/reference_bad/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference_bad/ref.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/reference_bad/ref.log; exit 1; }
+	@python3 scripts/cut_reset.py $(BUILD)/synth.v $(EQ_DIR)/reference_bad/cut.v --port dma_valid
+	@python3 scripts/remove_ports.py $(EQ_DIR)/reference_bad/cut.v $(EQ_DIR)/reference_bad/in/netlist.v \
+	    --top $(DESIGN) --port scan_out
+	@cp -r $(EQ_HINTS) $(EQ_DIR)/reference_bad/in/hints
+	$(call eqcheck_job,$(EQ_DIR)/layout_bad,layout)
+	@python3 scripts/remove_ports.py $(BUILD)/synth.v $(EQ_DIR)/layout_bad/in/synthesized.v --top $(DESIGN) --port scan_out
+	@python3 scripts/cut_reset.py $(CHECK_NETLIST) $(EQ_DIR)/layout_bad/cut.v --port dma_valid
+	@python3 scripts/remove_ports.py $(EQ_DIR)/layout_bad/cut.v $(EQ_DIR)/layout_bad/in/netlist.v --top $(DESIGN) --port scan_out
+	@for job in reference_bad layout_bad; do \
+	    if $(CHECK_MAKE) eqcheck-run EQ_RUN=$(EQ_DIR)/$$job; then \
+	        echo "checks: eqcheck passed a netlist with a cut reset ($$job)"; exit 1; fi; \
+	    grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQ_DIR)/$$job/run.log \
+	        || { echo "checks: eqcheck found no difference ($$job)"; exit 1; }; \
+	done
+	@echo "checks: eqcheck failed both netlists with a cut reset, as it must"
+
+.PHONY: eqcheck-run
+eqcheck-run:
+	$(call eqcheck_run,$(EQ_RUN),$(notdir $(EQ_RUN)))
+
+# Four-state reset check
+RESET_DIR = $(CHECKS)/reset_check
+RESET_TB = tests/reset_check/tb_reset_check.sv
+
+define reset_run
+	@mkdir -p $(RESET_DIR)
+	@echo "checks: reset check of $(1), log in $(RESET_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	timeout 900 poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top tb_reset_check $(2) \
+	    $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(RESET_TB) > $(RESET_DIR)/$(1).log 2>&1; code=$$?; \
+	grep -e '^reset check:' -e '^ERROR' $(RESET_DIR)/$(1).log; \
+	echo "checks: reset check of $(1) took $$(( $$(date +%s) - start )) s, exit $$code"; \
+	test $$code -eq 0 && grep -q '^reset check: [0-9]* passed, 0 failed' $(RESET_DIR)/$(1).log
+endef
+
+reset-check: $(BUILD)/synth.v $(RESET_TB)
+	@failed=0; \
+	$(CHECK_MAKE) reset-run RESET_NAME=rtl RESET_SOURCES="$(RTL_FILES)" || failed=1; \
+	$(CHECK_MAKE) reset-run RESET_NAME=synthesized RESET_SOURCES=$(FLOW_NETLIST) || failed=1; \
+	test $$failed -eq 0
+
+# Cut the reset of the dma_valid flip-flop, which holds its value while dma_ready is low
+reset-check-bad: $(BUILD)/synth.v $(RESET_TB)
+	@mkdir -p $(RESET_DIR)
+	@python3 scripts/cut_reset.py $(FLOW_NETLIST) $(RESET_DIR)/cut.v --port dma_valid
+	@if $(CHECK_MAKE) reset-run RESET_NAME=cut RESET_SOURCES=$(RESET_DIR)/cut.v; then \
+	    echo "checks: the reset check passed a netlist with a cut reset"; exit 1; fi
+	@grep -q '^reset check: dma_valid is' $(RESET_DIR)/cut.log || { echo "checks: the cut reset was not seen"; exit 1; }
+	@echo "checks: the reset check failed the netlist with a cut reset, as it must"
+
+.PHONY: reset-run
+reset-run:
+	$(call reset_run,$(RESET_NAME),$(RESET_SOURCES))
+
+# Scan flush
+SCAN_DIR = $(CHECKS)/scan_flush
+SCAN_TB = tests/scan_flush/tb_scan_flush.sv tests/scan_flush/sg13g2_slgcp_1.v
+SCAN_CHAINS = $(BUILD)/scan_chains.txt
+
+# Simulate the cells from their Liberty functions, whose flip-flops load on the clock edge, because the kit's models
+# let bits run through behind a clock tree without delays
+$(SCAN_DIR)/cells.v:
+	@mkdir -p $(@D)
+	@gatesyn models --lib $(firstword $(SLOW_LIBS)) -o $@ > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; exit 1; }
+
+define scan_run
+	@python3 scripts/scan_lengths.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1).f --netlist $(2) --chain-count 8
+	@echo "checks: scan flush of $(2), log in $(SCAN_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	timeout 900 poppy sim -DFUNCTIONAL --threads $(THREADS) --top tb_scan_flush -f $(SCAN_DIR)/$(1).f $(2) \
+	    $(SCAN_DIR)/cells.v $(CHECK_SRAM_MODELS) $(SCAN_TB) > $(SCAN_DIR)/$(1).log 2>&1; code=$$?; \
+	grep -e '^scan flush: .*chain' -e 'passed,' -e '^ERROR' $(SCAN_DIR)/$(1).log; \
+	echo "checks: scan flush took $$(( $$(date +%s) - start )) s, exit $$code"; \
+	test $$code -eq 0 && grep -q '^scan flush: [0-9]* passed, 0 failed' $(SCAN_DIR)/$(1).log
+endef
+
+scan-flush: $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v $(SCAN_TB)
+	$(call scan_run,netlist,$(CHECK_NETLIST))
+
+# Tie one scan input in the middle of chain 3 low
+scan-flush-bad: $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/cells.v $(SCAN_TB)
+	@python3 scripts/cut_scan.py $(CHECK_NETLIST) $(SCAN_DIR)/cut.v --chains $(SCAN_CHAINS) --chain 3 --position 1000
+	@if $(CHECK_MAKE) scan-run SCAN_NAME=cut SCAN_NETLIST=$(SCAN_DIR)/cut.v; then \
+	    echo "checks: the scan flush passed a broken chain"; exit 1; fi
+	@grep -q 'chain 3 of [0-9]* flops failed' $(SCAN_DIR)/cut.log || { echo "checks: the broken chain was not seen"; exit 1; }
+	@echo "checks: the scan flush failed the broken chain, as it must"
+
+.PHONY: scan-run
+scan-run:
+	$(call scan_run,$(SCAN_NAME),$(SCAN_NETLIST))
+
+# Clock report at both corners, on the routed database with its extraction
+CLOCK_DIR = $(CHECKS)/clock_report
+CLOCK_DB ?= $(if $(wildcard $(BUILD)/final.odb),$(BUILD)/final.odb,$(BUILD)/detail_place.odb)
+CLOCK_SPEF ?= $(if $(wildcard $(BUILD)/final.spef),$(BUILD)/final.spef)
+
+define clock_run
+	@mkdir -p $(CLOCK_DIR)
+	@echo "checks: clock report of $(2) at the $(1) corner, log in $(CLOCK_DIR)/$(3)_$(1).log"
+	@CLOCK_CORNER=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(4) CLOCK_SDC=$(SDC) $(PNR_COMMAND) scripts/clock_report.tcl \
+	    > $(CLOCK_DIR)/$(3)_$(1).log 2>&1; code=$$?; \
+	grep '^clock report:' $(CLOCK_DIR)/$(3)_$(1).log; \
+	test $$code -eq 0 && grep -q '^clock report: [0-9]* passed, 0 failed' $(CLOCK_DIR)/$(3)_$(1).log
+endef
+
+clock-report: $(CLOCK_DB) scripts/clock_report.tcl
+	@failed=0; \
+	$(CHECK_MAKE) clock-run CLOCK_RUN_CORNER=slow CLOCK_RUN_NAME=layout || failed=1; \
+	$(CHECK_MAKE) clock-run CLOCK_RUN_CORNER=fast CLOCK_RUN_NAME=layout || failed=1; \
+	test $$failed -eq 0
+
+# The placed database has ideal clocks and no extraction, so the report must fail on it
+clock-report-bad: $(BUILD)/detail_place.odb scripts/clock_report.tcl
+	@if $(CHECK_MAKE) clock-run CLOCK_RUN_CORNER=slow CLOCK_RUN_NAME=placed \
+	    CLOCK_DB=$(BUILD)/detail_place.odb CLOCK_SPEF=; then \
+	    echo "checks: the clock report passed a design without a tree"; exit 1; fi
+	@grep -q 'no clock tree is built for clk' $(CLOCK_DIR)/placed_slow.log || { echo "checks: the missing tree was not seen"; exit 1; }
+	@echo "checks: the clock report failed the design without a tree, as it must"
+
+.PHONY: clock-run
+clock-run:
+	$(call clock_run,$(CLOCK_RUN_CORNER),$(CLOCK_DB),$(CLOCK_RUN_NAME),$(CLOCK_SPEF))
