@@ -6,6 +6,7 @@ FILE_LIST ?= rtl/files.f
 SDC ?= constraints/func.sdc
 
 include tools/tools.mk
+include tools/checks.mk
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

@@ -61,3 +61,14 @@ reason = "the flow swaps every flip-flop for its scan twin after the floorplan a
 # Power on the sustained run
 [power]
 workload = "test=sustained"
+
+# Port bits that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and window word is 32 bits wide and word aligned, so address bits 1:0 are ignored as the interface states"

@@ -51,7 +51,10 @@ check flow-gate python3 tests/flow_gate.py build/chios_ofdr
 check floorplan-rules make check-floorplan
 check floorplan-rules-bad make check-floorplan-bad
 check signoff-early signoff_verdict build/ci/early.log --early build/chios_ofdr/detail_place.def --out build/signoff/ci_early
-check equivalence make eqcheck
+check equivalence make THREADS="$threads" eqcheck
+check reset-check make reset-check
+check scan-flush make scan-flush
+check clock-report make clock-report
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

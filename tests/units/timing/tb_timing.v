@@ -84,6 +84,7 @@ module tb_timing;
         .adc_q            (adc_q),
         .start_now        (start_now),
         .track_start      (track_start),
+        .track_sync       (track_sync),
         .track_active     (track_active),
         .cfg_offset_i     (cfg_offset_i),
         .cfg_offset_q     (cfg_offset_q),
@@ -102,7 +103,6 @@ module tb_timing;
     timing_unit u_timing (
         .clk              (clk),
         .core_reset_n     (core_reset_n),
-        .track_sync       (track_sync),
         .increment        (increment),
         .increment_sync   (increment_sync),
         .increment_active (increment_active),
