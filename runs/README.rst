@@ -37,3 +37,33 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - not routed
      - 2.29
      - ``first_placement.rst``
+   * - first route
+     - 3efbe73
+     - GDS
+     - +0.164 (extracted)
+     - 0.000
+     - +0.004 (fast)
+     - 0
+     - 0 router
+     - 2.36
+     - ``first_route.rst``
+   * - route after the dma_last reset
+     - 9ed1987
+     - GDS
+     - +0.252 (extracted)
+     - 0.000
+     - +0.053 (fast)
+     - 0
+     - 0 router
+     - 2.37
+     - ``first_route.rst``
+   * - first whole sign-off
+     - cce7b27
+     - sign-off
+     - +0.328
+     - 0
+     - +0.0023
+     - 0
+     - see record
+     - 2.36
+     - ``first_signoff.rst``
