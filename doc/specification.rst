@@ -378,7 +378,7 @@ The outline is a 3:2 rectangle at 62% utilization, cells and macros over the cor
      - 2
      - 0.300
 
-With about 2.6 mm2 of cells after the clock tree and repair, the core is (2.6 + 1.04) / 0.62 = 5.9 mm2, about 2,970 by 1,980 um, under the 7 mm2 limit. Until RTL freeze the trial outline is 3,000 by 2,000 um. The outline is fixed at freeze from the measured cell area.
+The outline is fixed at RTL freeze from the measured cell area. The routed design on the trial outline of 3,000 by 2,000 um had 2.37 mm2 of cells after the clock tree and repair (commit 9ed1987), so the core is (2.37 + 1.036) / 0.62 = 5.49 mm2. A 3:2 core of that area is 2,870 by 1,913 um. With the 20 um margin on each side for the grid, the die is 2,910 by 1,940 um (5.65 mm2, under the 7 mm2 limit), and its core of 2,870 by 1,900 um still holds the 2,310 um rows of feedback buffers that start near x of 250 um. On this outline the routed design fills 62.7% of the core.
 
 Data flows from west to east. Every macro has its pins on its bottom edge in Metal2. Macros on the north side are placed R0, with their pins facing south, and those on the south side MX, with their pins facing north. None is rotated.
 

@@ -32,7 +32,7 @@ set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
 
 # Floorplan: a 3:2 die, fixed at RTL freeze from measured area
-set die_width 3000.0
+set die_width 2910.0
 set die_height [expr {$die_width * 2.0 / 3.0}]
 set core_margin 20.0
 set site CoreSite

@@ -67,3 +67,13 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - see record
      - 2.36
      - ``first_signoff.rst``
+   * - frozen outline
+     - outline change
+     - GDS
+     - +0.164 (extracted)
+     - 0.000
+     - +0.049 (fast)
+     - 0
+     - 0 router
+     - 2.37
+     - ``first_route.rst``

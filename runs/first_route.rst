@@ -65,4 +65,6 @@ Three causes decided the runs. First, scan_en left placement as a chain of 2,992
 
 After the reset of ``dma_last`` (commit 9ed1987) the flow was run again from synthesis: 149,040 synthesized cells, 162,799 placed, setup +0.252 ns, fast-corner hold +0.053 ns, 0 router violations, insertion delay 2.02 ns and skew 0.44 ns over both clocks at the slow corner by the project's clock report. That report also shows the SRAM clock pins leading the mean register arrival by 0.185 to 0.290 ns at the slow corner, and by 0.091 to 0.129 ns at the fast corner.
 
+On the outline proposed for RTL freeze, 2,910 by 1,940 um, the same flow gave 163,129 cells at 62.7% of the core, setup +0.164 ns, fast-corner hold +0.049 ns, no overflow and 0 router violations, and the floorplan check passed 33 of 33 rules with 61.5% after placement.
+
 Not done in these runs: hold repair on extracted parasitics, protection diodes at the SRAM pins, and IR drop fed at the SoC's straps.

@@ -43,7 +43,8 @@ for unit in tests/units/*/run.sh; do
 done
 
 # Sign-off of the sources and the bench
-check signoff-function signoff_verdict build/ci/function.log --only lock,design,bench,mutants --out build/signoff/ci_function
+rm -rf build/signoff/ci_function build/signoff/ci_early
+check signoff-function signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Flow at full size through detailed routing, and the checks on its result
 check flow make THREADS="$threads" final
