@@ -68,7 +68,7 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 2.36
      - ``first_signoff.rst``
    * - frozen outline
-     - outline change
+     - b533d79
      - GDS
      - +0.164 (extracted)
      - 0.000
