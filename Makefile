@@ -27,7 +27,8 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad clean FORCE
+.PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad idle-power \
+	idle-power-cases clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -134,6 +135,20 @@ check-floorplan-bad: $(BUILD)/detail_place.def
 	@if FLOW_DEF=$(BUILD)/bad_floorplan.def $(VIEW_COMMAND) scripts/check_floorplan.tcl; then \
 	    echo "make: the floorplan check passed a bad layout"; exit 1; \
 	else echo "make: the floorplan check failed the bad layout, as it must"; fi
+
+# Idle-power ratio: the sign-off power check on the idle and the sustained run of the final layout
+POWER_RUNS = build/signoff/power_idle build/signoff/power_sustained
+
+idle-power: $(BUILD)/final.gds
+	signoff run signoff/chios_ofdr.toml --only power -D workload=idle -D from=idle_start_ns -D to=idle_end_ns \
+	    --out build/signoff/power_idle > $(BUILD)/logs/power_idle.log 2>&1 || { tail -20 $(BUILD)/logs/power_idle.log; exit 1; }
+	signoff run signoff/chios_ofdr.toml --only power --out build/signoff/power_sustained \
+	    > $(BUILD)/logs/power_sustained.log 2>&1 || { tail -20 $(BUILD)/logs/power_sustained.log; exit 1; }
+	python3 scripts/idle_power.py build/signoff/power_idle/report.json build/signoff/power_sustained/report.json
+
+# The ratio script must pass a good pair and fail every bad report
+idle-power-cases:
+	bash tests/idle_power_cases.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -3,6 +3,12 @@
 include = "signoff/chios_ofdr.limits.toml"
 design = "design.json"
 
+# Power workload, with the window of its steady part
+[vars]
+workload = "sustained"
+from = "load_start_ns"
+to = "load_end_ns"
+
 # The clocks come from the SoC aligned at the pins, 2:1, and the SDC times paths between them as synchronous
 related_clocks = [["clk", "aclk"]]
 
@@ -58,9 +64,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains after placement"
 
-# Power on the sustained run
+# Power on the sustained run from the sweep's first strobe to its last sample
 [power]
-workload = "test=sustained"
+workload = "test=$workload"
+from_ns = "$from"
+to_ns = "$to"
 
 # Port bits that the interface fixes
 [[allow]]

@@ -56,6 +56,7 @@ check equivalence make THREADS="$threads" eqcheck
 check reset-check make reset-check
 check scan-flush make scan-flush
 check clock-report make clock-report
+check idle-power-cases make idle-power-cases
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
