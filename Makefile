@@ -28,7 +28,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad idle-power \
-	idle-power-cases clean FORCE
+	idle-power-cases views check-views check-views-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -89,7 +89,7 @@ $(eval $(call stage_rule,final,detail_route,$(BUILD)/detail_route.odb))
 $(BUILD)/detail_place.def $(BUILD)/final.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-$(BUILD)/final.v: $(BUILD)/final.odb
+$(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 	@test -f $@
 
 # Chain order for the scan flush test
@@ -109,6 +109,50 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 	    $(addprefix --gds ,$(KIT_GDS)) --output $@.new > $(BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	@mv $@.new $@ && tail -1 $(BUILD)/logs/gds.log
+
+# Hand-off views of the routed block
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+
+views: $(VIEW_FILES)
+
+# One session a corner; the slow one also writes the abstract and the constraints
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.gds flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(BUILD)/logs
+	@echo "make: $* views, log in $(BUILD)/logs/views_$*.log"
+	@start=$$(date +%s); \
+	FLOW_VIEW_CORNER=$* $(PNR_COMMAND) flow/views.tcl > $(BUILD)/logs/views_$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/logs/views_$*.log; exit 1; }; \
+	grep '^flow:' $(BUILD)/logs/views_$*.log; echo "make: $* views took $$(( $$(date +%s) - start )) s"
+	@test -s $@
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_slow.lib
+	@test -s $@
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+	@mkdir -p $(@D)
+	@cp $< $@.new && mv $@.new $@ && echo "make: copied $< to $@"
+
+# Views against the routed design's outline and ports
+check-views: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
+	python3 scripts/check_views.py $(VIEWS) --def $(BUILD)/final.def --top $(DESIGN)
+
+# The same check must fail on views with a pin left out of the abstract and the slow model copied as the fast one
+VIEWS_BAD := build/views/bad
+
+check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@for view in .gds .v .spef .sdc _slow.lib; do ln -s $(abspath $(VIEWS))/$(DESIGN)$$view $(VIEWS_BAD)/; done
+	@cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS_BAD)/$(DESIGN)_fast.lib
+	@sed -e '/^ *PIN dma_valid$$/,/^ *END dma_valid$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
+	@if python3 scripts/check_views.py $(VIEWS_BAD) --def $(BUILD)/final.def --top $(DESIGN) \
+	    > $(VIEWS_BAD)/check.log 2>&1; then \
+	    cat $(VIEWS_BAD)/check.log; echo "make: the views check passed bad views"; exit 1; fi
+	@grep 'FAIL' $(VIEWS_BAD)/check.log
+	@grep -q 'FAIL.*abstract has no pin dma_valid' $(VIEWS_BAD)/check.log \
+	    && grep -q 'FAIL.*same clk to dma_valid' $(VIEWS_BAD)/check.log \
+	    || { echo "make: the views check missed a fault of the bad views"; exit 1; }
+	@echo "make: the views check failed the bad views, as it must"
 
 # Layout pictures of the placed and the routed design
 picture: $(BUILD)/chios_ofdr.png
