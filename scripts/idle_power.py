@@ -4,7 +4,7 @@ import json
 import sys
 
 LIMIT = 0.15
-SAME_INPUTS = ("build/chios_ofdr/final.def", "build/chios_ofdr/synth.v", "constraints/func.sdc")
+SAME_INPUTS = ("build/chios_ofdr/final.def", "constraints/func.sdc", "tb/tb_chios_ofdr.sv")
 
 
 def fail(message):

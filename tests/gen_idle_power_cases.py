@@ -11,7 +11,7 @@ def report(run, total_mw, macro_mw, layout="layout-a"):
     return {
         "checks": {"power": {"status": "pass", "items": [{"name": "total", "status": "pass", "text": text}]}},
         "figures": {"power_mw": total_mw, "macro_power_mw": macro_mw, "pad_power_mw": 0.0},
-        "inputs": {"build/chios_ofdr/final.def": layout, "build/chios_ofdr/synth.v": "netlist-a",
+        "inputs": {"build/chios_ofdr/final.def": layout, "tb/tb_chios_ofdr.sv": "bench-a",
                    "constraints/func.sdc": "constraints-a"},
     }
 
