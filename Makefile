@@ -28,7 +28,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad idle-power \
-	idle-power-cases views check-views check-views-bad clean FORCE
+	idle-power-cases check-power-sources views check-views check-views-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -179,6 +179,12 @@ check-floorplan-bad: $(BUILD)/detail_place.def
 	@if FLOW_DEF=$(BUILD)/bad_floorplan.def $(VIEW_COMMAND) scripts/check_floorplan.tcl; then \
 	    echo "make: the floorplan check passed a bad layout"; exit 1; \
 	else echo "make: the floorplan check failed the bad layout, as it must"; fi
+
+# Supply feed points at the SoC's strap crossings: the committed list must match the routed layout
+check-power-sources: $(BUILD)/final.def
+	python3 scripts/strap_crossings.py $(BUILD)/final.def $(BUILD)/power_sources.toml
+	@if cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml; then echo "make: feed points match the layout"; \
+	else echo "make: signoff/power_sources.toml differs from the layout, run scripts/strap_crossings.py"; exit 1; fi
 
 # Idle-power ratio: the sign-off power check on the idle and the sustained run of the final layout
 POWER_RUNS = build/signoff/power_idle build/signoff/power_sustained

@@ -1,6 +1,6 @@
 # Chios-OFDR sign-off configuration
 
-include = "signoff/chios_ofdr.limits.toml"
+include = ["signoff/chios_ofdr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Power workload, with the window of its steady part

@@ -57,6 +57,8 @@ check reset-check make reset-check
 check scan-flush make scan-flush
 check clock-report make clock-report
 check idle-power-cases make idle-power-cases
+check power-sources make check-power-sources
+check strap-crossings-cases bash tests/strap_crossings_cases.sh
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
