@@ -49,6 +49,7 @@ check signoff-function signoff_verdict build/ci/function.log --only lock,design,
 # Flow at full size through detailed routing, and the checks on its result
 check flow make THREADS="$threads" final
 check flow-gate python3 tests/flow_gate.py build/chios_ofdr
+check flow-gate-cases bash tests/flow_gate_cases.sh
 check floorplan-rules make check-floorplan
 check floorplan-rules-bad make check-floorplan-bad
 check signoff-early signoff_verdict build/ci/early.log --early build/chios_ofdr/detail_place.def --out build/signoff/ci_early
@@ -59,6 +60,7 @@ check clock-report make clock-report
 check idle-power-cases make idle-power-cases
 check power-sources make check-power-sources
 check strap-crossings-cases bash tests/strap_crossings_cases.sh
+check views make THREADS="$threads" views check-views check-views-bad
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -37,7 +37,10 @@ if (setup < 0 or hold < 0) and not listed("slack"):
 drc_file = build / "reports" / "detail_route.drc.rpt"
 if not drc_file.is_file():
     sys.exit(f"flow gate: {drc_file} is missing")
-violations = len(re.findall(r"^violation type", drc_file.read_text(), re.M))
+drc_text = drc_file.read_text()
+violations = len(re.findall(r"^violation type", drc_text, re.M))
+if drc_text.strip() and not violations:
+    sys.exit(f"flow gate: {drc_file} holds lines that are not router violations")
 print(f"flow gate: {violations} router violations")
 if violations and not listed("routing"):
     problems.append(f"{violations} router violations that signoff/pending does not list")
