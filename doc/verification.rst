@@ -1,0 +1,115 @@
+Chios-OFDR verification
+=======================
+
+``chios_ofdr`` is checked against the bit-exact reference model (``model/chios_model.py``) at three levels: the model's own self-check, a bench for each unit, and the top-level testbench, whose every DMA beat and register read is compared with the model. The sign-off command then runs the testbench on the RTL, the synthesized netlist and the routed netlist, measures coverage and mutants, and proves the netlists equal. The project's own checks cover what sign-off does not measure.
+
+Testbench
+---------
+
+``tb/tb_chios_ofdr.sv`` plays the cases that ``tests/gen_cases.py`` writes to ``tests/cases/`` from the model, and runs once for each entry of ``bench.plusargs`` in ``design.json``. ``tests/run_bench.sh`` runs them all in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it checks
+   * - ``sustained``
+     - One strobe per cycle with ``dma_ready`` high: every frame delivered and bit-exact, ``FIGURE samples_per_frame`` exactly 256
+   * - ``idle``
+     - Clocks running with no sweep for 4,000 cycles: no ``dma_valid``, counters and flags stay zero (the idle-power workload)
+   * - ``sweeps``
+     - Chirped sweeps, a configuration change between sweeps, a short sweep and a frame limit
+   * - ``backpressure``, ``backpressure`` with ``ready=40``
+     - Random ``dma_ready`` and a long stall: frames dropped only whole and counted, delivered plus dropped equal the complete frames
+   * - ``window``
+     - Window memory loaded and read back between sweeps, accesses refused with SLVERR while a sweep is busy
+   * - ``clamps``
+     - Clamp flags, zero step and the enable bit
+   * - ``resets``, ``resets`` from a random start
+     - Each reset alone in mid-traffic and in each cycle of a core access, both together, an access in the first cycle after each reset
+   * - ``restarts``
+     - Sweeps that end mid-block, each followed by one with an early sync
+   * - ``axi``
+     - Register map, write strobes, reserved addresses, ``s_axi_bready`` and ``s_axi_rready`` toggled at random
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage of all runs together, and draws mutants from the RTL. On the RTL of the freeze, lines and branches are above 99%, 26 of 30 mutants are caught over all modules and 17 of 20 in control logic (bars 26 and 14). The mutants that survived are listed below with the reason why no run catches them. None of them was removed by a change to the design or the draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Why no run catches it
+   * - 95
+     - ``fold_index == 0`` stuck at 1 in ``block_first`` of engine A's result control
+     - Every valid fold then reopens the block, so a block counts as real when its last two folds are. In engine A, folds turn from real to flush only at the end of a sweep and never back within a block, and the folds of strobes 0 to 511 are all not real, so the outcome at the block's end is the same for every legal input.
+   * - 107
+     - The update ``block_real <= block_real & fold_real`` disabled in engine A
+     - ``block_real`` then keeps the first fold's flag. The block is complete only if its last fold is real too, and a fold that is not real is never followed by a real one within a block, so the result is the same.
+   * - 0
+     - ``request_a_due`` of the readout never reset
+     - The register is loaded in every cycle from a register that is reset, so it is right from the second edge after the reset ends. Only a value read at the first edge could differ, and the reset runs, which cut ``rst_n`` in traffic, showed no difference.
+   * - 7
+     - ``clamp_high`` of the timing unit never reset
+     - Loaded in every cycle from reset registers, as for mutant 0.
+   * - 98
+     - ``product_valid`` in a twiddle multiplier of engine B never reset
+     - Loaded in every cycle from a reset valid bit, as for mutant 0.
+   * - 2
+     - Bit 10 of ``y_mid`` inverted in a CORDIC sign test
+     - The sign test reads only bit 17, so bit 10 changes no output.
+   * - 15
+     - Bit 8 of the positive saturation constant inverted in the readout's separation
+     - The separated values of 16-bit inputs never reach saturation, so the constant is never selected.
+
+The sign-off prover did not settle these mutants within its time, so they stay counted as survivors. The reasons above come from reading the RTL, not from a proof.
+
+Own checks
+----------
+
+Each check below fails on a bad input of its own, which CI or its make target shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - What it measures
+     - Bad input it fails on
+   * - ``make check-floorplan``
+     - Macro places, halos, channels, pins, supply stripes and scan rules on the placed design
+     - ``make check-floorplan-bad``: a mirrored macro, a buffer in a halo and a plain flip-flop
+   * - ``make reset-check``
+     - Four-state simulation: no control output unknown after reset
+     - ``make reset-check-bad``: the reset of ``dma_valid`` tied off
+   * - ``make scan-flush``
+     - A pattern through every chain of the routed netlist
+     - ``make scan-flush-bad``: chain 3 cut at position 1,000
+   * - ``make clock-report``
+     - Insertion delay and skew at both corners, SRAM clock lead
+     - ``make clock-report-bad``: the placed design, which has no clock tree
+   * - ``make eqcheck``
+     - RTL against the synthesized netlist and that against the routed one
+     - ``make eqcheck-bad``: both netlists with the reset of ``dma_valid`` cut
+   * - ``tests/flow_gate.py``
+     - Routed slack and router violations against ``signoff/pending``
+     - ``tests/cases/flow_gate``: negative slack, a violation, a missing or unreadable report
+   * - ``make idle-power``
+     - Idle standard-cell power over that of the sustained run, at most 15%
+     - ``tests/cases/idle_power``: a high ratio, another layout, a missing figure, a failed or wrong run
+   * - ``make check-power-sources``
+     - The IR feed points match the routed layout
+     - ``tests/cases/strap_crossings``: a layout without ground stripes
+   * - ``make check-views``
+     - Hand-off views against the routed design
+     - ``make check-views-bad``: a pin left out, the slow model copied as the fast one
+
+Not checked
+-----------
+
+Current density in the power grid is not checked, although sign-off writes each segment's current. The kit's stricter antenna deck, which treats a diode only joined through a higher metal as absent, is not part of any check. The timing models and the abstract have not been tried in an SoC-level layout.
