@@ -28,7 +28,7 @@ export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad idle-power \
-	idle-power-cases check-power-sources views check-views check-views-bad clean FORCE
+	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -185,6 +185,15 @@ check-power-sources: $(BUILD)/final.def
 	python3 scripts/strap_crossings.py $(BUILD)/final.def $(BUILD)/power_sources.toml
 	@if cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml; then echo "make: feed points match the layout"; \
 	else echo "make: signoff/power_sources.toml differs from the layout, run scripts/strap_crossings.py"; exit 1; fi
+
+# Current density of the supply grid, from the segment currents of a sign-off IR run
+IR_RUN ?= build/signoff/record/ir
+
+grid-current:
+	python3 scripts/grid_current.py $(IR_RUN) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+grid-current-cases:
+	bash tests/grid_current_cases.sh
 
 # Idle-power ratio: the sign-off power check on the idle and the sustained run of the final layout
 POWER_RUNS = build/signoff/power_idle build/signoff/power_sustained

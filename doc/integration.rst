@@ -78,7 +78,7 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. Both are
 
 Connect each rail from TopMetal2 straps that run across the block horizontally, 10 um wide, each net every 200 um: ``VDD`` straps centred at y = 50 + 200k um and ``VSS`` straps at y = 150 + 200k um in the block's coordinates. Put a via array at every crossing of a strap with a stripe of its own net. That gives 10 ``VDD`` straps with 380 crossings and 9 ``VSS`` straps with 342 crossings. The sign-off IR analysis feeds the grid at exactly these crossings (``signoff/power_sources.toml``, written by ``scripts/strap_crossings.py`` from the routed layout).
 
-Fed so, the sign-off IR analysis of the sustained run (268 mW in all) gives a static drop of 0.093% on ``VDD`` (1.11 mV) and 0.084% on ``VSS`` (1.01 mV), against the limit of 3% per rail (layout of commit b533d79, sign-off 1.6d). The block's static drop is counted from the straps down. Your grid's drop from the pads to the straps adds to it, and both together must stay within the budget of the rail, since drops of the levels add. If your straps lie at another offset, the block is still fed at every stripe once every 200 um and the drop changes little. A wider strap pitch lengthens the path along each stripe and raises the drop, so run the analysis again with ``scripts/strap_crossings.py`` changed to match.
+Fed so, the sign-off IR analysis of the sustained run (268 mW in all) gives a static drop of 0.093% on ``VDD`` (1.11 mV) and 0.084% on ``VSS`` (1.01 mV), against the limit of 3% per rail (layout of commit b533d79, sign-off 1.6d). No TopMetal1 segment carries more than 0.89 mA in that run, so a via array of a few TopVia2 cuts at each crossing is ample. The block's static drop is counted from the straps down. Your grid's drop from the pads to the straps adds to it, and both together must stay within the budget of the rail, since drops of the levels add. If your straps lie at another offset, the block is still fed at every stripe once every 200 um and the drop changes little. A wider strap pitch lengthens the path along each stripe and raises the drop, so run the analysis again with ``scripts/strap_crossings.py`` changed to match.
 
 Clocks
 ------

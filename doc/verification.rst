@@ -105,6 +105,9 @@ Each check below fails on a bad input of its own, which CI or its make target sh
    * - ``make check-power-sources``
      - The IR feed points match the routed layout
      - ``tests/cases/strap_crossings``: a layout without ground stripes
+   * - ``make grid-current``
+     - Current of every grid segment of the sign-off IR run against the technology LEF's limit, at the layer's narrowest width or one cut
+     - ``tests/cases/grid_current``: a Metal1 segment over its limit, an unreadable current
    * - ``make check-views``
      - Hand-off views against the routed design
      - ``make check-views-bad``: a pin left out, the slow model copied as the fast one
@@ -112,4 +115,4 @@ Each check below fails on a bad input of its own, which CI or its make target sh
 Not checked
 -----------
 
-Current density in the power grid is not checked, although sign-off writes each segment's current. The kit's stricter antenna deck, which treats a diode only joined through a higher metal as absent, is not part of any check. The timing models and the abstract have not been tried in an SoC-level layout.
+The kit's stricter antenna deck, which treats a diode only joined through a higher metal as absent, is not part of any check. The timing models and the abstract have not been tried in an SoC-level layout.

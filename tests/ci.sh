@@ -60,6 +60,7 @@ check clock-report make clock-report
 check idle-power-cases make idle-power-cases
 check power-sources make check-power-sources
 check strap-crossings-cases bash tests/strap_crossings_cases.sh
+check grid-current-cases make grid-current-cases
 check views make THREADS="$threads" views check-views check-views-bad
 
 echo "ci: ${failures[*]:-no failures}"
