@@ -27,7 +27,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad idle-power \
+.PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
 	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad clean FORCE
 .DELETE_ON_ERROR:
 
@@ -195,15 +195,29 @@ grid-current:
 grid-current-cases:
 	bash tests/grid_current_cases.sh
 
-# Idle-power ratio: the sign-off power check on the idle and the sustained run of the final layout
-POWER_RUNS = build/signoff/power_idle build/signoff/power_sustained
+# Idle-power ratio: the sign-off power check on the idle and the sustained run of the final layout. The sustained
+# figure comes from its own power-only run unless SUSTAINED_REPORT names a whole run's report.
+POWER_IDLE = build/signoff/power_idle
+POWER_SUSTAINED = build/signoff/power_sustained
+SUSTAINED_REPORT ?= $(POWER_SUSTAINED)/report.json
 
 idle-power: $(BUILD)/final.gds
 	signoff run signoff/chios_ofdr.toml --only power -D workload=idle -D from=idle_start_ns -D to=idle_end_ns \
-	    --out build/signoff/power_idle > $(BUILD)/logs/power_idle.log 2>&1 || { tail -20 $(BUILD)/logs/power_idle.log; exit 1; }
-	signoff run signoff/chios_ofdr.toml --only power --out build/signoff/power_sustained \
-	    > $(BUILD)/logs/power_sustained.log 2>&1 || { tail -20 $(BUILD)/logs/power_sustained.log; exit 1; }
-	python3 scripts/idle_power.py build/signoff/power_idle/report.json build/signoff/power_sustained/report.json
+	    --out $(POWER_IDLE) > $(BUILD)/logs/power_idle.log 2>&1 || { tail -20 $(BUILD)/logs/power_idle.log; exit 1; }
+	@if [ "$(SUSTAINED_REPORT)" = "$(POWER_SUSTAINED)/report.json" ]; then \
+	    signoff run signoff/chios_ofdr.toml --only power --out $(POWER_SUSTAINED) \
+	    > $(BUILD)/logs/power_sustained.log 2>&1 || { tail -20 $(BUILD)/logs/power_sustained.log; exit 1; }; fi
+	python3 scripts/idle_power.py $(POWER_IDLE)/report.json $(SUSTAINED_REPORT)
+
+# Whole sign-off of the routed block, then the project's measures that rest on its results
+SIGNOFF_RUN = build/signoff/chios_ofdr
+
+signoff: $(BUILD)/final.gds
+	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
+	@signoff run signoff/chios_ofdr.toml --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+	    grep -v '^ *note:' $(BUILD)/logs/signoff.log; exit $$status
+	$(MAKE) --no-print-directory idle-power SUSTAINED_REPORT=$(SIGNOFF_RUN)/report.json
+	$(MAKE) --no-print-directory grid-current IR_RUN=$(SIGNOFF_RUN)/ir
 
 # The ratio script must pass a good pair and fail every bad report
 idle-power-cases:
