@@ -3,14 +3,14 @@
 include = ["signoff/chios_ofdr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The clocks come from the SoC aligned at the pins, 2:1, and the SDC times paths between them as synchronous
+related_clocks = [["clk", "aclk"]]
+
 # Power workload, with the window of its steady part
 [vars]
 workload = "sustained"
 from = "load_start_ns"
 to = "load_end_ns"
-
-# The clocks come from the SoC aligned at the pins, 2:1, and the SDC times paths between them as synchronous
-related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/chios_ofdr/synth.v"
