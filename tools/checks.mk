@@ -12,7 +12,15 @@ CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK
 CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(CHECKS)/netlist/detail_place.v)
 
 .PHONY: checks checks-bad eqcheck eqcheck-bad reset-check reset-check-bad scan-flush scan-flush-bad \
-    clock-report clock-report-bad
+    clock-report clock-report-bad tools-present
+
+# Stop early when an implementation tool is missing
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
+
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "checks: required tool $$tool is missing"; exit 1; }; \
+	done
 
 checks: eqcheck reset-check scan-flush clock-report
 checks-bad: eqcheck-bad reset-check-bad scan-flush-bad clock-report-bad
