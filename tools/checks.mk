@@ -11,7 +11,7 @@ CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK
 # Take the routed netlist once it exists, else write one from the placed database
 CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(CHECKS)/netlist/detail_place.v)
 
-.PHONY: checks checks-bad eqcheck eqcheck-bad reset-check reset-check-bad scan-flush scan-flush-bad \
+.PHONY: checks checks-bad equivalence equivalence-bad reset-check reset-check-bad scan-flush scan-flush-bad \
     clock-report clock-report-bad tools-present
 
 # Stop early when an implementation tool is missing
@@ -22,8 +22,8 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "checks: required tool $$tool is missing"; exit 1; }; \
 	done
 
-checks: eqcheck reset-check scan-flush clock-report
-checks-bad: eqcheck-bad reset-check-bad scan-flush-bad clock-report-bad
+checks: equivalence reset-check scan-flush clock-report
+checks-bad: equivalence-bad reset-check-bad scan-flush-bad clock-report-bad
 
 $(CHECKS)/netlist/detail_place.v: $(BUILD)/detail_place.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -56,7 +56,7 @@ define eqcheck_run
 	test $$code -eq 0
 endef
 
-eqcheck: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eqcheck/layout.yaml
+equivalence: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eqcheck/layout.yaml
 	@test -f $(EQ_HINTS)/hints.lec || { echo "checks: no hints in $(EQ_HINTS), synthesize again"; exit 1; }
 	$(call eqcheck_job,$(EQ_DIR)/reference,reference)
 	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
@@ -71,7 +71,7 @@ eqcheck: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eq
 	$(call eqcheck_run,$(EQ_DIR)/layout,synthesized netlist against $(CHECK_NETLIST))
 
 # Both jobs must find a flip-flop whose reset is cut
-eqcheck-bad: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eqcheck/layout.yaml
+equivalence-bad: $(BUILD)/synth.v $(CHECK_NETLIST) tools/eqcheck/reference.yaml tools/eqcheck/layout.yaml
 	@test -f $(EQ_HINTS)/hints.lec || { echo "checks: no hints in $(EQ_HINTS), synthesize again"; exit 1; }
 	$(call eqcheck_job,$(EQ_DIR)/reference_bad,reference)
 	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
