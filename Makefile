@@ -28,7 +28,8 @@ export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
-	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad clean FORCE
+	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad antenna-strict \
+	antenna-strict-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -153,6 +154,30 @@ check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	    && grep -q 'FAIL.*same clk to dma_valid' $(VIEWS_BAD)/check.log \
 	    || { echo "make: the views check missed a fault of the bad views"; exit 1; }
 	@echo "make: the views check failed the bad views, as it must"
+
+# Antenna check of the merged layout that counts a diode only from the layer where it joins the net
+antenna-strict: $(BUILD)/final.gds scripts/antenna_strict.py
+	python3 scripts/antenna_strict.py --gds $(BUILD)/final.gds --top $(DESIGN) --out $(BUILD)/antenna_strict
+
+# The same check must pass the good case layout and fail both bad ones, the diode joined through Metal3 among them
+ANTENNA_CASES := build/antenna_check/cases
+
+antenna-strict-bad: scripts/antenna_strict.py tests/gen_antenna_case.py
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	@$(PYTHON_EXE) tests/gen_antenna_case.py --output $(ANTENNA_CASES)/cases.gds
+	@python3 scripts/antenna_strict.py --gds $(ANTENNA_CASES)/cases.gds --top antenna_good --out $(ANTENNA_CASES)/good \
+	    --timeout 600 > $(ANTENNA_CASES)/good.log 2>&1 || { grep '^antenna strict:' $(ANTENNA_CASES)/good.log; \
+	    echo "make: the strict antenna check failed the good layout"; exit 1; }
+	@tail -1 $(ANTENNA_CASES)/good.log
+	@for top in diode_metal3 antenna_bad; do \
+	    echo "make: strict antenna check on $$top"; \
+	    if python3 scripts/antenna_strict.py --gds $(ANTENNA_CASES)/cases.gds --top $$top --out $(ANTENNA_CASES)/$$top \
+	        --timeout 600 > $(ANTENNA_CASES)/$$top.log 2>&1; then \
+	        tail -1 $(ANTENNA_CASES)/$$top.log; echo "make: the strict antenna check passed the bad layout $$top"; exit 1; fi; \
+	    grep -E '^antenna strict: Ant\.[a-z]_?[A-Za-z0-9]* +[1-9][0-9]* FAIL$$' $(ANTENNA_CASES)/$$top.log \
+	        || { tail -3 $(ANTENNA_CASES)/$$top.log; echo "make: the strict antenna check failed $$top on no antenna rule"; exit 1; }; \
+	done
+	@echo "make: the strict antenna check failed the bad layouts, as it must"
 
 # Layout pictures of the placed and the routed design
 picture: $(BUILD)/chios_ofdr.png

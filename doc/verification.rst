@@ -93,9 +93,9 @@ Each check below fails on a bad input of its own, which CI or its make target sh
    * - ``make clock-report``
      - Insertion delay and skew at both corners, SRAM clock lead
      - ``make clock-report-bad``: the placed design, which has no clock tree
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - RTL against the synthesized netlist and that against the routed one
-     - ``make eqcheck-bad``: both netlists with the reset of ``dma_valid`` cut
+     - ``make equivalence-bad``: both netlists with the reset of ``dma_valid`` cut
    * - ``tests/flow_gate.py``
      - Routed slack and router violations against ``signoff/pending``
      - ``tests/cases/flow_gate``: negative slack, a violation, a missing or unreadable report

@@ -53,7 +53,7 @@ check flow-gate-cases bash tests/flow_gate_cases.sh
 check floorplan-rules make check-floorplan
 check floorplan-rules-bad make check-floorplan-bad
 check signoff-early signoff_verdict build/ci/early.log --early build/chios_ofdr/detail_place.def --out build/signoff/ci_early
-check equivalence make THREADS="$threads" eqcheck
+check equivalence make THREADS="$threads" equivalence
 check reset-check make reset-check
 check scan-flush make scan-flush
 check clock-report make clock-report
@@ -62,6 +62,7 @@ check power-sources make check-power-sources
 check strap-crossings-cases bash tests/strap_crossings_cases.sh
 check grid-current-cases make grid-current-cases
 check views make THREADS="$threads" views check-views check-views-bad
+check antenna-strict-cases make antenna-strict-bad
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
