@@ -108,6 +108,9 @@ Each check below fails on a bad input of its own, which CI or its make target sh
    * - ``make grid-current``
      - Current of every grid segment of the sign-off IR run against the technology LEF's limit, at the layer's narrowest width or one cut
      - ``tests/cases/grid_current``: a Metal1 segment over its limit, an unreadable current
+   * - ``make antenna-strict``
+     - Antenna ratios of the merged GDS, with a diode counted only from the layer where it joins the net
+     - ``make antenna-strict-bad``: a long Metal2 wire on an inverter input, alone and with a diode joined only through Metal3
    * - ``make check-views``
      - Hand-off views against the routed design
      - ``make check-views-bad``: a pin left out, the slow model copied as the fast one
@@ -115,4 +118,4 @@ Each check below fails on a bad input of its own, which CI or its make target sh
 Not checked
 -----------
 
-The kit's stricter antenna deck, which treats a diode only joined through a higher metal as absent, is not part of any check. The timing models and the abstract have not been tried in an SoC-level layout.
+The timing models and the abstract have not been tried in an SoC-level layout.

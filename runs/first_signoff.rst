@@ -34,6 +34,6 @@ Both follow from the interface document (responses are only OKAY or SLVERR, and 
    * - Power of the sustained run (sum of ``power/instances.tsv``)
      - 90.4 mW
    * - Static IR drop, VDD
-     - 0.05%, fed over every TopMetal1 pin of the block
+     - 0.066%, fed over every TopMetal1 pin of the block
 
 The IR figure is fed over all the block's supply pins, which the sign-off notes warn shows little. It is not yet fed at the crossings of the SoC's TopMetal2 straps, as the specification asks. The hold margin at the fast corner is thin, and repair on extracted parasitics has not been added. The drc group passed after 4,290 s (the kit's main and extra rules, macros as black boxes, density not checked). Gate-level simulation, equivalence, the RTL comparison, crossings, LVS and antennas passed.
