@@ -77,3 +77,23 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 router
      - 2.37
      - ``first_route.rst``
+   * - recorded whole sign-off
+     - a742f11
+     - sign-off
+     - +0.285
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 2.37
+     - ``signoff_frozen.rst``
+   * - whole sign-off, SIGNOFF PASS
+     - bf43403
+     - sign-off
+     - +0.285
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 2.37
+     - ``signoff_frozen.rst``
