@@ -81,3 +81,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_frame"
 max = 256
+
+# Outline fixed at RTL freeze: 2,910 by 1,940 um, a 3:2 rectangle at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5646000
