@@ -27,7 +27,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: ci synth floorplan place cts route final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
+.PHONY: ci synth floorplan place cts route eco final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
 	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad antenna-strict \
 	antenna-strict-bad clean FORCE
 .DELETE_ON_ERROR:
@@ -37,6 +37,7 @@ floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/detail_place.odb
 cts: $(BUILD)/cts_repair.odb
 route: $(BUILD)/detail_route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -85,7 +86,24 @@ $(eval $(call stage_rule,cts,detail_place,$(BUILD)/detail_place.odb,$(PNR_ROUTE_
 $(eval $(call stage_rule,cts_repair,cts,$(BUILD)/cts.odb,$(PNR_ROUTE_COMMAND)))
 $(eval $(call stage_rule,global_route,cts_repair,$(BUILD)/cts_repair.odb,$(PNR_ROUTE_COMMAND)))
 $(eval $(call stage_rule,detail_route,global_route,$(BUILD)/global_route.odb,$(PNR_ROUTE_COMMAND)))
-$(eval $(call stage_rule,final,detail_route,$(BUILD)/detail_route.odb))
+$(eval $(call stage_rule,final,eco,$(BUILD)/eco.odb))
+
+# Post-route ECO on extracted wires, then its timing in each mode, one session a mode
+$(BUILD)/eco.sum: flow/eco.tcl flow/eco_report.tcl constraints/shift.sdc $(FLOW_COMMON) $(BUILD)/detail_route.sum
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum | $(BUILD)/detail_route.odb
+	@mkdir -p $(BUILD)/logs
+	@rm -f $@
+	@echo "make: eco, log in $(BUILD)/logs/eco.log"
+	@start=$$(date +%s); \
+	$(PNR_ROUTE_COMMAND) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -30 $(BUILD)/logs/eco.log; exit 1; }; \
+	for mode in func shift; do \
+	    FLOW_MODE=$$mode $(PNR_COMMAND) flow/eco_report.tcl > $(BUILD)/logs/eco_$$mode.log 2>&1 \
+	        || { tail -30 $(BUILD)/logs/eco_$$mode.log; rm -f $@; exit 1; }; \
+	done; \
+	grep -h '^flow:' $(BUILD)/logs/eco.log $(BUILD)/logs/eco_func.log $(BUILD)/logs/eco_shift.log; \
+	echo "make: eco took $$(( $$(date +%s) - start )) s"
+	@test -f $@
 
 $(BUILD)/detail_place.def $(BUILD)/final.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
@@ -113,7 +131,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 
 # Hand-off views of the routed block
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
 views: $(VIEW_FILES)
 
@@ -127,7 +145,14 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.gds flow/views.tcl $(FLOW_COMMON)
 	grep '^flow:' $(BUILD)/logs/views_$*.log; echo "make: $* views took $$(( $$(date +%s) - start )) s"
 	@test -s $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).sdc: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
+	@test -s $@
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/final.gds flow/views.tcl constraints/shift.sdc $(FLOW_COMMON)
+	@mkdir -p $(@D) $(BUILD)/logs
+	@FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=shift $(PNR_COMMAND) flow/views.tcl > $(BUILD)/logs/views_shift.log 2>&1 \
+	    || { tail -30 $(BUILD)/logs/views_shift.log; exit 1; }
+	@grep '^flow:' $(BUILD)/logs/views_shift.log
 	@test -s $@
 
 $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
@@ -143,7 +168,8 @@ VIEWS_BAD := build/views/bad
 
 check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	@for view in .gds .v .spef .sdc _slow.lib; do ln -s $(abspath $(VIEWS))/$(DESIGN)$$view $(VIEWS_BAD)/; done
+	@for view in .gds .v .spef _func.sdc _slow.lib; do ln -s $(abspath $(VIEWS))/$(DESIGN)$$view $(VIEWS_BAD)/; done
+	@cp $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_BAD)/$(DESIGN)_shift.sdc
 	@cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS_BAD)/$(DESIGN)_fast.lib
 	@sed -e '/^ *PIN dma_valid$$/,/^ *END dma_valid$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
 	@if python3 scripts/check_views.py $(VIEWS_BAD) --def $(BUILD)/final.def --top $(DESIGN) \
@@ -152,6 +178,7 @@ check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	@grep 'FAIL' $(VIEWS_BAD)/check.log
 	@grep -q 'FAIL.*abstract has no pin dma_valid' $(VIEWS_BAD)/check.log \
 	    && grep -q 'FAIL.*same clk to dma_valid' $(VIEWS_BAD)/check.log \
+	    && grep -q 'FAIL.*shift constraints give clk a period of 7.8125' $(VIEWS_BAD)/check.log \
 	    || { echo "make: the views check missed a fault of the bad views"; exit 1; }
 	@echo "make: the views check failed the bad views, as it must"
 

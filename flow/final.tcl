@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/session.tcl
 set ::clock_tree_built 1
-open_stage detail_route
+open_stage eco
 
 # Fill the rows with plain filler cells, since decap cells break the kit's rule M1.b
 filler_placement $fill_cells

@@ -172,6 +172,11 @@ set setup_margin 0.05
 # Hold into the SRAMs, whose input hold reaches 1.04 ns at the slow corner, needs this margin after routing
 set hold_margin 0.1
 set repair_max_utilization 80
+
+# Post-route hold target at the fast corner, on extracted wires. Routing left the SRAM data inputs at 0.049 ns of the
+# 0.1 ns that repair had given them, and the sign-off read 0.007 ns less than the flow on the same layout, so the ECO
+# restores the full margin.
+set eco_hold_margin 0.1
 set slew_margin 10
 set cap_margin 10
 

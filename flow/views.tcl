@@ -17,6 +17,16 @@ foreach lib $corner_libs($corner) {
 }
 read_db $build_dir/final.odb
 
+# Write the shift constraints alone, in a session that holds no other mode's constraints
+if {[info exists ::env(FLOW_VIEW_MODE)] && $::env(FLOW_VIEW_MODE) eq "shift"} {
+    set ::clock_tree_built 1
+    read_sdc constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $view_dir/${design_top}_shift.sdc
+    puts "flow: wrote $view_dir/${design_top}_shift.sdc"
+    exit
+}
+
 # Read the functional constraints and the extracted wires
 # The constraints are read unchanged. The driving cell that they set on clk and aclk does not enter the model, which
 # came out the same with it and without it.
@@ -30,10 +40,11 @@ set model $view_dir/${design_top}_$corner.lib
 write_timing_model -library_name $design_top -cell_name $design_top $model
 puts "flow: wrote $model"
 
-# Write the abstract and the constraints once, with the slow corner
+# Write the abstract and the functional constraints once, with the slow corner
 if {$corner eq $setup_corner} {
     write_abstract_lef $view_dir/$design_top.lef
     puts "flow: wrote $view_dir/$design_top.lef"
-    write_sdc $view_dir/$design_top.sdc
-    puts "flow: wrote $view_dir/$design_top.sdc"
+    write_sdc $view_dir/${design_top}_func.sdc
+    puts "flow: wrote $view_dir/${design_top}_func.sdc"
 }
+

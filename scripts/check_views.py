@@ -6,7 +6,12 @@ import os
 import re
 import sys
 
-VIEW_SUFFIXES = (".gds", ".lef", "_slow.lib", "_fast.lib", ".v", ".spef", ".sdc")
+VIEW_SUFFIXES = (".gds", ".lef", "_slow.lib", "_fast.lib", ".v", ".spef", "_func.sdc", "_shift.sdc")
+# Clock periods in ns and the scan enable's case value of each mode's constraints
+MODES = {
+    "func": ({"clk": 7.8125, "aclk": 15.625}, "0"),
+    "shift": ({"clk": 40.0, "aclk": 40.0}, "1"),
+}
 CORNERS = ("slow", "fast")
 TOLERANCE = 0.001
 
@@ -319,6 +324,22 @@ def check_liberty(report, path, top, def_pins, clock):
     return pins
 
 
+def check_sdc(report, path, mode):
+    """Clock periods and the scan enable's case analysis of a mode's written constraints."""
+    periods, scan_case = MODES[mode]
+    text = open(path).read()
+    found = {}
+    for match in re.finditer(r"create_clock -name (\S+) -period ([\d.]+)", text):
+        found[match[1]] = float(match[2])
+    for clock, period in periods.items():
+        report.check(clock in found and abs(found[clock] - period) < TOLERANCE,
+                     f"{mode} constraints give {clock} a period of {found.get(clock)}, not {period} ns")
+    case = re.search(r"set_case_analysis (\S+) \[get_ports \{?scan_en\}?\]", text)
+    report.check((case[1] if case else None) == scan_case,
+                 f"{mode} constraints hold scan_en at {case[1] if case else 'no value'}, not {scan_case or 'no value'}")
+    print(f"views check: {mode} constraints, " + ", ".join(f"{clock} {period:g} ns" for clock, period in found.items()))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against the routed DEF.")
     parser.add_argument("views", help="folder of the views")
@@ -346,6 +367,12 @@ def main():
     lef_path = os.path.join(arguments.views, top + ".lef")
     if os.path.isfile(lef_path):
         check_lef(report, lef_path, top, (width, height), def_pins)
+
+    # Check each mode's constraints
+    for mode in MODES:
+        path = os.path.join(arguments.views, f"{top}_{mode}.sdc")
+        if os.path.isfile(path):
+            check_sdc(report, path, mode)
 
     # Check each corner's timing model
     models = {}

@@ -14,7 +14,8 @@ else
 fi
 
 # expect every bad case to fail
-for bad in negative_slack router_violations missing_drc unparsed_drc; do
+for bad in negative_slack router_violations missing_drc unparsed_drc missing_eco eco_router_violations unparsed_eco \
+    shift_negative_slack; do
     if python3 tests/flow_gate.py $cases/$bad > /dev/null 2>&1; then
         echo "flow gate cases: FAIL: $bad was accepted"
         status=1
