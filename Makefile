@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route eco final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
 	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad antenna-strict \
-	antenna-strict-bad clean FORCE
+	antenna-strict-bad views-trial views-trial-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -181,6 +181,41 @@ check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	    && grep -q 'FAIL.*shift constraints give clk a period of 7.8125' $(VIEWS_BAD)/check.log \
 	    || { echo "make: the views check missed a fault of the bad views"; exit 1; }
 	@echo "make: the views check failed the bad views, as it must"
+
+# Trial top on the views: the model against the routed netlist and SPEF, at each corner
+TRIAL := build/views_trial
+TRIAL_FILES := scripts/views_trial.py scripts/views_trial.tcl flow/settings.tcl
+# Largest difference in ns of a port's setup or hold slack between the model and the netlist. Half the 0.05 ns hold
+# uncertainty of the constraints, so that a model error takes at most half of the only skew allowance between clk and
+# aclk. Only table interpolation and the lumped load of each port's net inside the block should separate the two.
+TRIAL_BOUND := 0.025
+TRIAL_RUN = python3 scripts/views_trial.py --top $(DESIGN) --bound $(TRIAL_BOUND) --command "$(PNR_COMMAND)"
+
+views-trial: $(VIEW_FILES) $(TRIAL_FILES)
+	$(TRIAL_RUN) --out $(TRIAL)/good $(VIEW_FILES)
+
+# The trial must fail on views with the corners swapped and the arcs of sweep_sync left out of the model given as fast
+TRIAL_BAD_VIEWS := $(TRIAL)/bad_views
+TRIAL_BAD_LOG := $(TRIAL)/bad.log
+
+views-trial-bad: $(VIEW_FILES) $(TRIAL_FILES)
+	@rm -rf $(TRIAL_BAD_VIEWS) $(TRIAL)/bad && mkdir -p $(TRIAL_BAD_VIEWS)
+	@for view in $(abspath $(filter-out %_slow.lib %_fast.lib,$(VIEW_FILES))); do ln -s $$view $(TRIAL_BAD_VIEWS)/; done
+	@cp $(VIEWS)/$(DESIGN)_fast.lib $(TRIAL_BAD_VIEWS)/$(DESIGN)_slow.lib
+	@awk '/^    pin\("sweep_sync"\) \{$$/ { pin = 1 } pin && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } \
+	    skip && /^      \}$$/ { skip = 0 } pin && /^    \}$$/ { pin = 0 }' \
+	    $(VIEWS)/$(DESIGN)_slow.lib > $(TRIAL_BAD_VIEWS)/$(DESIGN)_fast.lib
+	@if cmp -s $(VIEWS)/$(DESIGN)_slow.lib $(TRIAL_BAD_VIEWS)/$(DESIGN)_fast.lib; then \
+	    echo "make: found no arc of sweep_sync to leave out of the slow model"; exit 1; fi
+	@if $(TRIAL_RUN) --out $(TRIAL)/bad $(patsubst $(VIEWS)/%,$(TRIAL_BAD_VIEWS)/%,$(VIEW_FILES)) \
+	    > $(TRIAL_BAD_LOG) 2>&1; then \
+	    cat $(TRIAL_BAD_LOG); echo "make: the views trial passed bad views"; exit 1; fi
+	@grep 'FAIL' $(TRIAL_BAD_LOG)
+	@grep -q 'FAIL  fast model sweep_sync setup untimed' $(TRIAL_BAD_LOG) \
+	    && grep -q 'FAIL  fast model is for 1.08 V 125 C' $(TRIAL_BAD_LOG) \
+	    && grep -q 'FAIL  slow dma_valid setup: .* over the bound' $(TRIAL_BAD_LOG) \
+	    || { echo "make: the views trial missed a fault of the bad views"; exit 1; }
+	@echo "make: the views trial failed the bad views, as it must"
 
 # Antenna check of the merged layout that counts a diode only from the layer where it joins the net
 antenna-strict: $(BUILD)/final.gds scripts/antenna_strict.py

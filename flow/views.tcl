@@ -35,6 +35,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
+# Take off the constraints' on-chip-variation derates, which the model would fold into its setup and hold tables
+# but not into its clock-to-output arcs. The SoC applies its own derate to the model.
+unset_timing_derate
+
 # Write the timing model
 set model $view_dir/${design_top}_$corner.lib
 write_timing_model -library_name $design_top -cell_name $design_top $model

@@ -62,6 +62,7 @@ check power-sources make check-power-sources
 check strap-crossings-cases bash tests/strap_crossings_cases.sh
 check grid-current-cases make grid-current-cases
 check views make THREADS="$threads" views check-views check-views-bad
+check views-trial make THREADS="$threads" views-trial views-trial-bad
 check antenna-strict-cases make antenna-strict-bad
 
 echo "ci: ${failures[*]:-no failures}"
