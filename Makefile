@@ -29,7 +29,7 @@ export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route eco final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
 	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad antenna-strict \
-	antenna-strict-bad views-trial views-trial-bad clean FORCE
+	antenna-strict-bad views-trial views-trial-bad bench-checks-bad clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -216,6 +216,23 @@ views-trial-bad: $(VIEW_FILES) $(TRIAL_FILES)
 	    && grep -q 'FAIL  slow dma_valid setup: .* over the bound' $(TRIAL_BAD_LOG) \
 	    || { echo "make: the views trial missed a fault of the bad views"; exit 1; }
 	@echo "make: the views trial failed the bad views, as it must"
+
+# The fold order checker of the bench must fail a copy of the window unit that marks fold 300 of engine A as real
+BENCH_BAD := build/bench_checks_bad
+
+bench-checks-bad:
+	@rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	@sed -e "s/fold_real_a <= sum_real;/fold_real_a <= sum_real | (sum_index == 20'd300);/" rtl/window/window_unit.v \
+	    > $(BENCH_BAD)/window_unit.v
+	@if cmp -s rtl/window/window_unit.v $(BENCH_BAD)/window_unit.v; then \
+	    echo "make: found no fold flag to change in the window unit"; exit 1; fi
+	@sed -e 's#^rtl/window/window_unit.v#$(BENCH_BAD)/window_unit.v#' rtl/files.f > $(BENCH_BAD)/files.f
+	@echo "make: bench with a bad fold order, log in $(BENCH_BAD)/bench.log"
+	@if BENCH_BUILD=$(BENCH_BAD)/bench RTL_FILES=$(BENCH_BAD)/files.f bash tests/run_bench.sh > $(BENCH_BAD)/bench.log 2>&1; \
+	    then tail -5 $(BENCH_BAD)/bench.log; echo "make: the bench passed a bad fold order"; exit 1; fi
+	@grep -m 1 'engine A fold 300 of frame .* is real after fold 299, which is not real' $(BENCH_BAD)/bench.log \
+	    || { tail -5 $(BENCH_BAD)/bench.log; echo "make: the bench failed the bad fold order for another reason"; exit 1; }
+	@echo "make: the fold order checker failed the bad fold order, as it must"
 
 # Antenna check of the merged layout that counts a diode only from the layer where it joins the net
 antenna-strict: $(BUILD)/final.gds scripts/antenna_strict.py

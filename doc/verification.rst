@@ -8,6 +8,8 @@ Testbench
 
 ``tb/tb_chios_ofdr.sv`` plays the cases that ``tests/gen_cases.py`` writes to ``tests/cases/`` from the model, and runs once for each entry of ``bench.plusargs`` in ``design.json``. ``tests/run_bench.sh`` runs them all in the simulator.
 
+``tests/run_bench.sh`` also binds ``tb/fold_order_checks.sv`` into the design. It asserts in each run that every real fold of engine A after the first of its block follows a real fold of the previous index, with no sweep start between. A failure is counted and printed as an error of the bench, so the run ends with BENCH FAIL. The checker reads signals inside the design, which sign-off's design check refuses in the bench and which the netlists do not keep, so the sign-off command builds its runs without it. For a netlist, run the script with ``BENCH_CHECKS=""``. The assertion was seen to fail in the 9 runs with strobes when a scratch copy of the window unit marked fold 300 of engine A as real.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -47,10 +49,10 @@ Sign-off measures line and branch coverage of all runs together, and draws mutan
      - Why no run catches it
    * - 95
      - ``fold_index == 0`` stuck at 1 in ``block_first`` of engine A's result control
-     - Every valid fold then reopens the block, so a block counts as real when its last two folds are. In engine A, folds turn from real to flush only at the end of a sweep and never back within a block, and the folds of strobes 0 to 511 are all not real, so the outcome at the block's end is the same for every legal input.
+     - Every valid fold then reopens the block, so a block counts as complete when its last two folds are real. The result differs only for a block in which a real fold follows one that is not real, or whose folds did not start at fold 0 after the sweep start, and the fold order assertion checks in every run of ``tests/run_bench.sh`` that neither occurs. In engine A the folds of strobes 0 to 511 are not real and the later ones are real until the drain, which ends the sweep, so the real folds of a sweep run unbroken from fold 0 of a block and no legal input gives such a block. The ``restarts`` run, whose sweeps end within a block and are followed by a restart, does not catch it either.
    * - 107
      - The update ``block_real <= block_real & fold_real`` disabled in engine A
-     - ``block_real`` then keeps the first fold's flag. The block is complete only if its last fold is real too, and a fold that is not real is never followed by a real one within a block, so the result is the same.
+     - ``block_real`` then keeps the first fold's flag, so a block counts as complete when its first and last folds are real. The result differs only where a real fold follows one that is not real within a block, which the fold order assertion excludes as for mutant 95.
    * - 0
      - ``request_a_due`` of the readout never reset
      - The register is loaded in every cycle from a register that is reset, so it is right from the second edge after the reset ends. Only a value read at the first edge could differ, and the reset runs, which cut ``rst_n`` in traffic, showed no difference.
@@ -67,7 +69,7 @@ Sign-off measures line and branch coverage of all runs together, and draws mutan
      - Bit 8 of the positive saturation constant inverted in the readout's separation
      - The separated values of 16-bit inputs never reach saturation, so the constant is never selected.
 
-The sign-off prover did not settle these mutants within its time, so they stay counted as survivors. The reasons above come from reading the RTL, not from a proof.
+The sign-off prover did not settle these mutants within its time, so they stay counted as survivors. The reasons above come from reading the RTL, not from a proof. Only the fold order behind mutants 95 and 107 is checked in simulation, and a mutant check on commit 9926b2a left both as survivors again (26 of 30 and 17 of 20 caught).
 
 Own checks
 ----------

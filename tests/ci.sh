@@ -42,6 +42,10 @@ for unit in tests/units/*/run.sh; do
     check "unit $(basename "$(dirname "$unit")")" sh "$unit"
 done
 
+# Top-level bench on the RTL, with the checkers that sign-off's runs leave out
+check bench bash tests/run_bench.sh
+check bench-checks-bad make bench-checks-bad
+
 # Sign-off of the sources and the bench
 rm -rf build/signoff/ci_function build/signoff/ci_early
 check signoff-function signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

@@ -3,11 +3,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=7.8125
 threads=4
 files=${RTL_FILES:-rtl/files.f}
+
+# Bind the checkers of design-internal signals, which a netlist run leaves out with BENCH_CHECKS=""
+checks=${BENCH_CHECKS-tb/fold_order_checks.sv}
 
 # Take the runs from the design description, so that this script and sign-off run the same ones
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -18,14 +21,15 @@ fi
 
 # build
 mkdir -p "$build"
-echo "building the bench in $build"
+echo "building the bench in $build from $files, checkers: ${checks:-none}"
+# shellcheck disable=SC2086
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -DFUNCTIONAL --x-initial unique --x-assign unique --build-jobs "$threads" \
     --top-module tb_chios_ofdr --Mdir "$build/obj" -o bench \
     -f "$files" \
     "$sram"/RM_IHPSG13_*_c2_bm_bist.v "$sram"/*_core_behavioral_bm_bist*.v \
     tb/models/sg13g2_slgcp_1.v \
-    tb/stimulus_player.sv tb/dma_sink.sv tb/axi_lite_master.sv tb/tb_chios_ofdr.sv \
+    tb/stimulus_player.sv tb/dma_sink.sv tb/axi_lite_master.sv tb/tb_chios_ofdr.sv $checks \
     > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
