@@ -315,10 +315,12 @@ idle-power: $(BUILD)/final.gds
 
 # Whole sign-off of the routed block, then the project's measures that rest on its results
 SIGNOFF_RUN = build/signoff/chios_ofdr
+# --record or --release, for a run that writes runs/signoff.csv or applies the release bars
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.gds
 	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
-	@signoff run signoff/chios_ofdr.toml --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+	@signoff run signoff/chios_ofdr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	    grep -v '^ *note:' $(BUILD)/logs/signoff.log; exit $$status
 	$(MAKE) --no-print-directory idle-power SUSTAINED_REPORT=$(SIGNOFF_RUN)/report.json
 	$(MAKE) --no-print-directory grid-current IR_RUN=$(SIGNOFF_RUN)/ir

@@ -181,7 +181,13 @@ set slew_margin 10
 set cap_margin 10
 
 # Fill and extraction
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decaps take every gap of four sites or more. The filler step takes the widest cell that fits, so the fill cells of
+# four and eight sites stay out of the list. Abutted to any cell, their Metal1 keeps at least 0.235 um from the
+# neighbour's, against 0.18 um for rule M1.b, while no signal is routed on Metal1.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+# Supply capacitance of each decap in fF, from the kit's typical models at 1.2 V and 1 MHz
+# (tests/cases/decap/decap_cap.spice)
+set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
 # Checks on the placed design
