@@ -14,6 +14,9 @@ PNR_COMMAND = laypnr -threads $(THREADS) -no_splash -exit
 ROUTE_THREADS ?= 8
 PNR_ROUTE_COMMAND = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
+# Simulation of the unit benches and the top-level bench, through the simulator's Verilator-compatible front end
+SIM_VERILATE = poppy verilate
+
 # Layout pictures and checks on DEF, in the open tool
 VIEW_COMMAND = openroad -threads $(THREADS) -no_splash -exit
 VIEW_IMAGE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
