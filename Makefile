@@ -8,6 +8,9 @@ SDC ?= constraints/func.sdc
 include tools/tools.mk
 include tools/checks.mk
 
+# Simulator command of the benches in tests/
+export BENCH_VERILATE := $(SIM_VERILATE)
+
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME

@@ -99,8 +99,8 @@ Each check below fails on a bad input of its own, which CI or its make target sh
      - RTL against the synthesized netlist and that against the routed one
      - ``make equivalence-bad``: both netlists with the reset of ``dma_valid`` cut
    * - ``tests/flow_gate.py``
-     - Routed slack and router violations against ``signoff/pending``
-     - ``tests/cases/flow_gate``: negative slack, a violation, a missing or unreadable report
+     - Routed slack, router violations and the ECO's table and mode reports against ``signoff/pending``
+     - ``tests/cases/flow_gate``: negative slack in either mode, a violation before or after the ECO, a missing or unreadable report
    * - ``make idle-power``
      - Idle standard-cell power over that of the sustained run, at most 15%
      - ``tests/cases/idle_power``: a high ratio, another layout, a missing figure, a failed or wrong run
@@ -114,10 +114,19 @@ Each check below fails on a bad input of its own, which CI or its make target sh
      - Antenna ratios of the merged GDS, with a diode counted only from the layer where it joins the net
      - ``make antenna-strict-bad``: a long Metal2 wire on an inverter input, alone and with a diode joined only through Metal3
    * - ``make check-views``
-     - Hand-off views against the routed design
-     - ``make check-views-bad``: a pin left out, the slow model copied as the fast one
+     - Hand-off views against the routed design, and each mode's clocks and scan enable in its constraints
+     - ``make check-views-bad``: a pin left out, the slow model copied as the fast one, the functional constraints as the shift ones
+   * - ``make views-trial``
+     - Port slack of the models in a small top against the block's netlist and SPEF, within 0.025 ns at each corner
+     - ``make views-trial-bad``: the corners swapped and the arcs of ``sweep_sync`` left out
+   * - Fold order assertion (``tests/run_bench.sh``)
+     - Engine A's real folds follow each other within a block, in every bench run on the RTL
+     - ``make bench-checks-bad``: a window unit that marks fold 300 as real
+   * - ``tests/gen_decap_case.py --check``
+     - The kit's decks on decaps beside every logic master and on clips of the routed layout
+     - ``bad_pad``: a Metal1 pad 0.10 um from a decap
 
 Not checked
 -----------
 
-The timing models and the abstract have not been tried in an SoC-level layout.
+The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.

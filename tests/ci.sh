@@ -34,6 +34,12 @@ signoff_verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# Take the simulator of the benches from make
+if [ -z "${BENCH_VERILATE:-}" ]; then
+    echo "ci: BENCH_VERILATE is not set; run the checks through make ci"
+    exit 1
+fi
+
 mkdir -p build/ci
 
 # Reference model and unit benches

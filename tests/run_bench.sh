@@ -9,6 +9,9 @@ period_ns=7.8125
 threads=4
 files=${RTL_FILES:-rtl/files.f}
 
+# Take the simulator from make, or Verilator when run alone
+verilate=${BENCH_VERILATE:-verilator}
+
 # Bind the checkers of design-internal signals, which a netlist run leaves out with BENCH_CHECKS=""
 checks=${BENCH_CHECKS-tb/fold_order_checks.sv}
 
@@ -23,7 +26,7 @@ fi
 mkdir -p "$build"
 echo "building the bench in $build from $files, checkers: ${checks:-none}"
 # shellcheck disable=SC2086
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+if ! $verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -DFUNCTIONAL --x-initial unique --x-assign unique --build-jobs "$threads" \
     --top-module tb_chios_ofdr --Mdir "$build/obj" -o bench \
     -f "$files" \

@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 build=build/control/axi
 mkdir -p $build
-verilator --binary --timing -j 4 -Wno-fatal --top-module tb_axi -Mdir $build/obj \
+${BENCH_VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal --top-module tb_axi -Mdir $build/obj \
     tests/units/axi/tb_axi.sv tests/units/axi/window_model.sv tests/units/axi/sg13g2_slgcp_1.v \
     rtl/axi/axi_slave.v rtl/sequencer/sequencer.v rtl/lib/reset_sync.v rtl/lib/clock_gate.v > $build/build.log 2>&1 \
     || { tail -30 $build/build.log; echo "axi: FAIL (build)"; exit 1; }

@@ -10,7 +10,7 @@ echo "generating vectors in $build"
 python3 tests/units/fft/fft_vectors.py "$build" "$seed"
 
 echo "building testbench"
-verilator --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+${BENCH_VERILATE:-verilator} --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module tb_fft_engine --Mdir "$build/obj" -o tb_fft_engine \
     tests/units/fft/tb_fft_engine.v tests/units/fft/tb_fft_reader.v \
     rtl/fft/fft_engine.v rtl/fft/fft_dual_port_stage.v rtl/fft/fft_paired_stage.v \

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 build=build/control/readout
 mkdir -p $build
 python3 tests/units/readout/gen_vectors.py $build/vectors
-verilator --binary --timing -j 4 -Wno-fatal --top-module tb_readout -Mdir $build/obj \
+${BENCH_VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal --top-module tb_readout -Mdir $build/obj \
     tests/units/readout/tb_readout.sv tests/units/readout/engine_model.sv \
     rtl/readout/readout.v rtl/readout/readout_separate.v > $build/build.log 2>&1
 status=0

@@ -9,7 +9,7 @@ echo "run: vectors from the reference model"
 python3 tests/units/timing/front_vectors.py "$build" "${SEED:-1}"
 
 echo "run: building the testbench"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_timing -Mdir "$build/obj" \
+${BENCH_VERILATE:-verilator} --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_timing -Mdir "$build/obj" \
     -o tb_timing tests/units/timing/tb_timing.v \
     rtl/tracking/tracking.v rtl/tracking/tracking_cordic.v \
     rtl/timing/timing_unit.v rtl/timing/timing_divider.v rtl/timing/timing_prefix_adder.v \

@@ -9,7 +9,7 @@ echo "run: vectors from the reference model"
 python3 tests/units/timing/front_vectors.py "$build" "${SEED:-1}"
 
 echo "run: building the testbench"
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_tracking -Mdir "$build/obj" \
+${BENCH_VERILATE:-verilator} --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module tb_tracking -Mdir "$build/obj" \
     -o tb_tracking tests/units/tracking/tb_tracking.v rtl/tracking/tracking.v rtl/tracking/tracking_cordic.v \
     > "$build/build.log"
 

@@ -10,7 +10,7 @@ echo "generating vectors in $build"
 python3 tests/units/window/window_vectors.py "$build" "$seed"
 
 echo "building testbench"
-if ! verilator --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+if ! ${BENCH_VERILATE:-verilator} --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module tb_window --Mdir "$build/obj" -o tb_window \
     tests/units/window/tb_window.v rtl/window/window_unit.v \
     rtl/lib/sram_1p_256x32.v rtl/lib/sram_2p_512x32.v \
