@@ -32,7 +32,7 @@ export FLOW_NETLIST := $(BUILD)/synth.v
 
 .PHONY: ci synth floorplan place cts route eco final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
 	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad antenna-strict \
-	antenna-strict-bad views-trial views-trial-bad bench-checks-bad clean FORCE
+	antenna-strict-bad views-trial views-trial-bad bench-checks-bad signoff-home clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_NETLIST)
@@ -321,7 +321,11 @@ SIGNOFF_RUN = build/signoff/chios_ofdr
 # --record or --release, for a run that writes runs/signoff.csv or applies the release bars
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.gds
+# The layout extractor of the LVS check crashes when HOME is unset; an empty folder serves
+signoff-home:
+	@if [ -z "$${HOME+set}" ]; then echo "make: set HOME before the sign-off, whose LVS extractor crashes without it"; exit 1; fi
+
+signoff: signoff-home $(BUILD)/final.gds
 	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
 	@signoff run signoff/chios_ofdr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	    grep -v '^ *note:' $(BUILD)/logs/signoff.log; exit $$status
