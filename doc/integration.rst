@@ -6,7 +6,7 @@ Chios-OFDR integration notes
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block to ``build/chios_ofdr/views/``.
+``make views`` writes the hand-off views of the routed block to ``build/chios_ofdr/views/``, all from the final database, which follows the post-route ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +24,19 @@ Views
      - Routed netlist, with scan chains and clock tree
    * - ``chios_ofdr.spef``
      - Parasitics extracted from the routed layout
-   * - ``chios_ofdr.sdc``
-     - Constraints of the functional mode
+   * - ``chios_ofdr_func.sdc``, ``chios_ofdr_shift.sdc``
+     - Constraints of the functional and the shift mode
 
-The models time the ports against the clock pins with the block's own clock tree and extracted wires included, so the SoC needs no latency of its own for the block's registers. They carry no on-chip-variation derate, so apply the SoC's own. The scan ports, the two low address bits and bit 0 of each AXI4-Lite response have no arcs, because the functional constraints hold or cut them, so shift timing must come from the netlist and SPEF with the shift constraints. ``chios_ofdr.sdc`` counts the port budgets from a register clock pin inside the block, so it serves only with the netlist and SPEF.
+``make check-views`` compares the views with the routed layout (outline, every pin, both models and both modes' clocks). The views of Release 1.0 were built from commit 5421d1f, whose layout is the same, byte for byte, as that of commit 589ff5f.
+
+The models time the ports against the clock pins with the block's own clock tree and extracted wires included, so the SoC needs no latency of its own for the block's registers. For its clock tree, treat each clock pin as a sink whose registers sit behind the block's insertion delay: the mean arrival at the block's registers is 1.80 ns for ``clk`` and 1.85 ns for ``aclk`` at the slow corner, 1.16 and 1.17 ns at the typical corner, and 0.79 ns for both at the fast corner (release run at commit 5421d1f). The models carry no on-chip-variation derate, so apply the SoC's own. The scan ports, the two low address bits and bit 0 of each AXI4-Lite response have no arcs, because the functional constraints hold or cut them, so shift timing must come from the netlist and SPEF with the shift constraints. Both SDC files count the port budgets from a register clock pin inside the block, so they serve only with the netlist and SPEF.
+
+Trial of the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-trial`` places the block from its abstract in a top of 3,716 by 2,746 um, routes 14 port nets to top pins and times ten ports (``adc_x[0]``, ``adc_q[13]``, ``sweep_sync``, ``dma_ready``, ``dma_valid``, ``dma_data[63]``, ``s_axi_awvalid``, ``s_axi_wdata[31]``, ``s_axi_awready``, ``s_axi_rdata[31]``) with each corner's model, one session a corner. It then times the same paths on the block's netlist and SPEF and fails when a setup or hold slack differs by more than 0.025 ns. That bound is half the hold uncertainty, the only skew allowance between ``clk`` and ``aclk``. On the final layout the largest difference was 0.015 ns (setup of ``s_axi_wdata[31]`` at the slow corner), and every output arc agreed within 0.002 ns (``make views-trial`` at commit 589ff5f, 5 s). Input hold reads about -0.9 ns at the slow corner in both timings of the trial, because it counts the input delays from the top pins with no clock tree ahead of the block. That is the insertion delay that your tree must give the block's clock pins in advance, as described above. ``make views-trial-bad`` shows the trial failing on swapped corners and on a model with the arcs of ``sweep_sync`` left out.
+
+The trial did not cover OCV, crosstalk, the scan ports and the shift constraints, ``rst_n`` and ``aresetn``, the other bits of each bus, or paths between ``clk`` and ``aclk`` through the block.
 
 Outline and pins
 ----------------
@@ -78,7 +87,36 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. Both are
 
 Connect each rail from TopMetal2 straps that run across the block horizontally, 10 um wide, each net every 200 um: ``VDD`` straps centred at y = 50 + 200k um and ``VSS`` straps at y = 150 + 200k um in the block's coordinates. Put a via array at every crossing of a strap with a stripe of its own net. That gives 10 ``VDD`` straps with 380 crossings and 9 ``VSS`` straps with 342 crossings. The sign-off IR analysis feeds the grid at exactly these crossings (``signoff/power_sources.toml``, written by ``scripts/strap_crossings.py`` from the routed layout).
 
-Fed so, the sign-off IR analysis of the sustained run (268 mW in all) gives a static drop of 0.093% on ``VDD`` (1.11 mV) and 0.084% on ``VSS`` (1.01 mV), against the limit of 3% per rail (layout of commit b533d79, sign-off 1.6d). No TopMetal1 segment carries more than 0.89 mA in that run, so a via array of a few TopVia2 cuts at each crossing is ample. The block's static drop is counted from the straps down. Your grid's drop from the pads to the straps adds to it, and both together must stay within the budget of the rail, since drops of the levels add. If your straps lie at another offset, the block is still fed at every stripe once every 200 um and the drop changes little. A wider strap pitch lengthens the path along each stripe and raises the drop, so run the analysis again with ``scripts/strap_crossings.py`` changed to match.
+Fed so, the sign-off IR analysis of the sustained run gives a static drop of 0.188% on ``VDD`` (2.26 mV) and 0.082% on ``VSS`` (0.98 mV), against the limit of 3% per rail (release run at commit 5421d1f, sign-off 1.6d). The block's static drop is counted from the straps down. Your grid's drop from the pads to the straps adds to it, and both together must stay within the budget of the rail, since drops of the levels add. If your straps lie at another offset, the block is still fed at every stripe once every 200 um and the drop changes little. A wider strap pitch lengthens the path along each stripe and raises the drop, so run the analysis again with ``scripts/strap_crossings.py`` changed to match. No grid segment carries more than 45% of its current limit in that run, the worst being a ``VSS`` rail on Metal1, and no TopMetal1 segment more than 0.89 mA, so a via array of a few TopVia2 cuts at each crossing is ample (``make grid-current``).
+
+.. list-table:: Power at the typical corner (1.2 V, 25 C), from the sign-off power check of the release run at commit 5421d1f
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Workload
+     - Window
+     - Total
+     - SRAMs
+   * - ``+test=sustained``
+     - from the sweep's first strobe to its last sample, one strobe per cycle
+     - 268.4 mW
+     - 67.3 mW
+   * - ``+test=idle``
+     - clocks running, no sweep
+     - 4.20 mW
+     - 0.002 mW
+
+The idle standard-cell power, 4.20 mW, is 2.09% of the sustained standard-cell power of 201.2 mW (``make idle-power`` in the same ``make signoff``, limit 15%). The decaps' leakage of about 75 uW at the typical corner (from the kit's Liberty) is part of both figures.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rows are filled with the kit's decap cells wherever four sites or more are free, and with plain fill cells in the narrower gaps. The final layout holds 107,930 of them (82,120 ``sg13g2_decap_8`` and 25,810 ``sg13g2_decap_4``), about 3.4 nF between ``VDD`` and ``VSS`` on the kit's typical models at 1 MHz (an estimate, see the decap run record). A decap's Metal1 keeps 0.235 um or more from the Metal1 of any abutted cell, against 0.18 um for rule M1.b, and no signal is routed on Metal1.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries no metal or active fill, and its sign-off did not check density. Fill the block's area with the SoC's own fill, keeping off the block's pins, and let the SoC's density check cover it. The block's wiring is on Metal1 to Metal5 and its supply stripes on TopMetal1, so the SoC's TopMetal2 straps and fill there meet nothing of the block.
 
 Clocks
 ------
@@ -90,7 +128,7 @@ Each clock has its own tree inside the block, with the units' clock gates on the
 Resets
 ------
 
-``rst_n`` and ``aresetn`` may be asserted at any time and are released through a two-stage synchronizer of their own clock inside the block. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles, and keep both clocks running while either reset is low. The reset pins are timed to their synchronizers within one period of their own clock, so route them as ordinary signals.
+``rst_n`` and ``aresetn`` may be asserted at any time and are released through a two-stage synchronizer of their own clock inside the block. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``aresetn`` for at least 8 ``aclk`` cycles, and keep both clocks running while either reset is low. The two resets can be released in either order or together. An access to the window memory or the counters in the first 4 ``aclk`` cycles after ``rst_n`` rises can get SLVERR, so software should wait that long before it uses them. The reset pins are timed to their synchronizers within one period of their own clock, so route them as ordinary signals.
 
 Test
 ----
@@ -114,4 +152,4 @@ Every flip-flop is a scan flip-flop. ``scan_mode`` high bypasses the reset synch
      - ``aclk``
      - 304 flip-flops
 
-The shift constraints assume both clocks at 25 MHz, in phase, with ``rst_n`` and ``aresetn`` held steady while the chains shift. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. The SRAMs are not on any chain, and their test inputs are tied inactive inside the block.
+The shift constraints assume both clocks at 25 MHz, in phase, with ``rst_n`` and ``aresetn`` held steady while the chains shift. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. The SRAMs are not on any chain, and no SRAM can be tested through the block's ports. Their BIST ports (``*_BIST_EN``, ``*_BIST_CLK`` and the BIST address, data, enable and mask inputs) are tied to 0 inside the block, and their ``*_DLY`` inputs to 1. Scan tests see the SRAMs only as black boxes, so the SoC's test plan must cover the memories another way, for example by functional test through the window memory's register access (the coefficient memories) and a sweep whose output is compared with the model.

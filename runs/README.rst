@@ -97,3 +97,33 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0
      - 2.37
      - ``signoff_frozen.rst``
+   * - post-route ECO and decaps
+     - 589ff5f
+     - GDS
+     - +0.155 (extracted)
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - 2.37
+     - ``eco.rst``, ``decap.rst``
+   * - clean rebuild, recorded whole sign-off
+     - 589ff5f
+     - sign-off
+     - +0.284
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 2.37
+     - ``clean_rebuild.rst``
+   * - clean rebuild, release run, SIGNOFF PASS
+     - 5421d1f
+     - sign-off
+     - +0.284
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 2.37
+     - ``clean_rebuild.rst``
