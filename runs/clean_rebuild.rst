@@ -94,7 +94,7 @@ Release run
 
 Every recorded figure was within its bound of ``runs/signoff.csv`` (20 of 20), and each equalled that of the recording run, since the final DEF was the same byte for byte. At a release the DRC of a block over 10,000 cells leaves out the kit's extra rules, which passed in the recording run. The release report marks the run as a release (``"release": true`` in ``report.json``).
 
-The other figures of the README's targets table come from the project's own checks on the same layout: ``make clock-report`` (insertion 1.930 ns and skew 0.425 ns at the slow corner, 0.845 and 0.179 ns at the fast one), ``make antenna-strict`` (0 markers in 31 categories, 50.5 minutes), ``make equivalence`` (both steps exit 0) and ``make views-trial`` (largest difference 0.015 ns). CI ran ``.ci/run`` on clean clones of 5421d1f (28 passed, 0 failed, 1,299 s) and of de8f6df, the commit that stops ``make signoff`` without ``HOME``.
+The other figures of the README's targets table come from the project's own checks on the same layout: ``make clock-report`` (insertion 1.930 ns and skew 0.425 ns at the slow corner, 0.845 and 0.179 ns at the fast one), ``make antenna-strict`` (0 markers in 31 categories, 50.5 minutes), ``make equivalence`` (both steps exit 0) and ``make views-trial`` (largest difference 0.015 ns). CI ran ``.ci/run`` on clean clones of 5421d1f (28 passed, 0 failed, 1,299 s) and of de8f6df, the commit that stops ``make signoff`` without ``HOME`` (28 passed, 0 failed, 890 s).
 
 The hand-off is written by ``make views`` to ``build/chios_ofdr/views/``:
 
