@@ -199,3 +199,23 @@ clock-report-bad: $(BUILD)/detail_place.odb scripts/clock_report.tcl
 .PHONY: clock-run
 clock-run:
 	$(call clock_run,$(CLOCK_RUN_CORNER),$(CLOCK_DB),$(CLOCK_RUN_NAME),$(CLOCK_SPEF))
+
+# Register inputs that a functional change alters: the equivalence job between the old and the new synthesized
+# netlist (their new registers cut to inputs) must end NOT-EQUIVALENT with every difference listed and none undecided,
+# or EQUIVALENT when the change alters nothing. The differences go to changed.txt as REGISTER:PIN.
+.PHONY: eco-diff-run
+eco-diff-run:
+	$(call eqcheck_job,$(EQ_DIFF)/job,layout)
+	@cp $(EQ_DIFF)/in/netlist.v $(EQ_DIFF)/job/in/netlist.v
+	@cp $(EQ_DIFF)/in/synthesized.v $(EQ_DIFF)/job/in/synthesized.v
+	@echo "checks: eqcheck of the old against the new synthesized netlist, log in $(EQ_DIFF)/job/run.log"
+	@cd "$$(realpath $(EQ_DIFF)/job)" && { timeout 3600 eqcheck --config job.yaml > run.log 2>&1; code=$$?; }; \
+	grep -h 'Verdict:' run.log | tail -1 | sed "s/^.*Verdict:/eqcheck:/"; \
+	case $$code in 0|1) ;; *) echo "checks: eqcheck gave no answer (exit $$code)"; exit 1;; esac; \
+	python3 -c 'import json, sys; r = json.load(open("report.json")); d = r["diagnosis"]; c = r["comparison"]; \
+	    bad = d.get("undecided") or c.get("differences_truncated") or d.get("unmatched") or d.get("open"); \
+	    sys.exit("checks: the difference list is not complete") if bad else None; \
+	    sys.exit("checks: NOT-EQUIVALENT with no difference listed") if r["exit_code"] == 1 and not d["failing"] else None; \
+	    names = [f["golden"] for f in d["failing"]]; \
+	    open("../changed.txt", "w").write("".join(n + "\n" for n in names)); \
+	    print(f"checks: {len(names)} register inputs differ")'
