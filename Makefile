@@ -76,6 +76,8 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).sum | $(3)
 	@test -f $$@
 endef
 
+# A sub-make of the Release 1.1 checks (ECO_BUILD=1) reads the ECO's results and must never run the 1.0 stages on them
+ifeq ($(ECO_BUILD),)
 $(eval $(call stage_rule,floorplan,synth,$(FLOW_NETLIST)))
 $(eval $(call stage_rule,macros,floorplan,$(BUILD)/floorplan.odb))
 $(eval $(call stage_rule,pins,macros,$(BUILD)/macros.odb))
@@ -108,6 +110,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum | $(BUILD)/detail_route.odb
 	echo "make: eco took $$(( $$(date +%s) - start )) s"
 	@test -f $@
 
+endif
+
 $(BUILD)/detail_place.def $(BUILD)/final.def: $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
@@ -115,8 +119,13 @@ $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 	@test -f $@
 
 # Chain order for the scan flush test
+ifeq ($(ECO_BUILD),)
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
 	@test -f $@
+else
+$(BUILD)/scan_chains.txt $(BUILD)/final.odb $(BUILD)/detail_place.odb:
+	@test -f $@ || { echo "make: $@ is missing; the ECO writes it"; exit 1; }
+endif
 
 # Routed layout merged with the kit's cell and SRAM layouts
 KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
@@ -186,7 +195,7 @@ check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	@echo "make: the views check failed the bad views, as it must"
 
 # Trial top on the views: the model against the routed netlist and SPEF, at each corner
-TRIAL := build/views_trial
+TRIAL ?= build/views_trial
 TRIAL_FILES := scripts/views_trial.py scripts/views_trial.tcl flow/settings.tcl
 # Largest difference in ns of a port's setup or hold slack between the model and the netlist. Half the 0.05 ns hold
 # uncertainty of the constraints, so that a model error takes at most half of the only skew allowance between clk and
@@ -304,15 +313,17 @@ grid-current-cases:
 
 # Idle-power ratio: the sign-off power check on the idle and the sustained run of the final layout. The sustained
 # figure comes from its own power-only run unless SUSTAINED_REPORT names a whole run's report.
-POWER_IDLE = build/signoff/power_idle
-POWER_SUSTAINED = build/signoff/power_sustained
+POWER_IDLE ?= build/signoff/power_idle
+POWER_SUSTAINED ?= build/signoff/power_sustained
 SUSTAINED_REPORT ?= $(POWER_SUSTAINED)/report.json
 
+SIGNOFF_CONFIG ?= signoff/chios_ofdr.toml
+
 idle-power: $(BUILD)/final.gds
-	signoff run signoff/chios_ofdr.toml --only power -D workload=idle -D from=idle_start_ns -D to=idle_end_ns \
+	signoff run $(SIGNOFF_CONFIG) --only power -D workload=idle -D from=idle_start_ns -D to=idle_end_ns \
 	    --out $(POWER_IDLE) > $(BUILD)/logs/power_idle.log 2>&1 || { tail -20 $(BUILD)/logs/power_idle.log; exit 1; }
 	@if [ "$(SUSTAINED_REPORT)" = "$(POWER_SUSTAINED)/report.json" ]; then \
-	    signoff run signoff/chios_ofdr.toml --only power --out $(POWER_SUSTAINED) \
+	    signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_SUSTAINED) \
 	    > $(BUILD)/logs/power_sustained.log 2>&1 || { tail -20 $(BUILD)/logs/power_sustained.log; exit 1; }; fi
 	python3 scripts/idle_power.py $(POWER_IDLE)/report.json $(SUSTAINED_REPORT)
 
@@ -336,8 +347,161 @@ signoff: signoff-home $(BUILD)/final.gds
 idle-power-cases:
 	bash tests/idle_power_cases.sh
 
+# Release 1.1, frame skip: a functional ECO on the Release 1.0 final database
+#
+# make applies the patches of eco/ to a copy of the sources in $(FS)/src, synthesizes the copy, finds the register
+# inputs that the change alters by an equivalence job between the two synthesized netlists, writes the patch for the
+# layout session, and runs the ECO stage on the 1.0 final database, which the 1.0 flow above builds unchanged.
+FS := build/frame_skip
+FS_SRC := $(FS)/src
+FS_PATCHES := eco/frame_skip_rtl.patch eco/frame_skip_model.patch eco/frame_skip_bench.patch
+FS_COPIED := rtl tb model tests design.json
+FS_COPIED_FILES := $(shell find $(FS_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+FS_MAKE = $(MAKE) --no-print-directory BUILD=$(FS) FILE_LIST=$(FS)/files.f CHECKS=$(FS)/checks ECO_BUILD=1 \
+    SIGNOFF_CONFIG=signoff/chios_ofdr_eco.toml SIGNOFF_RUN=$(FS_SIGNOFF_RUN) POWER_IDLE=build/signoff/eco_power_idle \
+    POWER_SUSTAINED=build/signoff/eco_power_sustained
+FS_SIGNOFF_RUN = build/signoff/chios_ofdr_eco
+FS_LIBS = $(addprefix --lib ,$(SLOW_LIBS))
+FS_SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+FS_CHAIN_CLOCKS = clk clk clk clk clk clk clk aclk
+
+.PHONY: frame-skip-source frame-skip-synth frame-skip-bench frame-skip-units frame-skip-diff frame-skip frame-skip-gate \
+    frame-skip-bad frame-skip-checks frame-skip-signoff frame-skip-views frame-skip-views-trial
+
+ifeq ($(ECO_BUILD),)
+$(FS)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) scripts/eco_design.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the frame skip copy changed"; fi
+
+# The patched copy, its case data from its own model, and its file list and design description from the root
+$(FS)/files.f: $(FS)/src.sum
+	@rm -rf $(FS_SRC) && mkdir -p $(FS_SRC) $(FS)/logs
+	@cp -a $(FS_COPIED) $(FS_SRC)/
+	@find $(FS_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(FS_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(FS_SRC) < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(FS_SRC) && python3 tests/gen_cases.py > ../logs/cases.log 2>&1 || { tail -20 ../logs/cases.log; exit 1; }
+	@grep -c 'written' $(FS)/logs/cases.log | sed 's/^/make: frame skip cases written: /'
+	@python3 scripts/eco_design.py $(FS_SRC) $(FS)/design.json $(FS)/files.f
+	@echo "make: patched copy in $(FS_SRC)"
+
+frame-skip-source: $(FS)/files.f
+
+frame-skip-synth: $(FS)/files.f
+	@$(MAKE) --no-print-directory synth BUILD=$(FS) FILE_LIST=$(FS)/files.f ECO_BUILD=1
+
+# The 12 bench runs and the unit benches on the patched RTL, from the copy's root
+frame-skip-bench: $(FS)/files.f
+	cd $(FS_SRC) && BENCH_BUILD=../bench bash tests/run_bench.sh
+
+frame-skip-units: $(FS)/files.f
+	@cd $(FS_SRC) && failed=0; for unit in tests/units/*/run.sh; do \
+	    echo "make: unit $$unit of the patched copy"; sh $$unit > ../logs/unit_$$(basename $$(dirname $$unit)).log 2>&1 \
+	    && tail -1 ../logs/unit_$$(basename $$(dirname $$unit)).log || { tail -5 ../logs/unit_$$(basename $$(dirname $$unit)).log; failed=1; }; \
+	done; rm -rf build; test $$failed -eq 0
+
+# Register inputs that the change alters: the new registers cut to inputs of both synthesized netlists, then compared
+$(FS)/diff/changed.txt: $(FS)/synth.v $(FLOW_NETLIST) scripts/eco_diff.py scripts/eco_netlist.py scripts/remove_ports.py
+	@rm -rf $(FS)/diff && mkdir -p $(FS)/diff/in
+	@python3 scripts/remove_ports.py $(FLOW_NETLIST) $(FS)/diff/old.v --top $(DESIGN) --port scan_out
+	@python3 scripts/remove_ports.py $(FS)/synth.v $(FS)/diff/new.v --top $(DESIGN) --port scan_out
+	@python3 scripts/eco_diff.py cut --old $(FS)/diff/old.v --new $(FS)/diff/new.v --out-old $(FS)/diff/in/netlist.v \
+	    --out-new $(FS)/diff/in/synthesized.v --registers $(FS)/diff/new_registers.txt $(FS_LIBS)
+	@$(MAKE) --no-print-directory eco-diff-run EQ_DIFF=$(FS)/diff
+	@test -s $@
+
+$(FS)/synth.v: $(FS)/files.f
+	@$(MAKE) --no-print-directory synth BUILD=$(FS) FILE_LIST=$(FS)/files.f ECO_BUILD=1
+
+frame-skip-diff: $(FS)/diff/changed.txt
+
+# The patch for the layout session, against the 1.0 final netlist, places and scan chains
+$(FS)/eco/patch.tcl: $(FS)/diff/changed.txt $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/scan_chains.txt scripts/eco_diff.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_diff.py patch --new $(FS)/synth.v --db $(BUILD)/final.v --def $(BUILD)/final.def \
+	    --chains $(BUILD)/scan_chains.txt --chains-out $(FS)/eco/scan_chains.txt --changed $(FS)/diff/changed.txt \
+	    --registers $(FS)/diff/new_registers.txt $(FS_LIBS) --scan-twins $(FS_SCAN_TWINS) \
+	    --chain-clocks $(FS_CHAIN_CLOCKS) --synchronizers u_core_reset_sync u_axi_reset_sync \
+	    --out $@.new --summary $(FS)/eco/patch.json
+	@mv $@.new $@
+
+# The ECO stage on the 1.0 final database, then its timing in each mode, one session a mode
+ECO_FS_INPUTS := flow/eco_frame_skip.tcl flow/eco_frame_skip_report.tcl constraints/shift.sdc $(FLOW_COMMON)
+
+$(FS)/final.odb: $(FS)/eco/patch.tcl $(BUILD)/final.odb $(ECO_FS_INPUTS)
+	@mkdir -p $(FS)/logs $(FS)/reports
+	@rm -f $@
+	@echo "make: frame skip ECO, log in $(FS)/logs/eco_frame_skip.log"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(FS) ECO_START_DB=$(BUILD)/final.odb ECO_PATCH=$(FS)/eco/patch.tcl $(PNR_ROUTE_COMMAND) \
+	    flow/eco_frame_skip.tcl > $(FS)/logs/eco_frame_skip.log 2>&1 || { tail -30 $(FS)/logs/eco_frame_skip.log; rm -f $@; exit 1; }; \
+	for mode in func shift; do \
+	    FLOW_BUILD=$(FS) FLOW_MODE=$$mode $(PNR_COMMAND) flow/eco_frame_skip_report.tcl > $(FS)/logs/eco_$$mode.log 2>&1 \
+	        || { tail -30 $(FS)/logs/eco_$$mode.log; rm -f $@; exit 1; }; \
+	done; \
+	grep -h '^flow:' $(FS)/logs/eco_frame_skip.log $(FS)/logs/eco_func.log $(FS)/logs/eco_shift.log; \
+	echo "make: frame skip ECO took $$(( $$(date +%s) - start )) s"
+	@cp $(FS)/eco/scan_chains.txt $(FS)/scan_chains.txt
+	@test -f $@
+
+$(FS)/final.def $(FS)/final.v $(FS)/final.spef: $(FS)/final.odb
+	@test -f $@
+
+$(FS)/final.gds: $(FS)/final.def scripts/gds_merge.py
+	@$(MAKE) --no-print-directory BUILD=$(FS) ECO_BUILD=1 $@
+
+frame-skip: $(FS)/final.gds
+
+# The ECO's gate: its report, and the layout checks that the 1.0 flow gate makes
+frame-skip-gate: $(FS)/final.odb
+	python3 tests/eco_gate.py $(FS)
+
+# The stage must stop on a patch that moves a start cell
+FS_BAD := $(FS)/bad
+frame-skip-bad: $(FS)/eco/patch.tcl $(BUILD)/final.odb $(ECO_FS_INPUTS)
+	@rm -rf $(FS_BAD) && mkdir -p $(FS_BAD)/reports
+	@cp $(FS)/eco/patch.tcl $(FS_BAD)/patch.tcl
+	@printf '%s\n' '# deliberate test fault: a start cell moves by 4.8 um' \
+	    'set bad [find_inst {u_axi.cfg_frame_limit\[0\]$$_DFFE_PP0P_}]' \
+	    '$$bad setLocation [expr {[lindex [$$bad getLocation] 0] + 4800}] [lindex [$$bad getLocation] 1]' \
+	    >> $(FS_BAD)/patch.tcl
+	@if FLOW_BUILD=$(FS_BAD) ECO_START_DB=$(BUILD)/final.odb ECO_PATCH=$(FS_BAD)/patch.tcl $(PNR_ROUTE_COMMAND) \
+	    flow/eco_frame_skip.tcl > $(FS_BAD)/eco.log 2>&1; then \
+	    echo "make: the frame skip ECO ran through with a moved start cell"; exit 1; fi
+	@grep -m 1 'flow: eco_frame_skip moved 1 start cells at placement' $(FS_BAD)/eco.log \
+	    || { tail -5 $(FS_BAD)/eco.log; echo "make: the frame skip ECO stopped for another reason"; exit 1; }
+	@echo "make: the frame skip ECO stopped on the moved start cell, as it must"
+
+# The project's own checks on the ECO's layout, against the patched copy
+frame-skip-checks: $(FS)/final.gds
+	@failed=0; \
+	$(FS_MAKE) equivalence || failed=1; \
+	$(FS_MAKE) reset-check || failed=1; \
+	$(FS_MAKE) scan-flush || failed=1; \
+	$(FS_MAKE) clock-report || failed=1; \
+	test $$failed -eq 0
+
+# Whole sign-off of the ECO, then the idle-power ratio and the grid current from its run
+frame-skip-signoff: signoff-home $(FS)/final.gds
+	@echo "make: whole sign-off of the frame skip ECO, log in $(FS)/logs/signoff.log"
+	@signoff run signoff/chios_ofdr_eco.toml $(SIGNOFF_FLAGS) --out $(FS_SIGNOFF_RUN) > $(FS)/logs/signoff.log 2>&1; \
+	    status=$$?; grep -v '^ *note:' $(FS)/logs/signoff.log; exit $$status
+	$(FS_MAKE) idle-power SUSTAINED_REPORT=$(FS_SIGNOFF_RUN)/report.json
+	$(FS_MAKE) grid-current IR_RUN=$(FS_SIGNOFF_RUN)/ir
+
+# Release 1.1 hand-off views from the ECO's database, their check and the trial top
+frame-skip-views: $(FS)/final.gds
+	$(FS_MAKE) views check-views
+
+frame-skip-views-trial: $(FS)/final.gds
+	$(FS_MAKE) views-trial TRIAL=build/views_trial_eco
+endif
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(FS)
 
 # Continuous integration: the test command of the README
 ci:

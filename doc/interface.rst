@@ -76,7 +76,7 @@ Every input is captured by a register at the block boundary, and every output is
      - out
      - 12
      - ``clk``
-     - Number of the frame that the beat belongs to. East edge.
+     - Number of the frame that the beat belongs to, modulo 4,096: frame 4,096 of a long sweep carries 0. East edge.
    * - ``dma_valid``
      - out
      - 1
@@ -280,7 +280,12 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - ``FRAME_LIMIT``
      - RW
      - 0x0000_0000
-     - Bits 11:0, the number of frames to deliver per sweep; 0 delivers all.
+     - Bits 11:0, the first frame number that is not delivered; 0 delivers all. With ``FRAME_SKIP`` at 0 it is the number of frames delivered per sweep. Frames with numbers at or above it are not delivered, however long the sweep (Release 1.1; Release 1.0 compared the number modulo 4,096).
+   * - 0x028
+     - ``FRAME_SKIP``
+     - RW
+     - 0x0000_0000
+     - Release 1.1. Bits 11:0, the number of frames at the start of each sweep that are not delivered: frames 0 to ``FRAME_SKIP`` - 1 are neither written nor counted as delivered or dropped, and the first delivered frame carries ``dma_frame`` = ``FRAME_SKIP``. With a non-zero ``FRAME_LIMIT``, frames ``FRAME_SKIP`` to ``FRAME_LIMIT`` - 1 are delivered, and none if ``FRAME_SKIP`` is at or above ``FRAME_LIMIT``. In Release 1.0 this offset is not listed.
    * - 0x040
      - ``STROBES``
      - RO
@@ -302,4 +307,4 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - undefined
      - Word n (0 to 511): bits 15:0 w[n], bits 31:16 w[n + 512], unsigned Q0.16. Needs the core, and no sweep may be busy.
 
-The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, and ``STEP`` and ``FRAME_LIMIT`` when its ``sweep_sync`` is taken. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set.
+The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, and ``STEP``, ``FRAME_LIMIT`` and ``FRAME_SKIP`` (Release 1.1) when its ``sweep_sync`` is taken, with the value that the register holds in the ``clk`` cycle after the edge that captures the sample with the pulse. A write that completes later takes effect at the next sweep. The specification's section on result buffers gives each case in which the skip meets another rule. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set.

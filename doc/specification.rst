@@ -111,7 +111,7 @@ A sweep goes through these phases. Sample n denotes the samples on the ADC ports
 
 1. **Start.** Sample a is the first with ``sweep_active`` high after one with it low, so setting ``CTRL.ENABLE`` while ``sweep_active`` is already high starts nothing until the next rise. The sweep starts there if ``CTRL.ENABLE`` is 1 and no earlier sweep is busy. If a sweep is still busy, the rise is ignored and ``STATUS.OVERLAP`` is set. If ``CTRL.ENABLE`` is 0, the rise is ignored. At a start, the tracking fields of the configuration (``OFFSET_I``, ``OFFSET_Q``, ``GAIN_I``, ``GAIN_Q``, ``LOOP``, ``INIT_INC``) are copied into the core's snapshot, and the tracking unit is primed: sample a gives the first phase, and the loop restarts from ``INIT_INC``.
 2. **Tracking.** The tracking unit runs on every sample from a on.
-3. **Sync.** Sample s is the first with ``sweep_sync`` high at or after a. If ``STEP`` is zero at that point, the pulse is ignored and ``STATUS.ZERO_STEP`` is set, and a later pulse of the same sweep is taken instead. When the pulse is taken, ``STEP`` and ``FRAME_LIMIT`` are copied into the snapshot, the counters clear, and the accumulator is set to zero at sample s. Pulses of ``sweep_sync`` after s, and pulses outside a started sweep, are ignored.
+3. **Sync.** Sample s is the first with ``sweep_sync`` high at or after a. If ``STEP`` is zero at that point, the pulse is ignored and ``STATUS.ZERO_STEP`` is set, and a later pulse of the same sweep is taken instead. When the pulse is taken, ``STEP`` and ``FRAME_LIMIT``, and from Release 1.1 ``FRAME_SKIP``, are copied into the snapshot, the counters clear, and the accumulator is set to zero at sample s. Pulses of ``sweep_sync`` after s, and pulses outside a started sweep, are ignored.
 4. **Strobes.** Samples s + 1 to e can give strobes, where e is the last sample with ``sweep_active`` high. ``CTRL.ENABLE`` at 0 counts as ``sweep_active`` low.
 5. **Drain.** After sample e, the units after the timing unit receive 512 flush samples of value zero, one per cycle. These push every complete frame out of the FFT engines, whose pipelines are built so that 512 samples after a frame's last one suffice. A frame that contains flush samples is never delivered.
 6. **Readout.** The sweep stays busy until every complete frame has been written to a result buffer and has left through the DMA port, or has been dropped. Then it is idle.
@@ -244,7 +244,7 @@ During the drain, flush samples enter the window unit as s = 0.
 Frames
 ------
 
-Frame f of a sweep covers strobes 256f to 256f + 1023. Engine A takes the even frames and engine B the odd ones. Frame f enters its engine as the folded samples u[0] to u[511] of strobes 256f + 512 to 256f + 1023, in that order. A frame is complete if all 1,024 of its strobes are real (none is a flush sample). With T strobes in a sweep, the complete frames are those with 256f + 1023 < T. A sweep of fewer than 1,024 strobes therefore delivers nothing. The folds of strobes 0 to 511 for engine A and 0 to 767 for engine B belong to no frame and are discarded, as is everything that was in an engine before the sweep.
+Frame f of a sweep covers strobes 256f to 256f + 1023. Engine A takes the even frames and engine B the odd ones. The frame number f counts from the sweep's sync and has no bound, while ``dma_frame`` and the block's frame registers carry it modulo 4,096, so a sweep of more than 1,048,576 strobes (about 8.2 ms at one strobe per cycle) reuses the 12-bit numbers. Every rule of this document that compares a frame number with a register compares f itself (Release 1.1; see Frame limit and frame skip). Frame f enters its engine as the folded samples u[0] to u[511] of strobes 256f + 512 to 256f + 1023, in that order. A frame is complete if all 1,024 of its strobes are real (none is a flush sample). With T strobes in a sweep, the complete frames are those with 256f + 1023 < T. A sweep of fewer than 1,024 strobes therefore delivers nothing. The folds of strobes 0 to 511 for engine A and 0 to 767 for engine B belong to no frame and are discarded, as is everything that was in an engine before the sweep.
 
 FFT engines
 -----------
@@ -284,7 +284,18 @@ Each engine's result buffer (``u_result``, a single-port 512x64 SRAM) holds two 
 
 **Drop rule.** Before each word write, the engine checks whether the word that it would overwrite belongs to a complete frame and has not yet been read. If so, the incoming frame is dropped: it writes no further words, ``DROPS`` counts it, ``STATUS.DROP`` is set, and its slot is used again for the engine's next frame. A frame that has begun to leave the block is therefore always completed, and every delivered frame comes from one transform.
 
-**Frame limit.** When the snapshot's ``FRAME_LIMIT`` is not zero, frames with numbers at or above it are neither written nor counted as dropped.
+**Frame limit and frame skip.** When the snapshot's ``FRAME_LIMIT`` is not zero, frames with numbers at or above it are neither written nor counted as dropped. From Release 1.1, frames with numbers below the snapshot's ``FRAME_SKIP`` are neither written nor counted as delivered or dropped either. A frame that is neither written nor counted is *passed over*: its engine transforms it as usual, but it never reaches the result buffer, the drop rule, the counters, ``STATUS.DROP`` or the DMA port. With L = ``FRAME_LIMIT`` and K = ``FRAME_SKIP`` from the snapshot, the complete frames that can be delivered are those with K <= f and, where L is not 0, f < L. Frame numbers keep their meaning, so the first frame that can be delivered carries ``dma_frame`` = K.
+
+Release 1.1 specifies how the skip meets the other rules, for the block's two engines (a build with one engine has only even frames and is not a Release 1.1 configuration):
+
+* **Skip at or above the limit.** With L not 0 and K >= L, no frame can be delivered. The sweep runs, drains and ends as any other; ``FRAMES`` and ``DROPS`` stay 0 and ``STATUS.DROP`` is not set.
+* **Skip longer than the sweep.** With K at or above the number of complete frames (256K + 1023 >= T for T strobes), no frame is delivered, with the same outcome as above. ``STROBES`` counts every strobe of the sweep as usual.
+* **First written frame of each engine.** Each engine writes the first frame that it does not pass over into slot 0, whatever its number, because a passed-over frame changes no slot. Engine A's first written frame is the lowest even f >= K and engine B's the lowest odd f >= K (among complete frames, and below L where L is not 0).
+* **Odd skip.** With K odd, frame K is engine B's and completes 256 strobes before engine A's first written frame K + 1, so the first beats on the DMA port belong to engine B. The port's order rules are unchanged: beats of the two engines' frames may alternate, and frames of one engine leave in order.
+* **Write during a sweep.** ``FRAME_SKIP`` is taken into the snapshot only when the sweep's ``sweep_sync`` is taken, like ``STEP`` and ``FRAME_LIMIT``. Let E be the rising edge of ``clk`` that captures sample s at the pins; the snapshot loads at the next edge, E + 1, with the value that the register holds between E and E + 1. A write changes the register at the ``aclk`` edge that completes its address and data handshake, and a read returns the new value from then on. The write applies to the sweep in progress if that edge is E or earlier, and from the next sweep whose pulse is taken if it is E + 1 or later. A write after the pulse never changes the sweep in progress.
+* **Drain.** The drain is unchanged. Frames that hold flush samples are never delivered, and frames below K are passed over whether complete or not, so the skip never makes a frame with flush samples deliverable, and the drain's 512 samples still push out every complete frame at or above K.
+* **BUSY and the counters when nothing is delivered.** The skip does not change the rule by which ``STATUS.BUSY`` falls (the units after the start quiet for four cycles; see Sweep sequencing): a sweep that delivers nothing ends as a sweep whose frames are all incomplete, once its drain has passed through the engines. Passed-over frames are neither written nor read, so BUSY falls no later than for the same sweep with K = 0. ``FRAMES`` and ``DROPS`` count only frames at or above K (and below L where L is not 0), so both are 0 when nothing is delivered. The counters still clear when the pulse is taken.
+* **Frame numbers past 4,095.** A sweep of more than 1,048,576 strobes reaches f = 4,096, which ``dma_frame`` carries as 0. The skip and the limit compare f, not its 12-bit remainder: only frames 0 to K - 1 of the sweep are passed over by the skip, and where L is not 0 no frame at or above L is delivered, however long the sweep. Each engine notes the end of its first whole block of the highest 12-bit number (4,094 for engine A, 4,095 for engine B), where a whole block is one whose 512 folds each have both their segments from the sweep and no flush sample, so that the blocks before frame 0, which carry the numbers 4,094 (engine A) and 4,093 and 4,095 (engine B), never count. Every later frame of the sweep is then above any K and at or above any non-zero L. The block that sets the note is itself judged by its 12-bit number, so frame 4,094 is delivered with L = 4,095 and passed over with K = 4,095. Release 1.0 compared the 12-bit remainder with ``FRAME_LIMIT``, so a sweep of more than 4,096 frames with a non-zero limit delivered frames 4,096 to 4,096 + L - 1 again, under the numbers 0 to L - 1; Release 1.1 delivers none of them.
 
 Readout
 -------

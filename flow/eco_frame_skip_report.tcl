@@ -1,0 +1,29 @@
+# Timing of the frame skip ECO's result in one mode
+
+source [file dirname [info script]]/session.tcl
+set mode $::env(FLOW_MODE)
+puts "flow: $mode mode, reading the frame skip ECO's final database"
+read_corner_libraries
+read_db $build_dir/final.odb
+
+# Read the mode's constraints as sign-off does, with the scan enable held as the mode sets it
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $wire_rc_file
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+
+set report [open $report_dir/eco_frame_skip_$mode.rpt w]
+puts $report "mode $mode"
+foreach corner $corners {
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
+    puts $report [format "%s setup_ns %.3f hold_ns %.3f" $corner $setup $hold]
+    puts [format "flow: frame skip eco in %s mode at %s, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+        $mode $corner $setup $hold]
+}
+close $report
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -digits 3 \
+    > $report_dir/eco_frame_skip_$mode.hold.rpt
