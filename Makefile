@@ -355,7 +355,7 @@ idle-power-cases:
 FS := build/frame_skip
 FS_SRC := $(FS)/src
 FS_PATCHES := eco/frame_skip_rtl.patch eco/frame_skip_model.patch eco/frame_skip_bench.patch
-FS_COPIED := rtl tb model tests design.json
+FS_COPIED := rtl tb model tests/cases tests/units tests/gen_cases.py tests/run_bench.sh design.json
 FS_COPIED_FILES := $(shell find $(FS_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 FS_MAKE = $(MAKE) --no-print-directory BUILD=$(FS) FILE_LIST=$(FS)/files.f CHECKS=$(FS)/checks ECO_BUILD=1 \
     SIGNOFF_CONFIG=signoff/chios_ofdr_eco.toml SIGNOFF_RUN=$(FS_SIGNOFF_RUN) POWER_IDLE=build/signoff/eco_power_idle \
@@ -378,7 +378,7 @@ $(FS)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) scripts/eco_design.py FORCE
 # The patched copy, its case data from its own model, and its file list and design description from the root
 $(FS)/files.f: $(FS)/src.sum
 	@rm -rf $(FS_SRC) && mkdir -p $(FS_SRC) $(FS)/logs
-	@cp -a $(FS_COPIED) $(FS_SRC)/
+	@mkdir -p $(FS_SRC)/tests && cp -a rtl tb model design.json $(FS_SRC)/ && cp -a tests/cases tests/units tests/gen_cases.py tests/run_bench.sh $(FS_SRC)/tests/
 	@find $(FS_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	@for patch in $(FS_PATCHES); do \
 	    patch -p1 -s --no-backup-if-mismatch -d $(FS_SRC) < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \

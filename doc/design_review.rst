@@ -82,3 +82,73 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - ``rst_n`` falls while a window write is under way. The core writes the word, then its reset clears the handshake before the ``aclk`` domain sees the acknowledge, so the slave answers SLVERR for a write that took effect.
      - The specification states the outcome: an access under way when ``rst_n`` takes effect gets SLVERR, and the word then holds its old or its new value.
      - ``resets``: ``rst_n`` in each cycle of a window write and read, with the response and the word checked.
+
+Release 1.1: frame skip
+-----------------------
+
+The Release 1.1 plan (the specification's text marked Release 1.1, the register map and the ECO plan in the Release 1.1 document) was reviewed before the patch by a reviewer who had no part in it and saw only the requirements and that plan. The review worked concrete cases through it and reported eleven faults, each with its failing case. Where a finding rests on a reading of the plan that the RTL does not take, the row says so and gives the text that now removes the ambiguity. ``unit result_control`` is the unit bench of both engines' result control in the patched copy, which runs sweeps of over 4,096 frames; ``skip`` is the twelfth run of the top-level bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A sweep of 1,050,000 strobes sets the wrap flag of both engines; the next sweep, with K = 8 and L = 16, clears it "at the sweep start" (sample a), when the engine's clock gate is off, so the flag stays set and nothing is delivered.
+     - The flag clears at the taken pulse (the core's sweep start, which also clears the engines' slots), and the engine's gate enable includes that pulse, so the clear always gets its edge. The plan now names the pulse, not sample a.
+     - ``unit result_control``: long sweeps followed by short ones with K and L set (the unit bench clocks the engine directly, so the gate's part rests on its enable, which equivalence carries unchanged from 1.0).
+   * - E2
+     - high
+     - The blocks before frame 0 carry the numbers 4,094 (engine A) and 4,095 (engine B); if they count as whole, the flag is set in every sweep of 768 strobes or more, and K = 2, L = 10 delivers nothing.
+     - A whole block is one whose 512 folds each have both segments from the sweep and no flush sample; the pre-frame blocks never are. The specification now says so and names their numbers (4,094; 4,093 and 4,095).
+     - ``unit result_control``: pre-frame blocks at each sweep start; ``skip``: K = 2 and K = 1 with L = 4 deliver frames K on.
+   * - E3
+     - high
+     - If synthesis gives the new load-enabled registers inferred clock gates, the plan's clock step either copies new clock-tree cells or puts ``snap_frame_skip`` on the free-running clock, which lets a write change the sweep in progress.
+     - The project's synthesis keeps load enables in the data path for these registers: in the patched netlist ``cfg_frame_skip`` is clocked by the AXI unit's gate and ``snap_frame_skip`` by ``clk``, each with its hold multiplexer in its D cone, which the ECO copies. The patch generator stops if a new register's clock is not shared by a start register.
+     - ``skip``: a write 300 samples after the pulse reads back at once and does not apply; equivalence of the ECO'd netlist with the patched RTL.
+   * - E4
+     - medium
+     - The 12 ``snap_frame_skip`` flip-flops start side by side, so "the nearest register's leaf" gives one leaf up to 12 new sinks, past the fanout limit of 8, and all 12 join one ``clk`` chain.
+     - A new flip-flop takes the nearest leaf that has fewer than 8 sinks and at most two new ones, and starts beside that leaf's register; the new ``clk`` flip-flops are spread evenly over the seven ``clk`` chains (two each). The shift mode's hold is timed by the ECO stage and by sign-off.
+     - The ECO stage's clock report and sign-off's clock and electrical checks; the scan flush on the new chain lengths.
+   * - E5
+     - medium
+     - A ``FRAME_SKIP`` write whose handshake completes at the edge that captures sample s reads as applying under one sentence and as not applying under another.
+     - The specification now states it by edges: a write completing at edge E (which captures sample s) or earlier applies; at E + 1 or later it applies from the next sweep.
+     - ``skip``: writes 200 samples before and 300 after the pulse. The exact edges are not run (listed as unchecked).
+   * - E6
+     - low
+     - With L = 4,095 the block that sets the wrap flag (frame 4,094) could be judged with the flag's new value and be lost.
+     - The block that sets the flag is judged by its 12-bit number, with the flag's old value; the specification says so.
+     - ``unit result_control``: L = 4,095 and K = 4,095 across the wrap.
+   * - E7
+     - low
+     - "Quiet for four cycles after the drain" can be counted from the last flush sample or from the emptied FFT pipelines, and a window write in between is answered differently.
+     - The skip does not change when BUSY falls; the specification now refers to the unchanged rule of sweep sequencing (the units after the start quiet for four cycles), under which the engines' pipelines count.
+     - ``skip``: with K = L = 3, BUSY falls no later than with K = 3 alone.
+   * - E8
+     - low
+     - The ECO plan placed ``u_axi``'s new cells in the north-west corner, away from the AXI unit's logic.
+     - The sentence is gone: each copied gate starts beside the register whose cone it serves.
+     - The ECO stage's report (no start cell moved; setup and hold met).
+   * - E9
+     - low
+     - With L = 10 and K = 4 the register map called ``FRAME_LIMIT`` the number of frames delivered (10), while 6 are delivered.
+     - ``FRAME_LIMIT`` is now the first frame number that is not delivered.
+     - ``skip``: K = 1 with L = 4 delivers frames 1 to 3.
+   * - E10
+     - low
+     - In a build with one FFT engine, an odd skip names a first frame that does not exist.
+     - Release 1.1 is specified for the block's two engines; a one-engine build is not a Release 1.1 configuration.
+     - None needed: the block is built with two engines.
+   * - E11
+     - low
+     - The plan's bounds on cells added and nets routed were not numbers, resized cells were not covered by the frozen table, and the difference compared only register inputs.
+     - The sign-off goals now give numbers (the plan plus 25%), the stage holds every start cell out of the repair so that none is resized (goal ``cells_resized`` at 0), and the difference job compares every register input, macro input pin and output port (2,976 macro pins and 119 outputs).
+     - The ECO's sign-off (frozen and goals); the difference job's report.

@@ -448,12 +448,41 @@ def command_patch(args):
             clock_net = dict(eco_netlist.pin_bits(db.instances[best][1])).get("CLK")
             if clock_net is None:
                 fail(f"register {best} has no clock net in the database")
-            if leaf_count[clock_net] < args.leaf_share:
+            sinks = len(db_loads.get(clock_net, []))
+            if leaf_count[clock_net] < args.leaf_share and sinks + leaf_count[clock_net] < args.max_fanout:
                 break
+        else:
+            fail(f"no clock leaf of {name}'s clock has room for another sink")
         leaf_count[clock_net] += 1
         clock_choice[name] = (best, clock_net)
         position[name] = (float(places[best][0]), float(places[best][1]))
         pinned.add(name)
+
+    # Each copied gate goes beside the register whose input cone it first serves, walking each cone from its root, so
+    # that a cone stays together and only its leaf nets run far
+    gate_of_net = {}
+    for inst, name in copy_gates.items():
+        for p, n in eco_netlist.pin_bits(new.instances[inst][1]):
+            if p in outputs[new.instances[inst][0]] and n is not None:
+                gate_of_net[n] = inst
+    home = {}
+    for root_name, root_pin in roots:
+        anchor = position[root_name] if root_name in position else (float(places[root_name][0]), float(places[root_name][1]))
+        net = dict(eco_netlist.pin_bits(new.instances[root_name][1])).get(root_pin)
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            inst = gate_of_net.get(current)
+            if inst is None or copy_gates[inst] in home:
+                continue
+            home[copy_gates[inst]] = anchor
+            for p, n in eco_netlist.pin_bits(new.instances[inst][1]):
+                if p not in outputs[new.instances[inst][0]] and n is not None:
+                    queue.append(n)
+    for name in gate_pins:
+        if name in home:
+            position[name] = home[name]
+            pinned.add(name)
     spread_rounds(20)
 
     # Scan: after the nearest flop of a chain of the same clock, never after a synchronizer's first stage, with the
@@ -496,6 +525,51 @@ def command_patch(args):
                 scan_edges.append((chain, index, member, previous))
         if members[-1] in registers:
             scan_edges.append((chain, len(members), f"scan_out_buffer_{chain}", members[-1]))
+
+    # Load isolation: every database net that new cells read is taken, among the nets of equal structure (its buffer
+    # tree, hold buffers included), from the one whose driver lies nearest the new loads of each unit. Where that driver
+    # is farther than --isolate-um from them, they reach it through one new buffer beside it, so that a start cell
+    # takes one load more at most for each unit and the repair can size and buffer the long new net freely.
+    nets_by_hash = defaultdict(list)
+    for net, driver in db_drivers.items():
+        inst = driver[0]
+        if inst and not TIE.match(db.instances[inst][0]) and inst in places:
+            nets_by_hash[db_hash[net]].append(net)
+    new_nets = created_nets
+    groups = defaultdict(list)  # (db net, unit): [(cell, pin)]
+    for name, (cell, joined) in list(gate_pins.items()) + list(register_pins.items()):
+        for pin, (kind, net) in joined.items():
+            if kind != "net" or net in new_nets or pin in outputs.get(cell, ()):
+                continue
+            unit = name.split(".")[0]
+            groups[(net, unit)].append((name, pin))
+    isolation = {}  # buffer name: (input net, output net, x, y)
+    for index, ((net, unit), loads) in enumerate(sorted(groups.items())):
+        cx = sum(position[c][0] for c, _ in loads) / len(loads)
+        cy = sum(position[c][1] for c, _ in loads) / len(loads)
+        candidates = nets_by_hash.get(db_hash.get(net), []) or [net]
+        candidates = [n for n in candidates if db_drivers.get(n, ("", ""))[0] in places] or [net]
+        best = min(candidates, key=lambda n: math.hypot(places[db_drivers[n][0]][0] - cx, places[db_drivers[n][0]][1] - cy)
+                   if db_drivers.get(n, ("", ""))[0] in places else float("inf"))
+        driver = db_drivers.get(best, ("", ""))[0]
+        x, y = (float(places[driver][0]), float(places[driver][1])) if driver in places else (cx, cy)
+        reused.add(best)
+        if math.hypot(x - cx, y - cy) <= args.isolate_um * units:
+            # Near loads join the nearest equal net directly
+            for cell_name, pin in loads:
+                table = gate_pins if cell_name in gate_pins else register_pins
+                table[cell_name][1][pin] = ("net", best)
+            continue
+        buffer_name = f"{unit}.fs_iso_{index}"
+        buffer_net = f"{unit}.fs_iso_{index}_n"
+        if buffer_name in db.instances or buffer_net in db_drivers or buffer_net in db_loads:
+            fail(f"name {buffer_name} is taken in the database")
+        isolation[buffer_name] = (best, buffer_net, x, y)
+        reused.add(best)
+        for cell_name, pin in loads:
+            table = gate_pins if cell_name in gate_pins else register_pins
+            table[cell_name][1][pin] = ("net", buffer_net)
+        position[buffer_name] = (x, y)
 
     # Gates of the database that the change leaves unloaded, found in rounds
     replaced = {(name, "D" if pin == "data" else pin) for name, pin in changed}
@@ -556,6 +630,11 @@ def command_patch(args):
         cell, joined = register_pins[name]
         x, y = position[name]
         w(f"eco_inst {tcl(name)} {cell} {x / units:.3f} {y / units:.3f}\n")
+    for name, (source, buffer_net, x, y) in sorted(isolation.items()):
+        w(f"eco_net {tcl(buffer_net)}\n")
+        w(f"eco_inst {tcl(name)} {args.isolation_buffer} {x / units:.3f} {y / units:.3f}\n")
+        w(f"eco_connect {tcl(name)} A {tcl(source)}\n")
+        w(f"eco_connect {tcl(name)} X {tcl(buffer_net)}\n")
     for name, (cell, joined) in sorted(gate_pins.items()) + sorted(register_pins.items()):
         for pin, (kind, value) in sorted(joined.items()):
             if kind == "net":
@@ -603,10 +682,11 @@ def command_patch(args):
         "registers_added": len(registers),
         "gates_copied": len(gate_pins),
         "ties_added": tie_index,
+        "isolation_buffers": len(isolation),
         "nets_created": len(created_nets),
         "nets_reused": len(reused),
         "cells_removed": len(removed) + len(removed_antennas),
-        "cells_added": len(gate_pins) + len(register_pins) + tie_index,
+        "cells_added": len(gate_pins) + len(register_pins) + tie_index + len(isolation),
         "removed": sorted(removed | removed_antennas),
         "clock": {name: clock_choice[name][1] for name in registers},
         "scan": {name: insert_after[name] for name in registers},
@@ -614,7 +694,7 @@ def command_patch(args):
     }
     json.dump(summary, open(args.summary, "w"), indent=1)
     print(f"eco_diff: {len(changed)} changed points, {len(registers)} new registers, {len(gate_pins)} gates copied, "
-          f"{len(reused)} database nets reused, {tie_index} tie cells, {summary['cells_removed']} cells left unloaded; "
+          f"{len(reused)} database nets reused, {tie_index} tie cells, {len(isolation)} isolation buffers, {summary['cells_removed']} cells left unloaded; "
           f"wrote {args.out}")
 
 
@@ -641,6 +721,9 @@ def main():
     patch.add_argument("--chain-clocks", nargs="+", required=True, help="the clock of each chain, in chain order")
     patch.add_argument("--synchronizers", nargs="*", default=[])
     patch.add_argument("--leaf-share", type=int, default=2, help="new flip-flops at most on one clock leaf")
+    patch.add_argument("--isolate-um", type=float, default=100.0, help="distance beyond which new loads are isolated")
+    patch.add_argument("--isolation-buffer", default="sg13g2_buf_2", help="cell of the buffers that isolate new loads")
+    patch.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit, which binds clock leaves too")
     patch.add_argument("--out", required=True)
     patch.add_argument("--summary", required=True)
     args = parser.parse_args()
