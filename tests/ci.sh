@@ -34,6 +34,16 @@ signoff_verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# The same for the Release 1.1 ECO's configuration
+signoff_eco_verdict() {
+    local log=$1
+    shift
+    signoff run signoff/chios_ofdr_eco.toml -j "$threads" "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 12 "$log"
+    [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
 # Take the simulator of the benches from make
 if [ -z "${BENCH_VERILATE:-}" ]; then
     echo "ci: BENCH_VERILATE is not set; run the checks through make ci"
@@ -74,6 +84,18 @@ check grid-current-cases make grid-current-cases
 check views make THREADS="$threads" views check-views check-views-bad
 check views-trial make THREADS="$threads" views-trial views-trial-bad
 check antenna-strict-cases make antenna-strict-bad
+
+# Release 1.1 frame skip: the patched copy, its benches, the ECO stage on the 1.0 final database, its gate and checks
+check frame-skip-source make frame-skip-source
+check frame-skip-bench make frame-skip-bench
+check frame-skip-units make frame-skip-units
+check frame-skip-eco make THREADS="$threads" frame-skip
+check frame-skip-gate make frame-skip-gate
+check frame-skip-gate-cases bash tests/eco_gate_cases.sh
+check frame-skip-bad make frame-skip-bad
+check frame-skip-checks make THREADS="$threads" frame-skip-checks
+rm -rf build/signoff/ci_eco
+check signoff-eco-frozen signoff_eco_verdict build/ci/eco.log --only lock,design,bench,frozen --out build/signoff/ci_eco
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

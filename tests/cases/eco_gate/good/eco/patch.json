@@ -1,0 +1,1 @@
+{"removed": ["_1350_", "u_axi.s_axi_rdata\\[3\\]_hold"]}
