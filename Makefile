@@ -400,7 +400,7 @@ frame-skip-bench: $(FS)/files.f
 frame-skip-units: $(FS)/files.f
 	@cd $(FS_SRC) && failed=0; for unit in tests/units/*/run.sh; do \
 	    echo "make: unit $$unit of the patched copy"; sh $$unit > ../logs/unit_$$(basename $$(dirname $$unit)).log 2>&1 \
-	    && tail -1 ../logs/unit_$$(basename $$(dirname $$unit)).log || { tail -5 ../logs/unit_$$(basename $$(dirname $$unit)).log; failed=1; }; \
+	    && grep -i -E "pass|fail" ../logs/unit_$$(basename $$(dirname $$unit)).log | tail -1 || { tail -5 ../logs/unit_$$(basename $$(dirname $$unit)).log; failed=1; }; \
 	done; rm -rf build; test $$failed -eq 0
 
 # Register inputs that the change alters: the new registers cut to inputs of both synthesized netlists, then compared

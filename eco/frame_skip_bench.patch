@@ -1,10 +1,10 @@
-Release 1.1 frame skip, the bench: +cases=DIR, the skip run and case, the result control unit test, and the unit benches' new port and offset.
+Release 1.1 frame skip, the bench: +cases=DIR, the skip run and case with a long sweep across the frame-number wrap, the result control unit test, and the unit benches' new port and offset.
 Applied by make (frame-skip-source) to the copy in build/frame_skip/src with patch -p1; made with diff -ruN.
 
 diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
 --- a/tb/dma_sink.sv
 +++ b/tb/dma_sink.sv
-@@ -26,11 +26,14 @@
+@@ -26,15 +26,25 @@
    bit open = 0;
    bit forbid_valid = 0;
    int frame_base = 0;
@@ -19,7 +19,18 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
    int last_started [0:1];
    bit core_reset_seen = 0;
    int errors = 0;
-@@ -48,6 +51,8 @@
+ 
++  // long sweeps, followed by frame number alone
++  bit counting = 0;
++  int count_first = 0;
++  int next_frame [0:1];
++  int current_frame [0:1];
++  int frame_beats [0:1];
++
+   int ready_mode = READY_HIGH;
+   int ready_percent = 100;
+   int reset_edges = 0;
+@@ -48,6 +58,8 @@
  
    initial begin
      dma_ready = 1'b1;
@@ -28,7 +39,7 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
      last_started[0] = -1;
      last_started[1] = -1;
      for (int f = 0; f < MAX_FRAMES; f++) begin
-@@ -73,16 +78,20 @@
+@@ -73,16 +85,20 @@
      ready_percent = percent;
    endtask
  
@@ -51,7 +62,7 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
      last_started[0] = -1;
      last_started[1] = -1;
      core_reset_seen = 0;
-@@ -97,9 +106,9 @@
+@@ -97,9 +113,9 @@
    task automatic close_sweep(input string name);
      for (int f = 0; f < frames_expected; f++) begin
        if (beat_count[f] != 0 && beat_count[f] != 256 && !cut_frame[f])
@@ -63,7 +74,7 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
      end
      if (core_reset_seen)
        $display("%s: %0d frames delivered before the core reset", name, delivered);
-@@ -107,19 +116,23 @@
+@@ -107,19 +123,23 @@
    endtask
  
    function automatic int beats_of(input int frame);
@@ -89,7 +100,7 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
      if (core_reset_seen) begin
        fail($sformatf("beat of frame %0d after the core reset", frame));
        return;
-@@ -128,11 +141,16 @@
+@@ -128,11 +148,16 @@
        fail($sformatf("beat of frame %0d while no sweep delivers (data %h)", frame, dma_data));
        return;
      end
@@ -97,19 +108,19 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
 -      fail($sformatf("beat of frame %0d, but the sweep has %0d deliverable frames", frame, frames_expected));
 +    if (frames_expected == 0) begin
 +      fail($sformatf("beat of frame %0d, but the sweep delivers no frame", frame));
-       return;
-     end
--    position = beat_count[frame];
++      return;
++    end
 +    if (index < 0 || index >= frames_expected) begin
 +      fail($sformatf("beat of frame %0d, but the sweep delivers frames %0d to %0d only", frame, first_number,
 +                     first_number + frames_expected - 1));
-+      return;
-+    end
+       return;
+     end
+-    position = beat_count[frame];
 +    position = beat_count[index];
      if (position >= 256) begin
        fail($sformatf("frame %0d: beat beyond 256, a frame sent twice", frame));
        return;
-@@ -141,13 +159,17 @@
+@@ -141,13 +166,17 @@
        if (last_started[frame % 2] >= frame)
          fail($sformatf("frame %0d started after frame %0d of the same engine", frame, last_started[frame % 2]));
        last_started[frame % 2] = frame;
@@ -129,6 +140,137 @@ diff -ruN a/tb/dma_sink.sv b/tb/dma_sink.sv
      beats_taken++;
      if (position == 255) begin
        delivered++;
+@@ -158,6 +187,74 @@
+     end
+   endtask
+ 
++  // follow a sweep whose frame numbers pass 4,095, delivering every frame from first on
++  task automatic count_sweep(input int first);
++    counting = 1;
++    count_first = first;
++    delivered = 0;
++    beats_taken = 0;
++    first_frame = -1;
++    last_frame = -1;
++    for (int engine = 0; engine < 2; engine++) begin
++      next_frame[engine] = first + ((first % 2) != engine ? 1 : 0);
++      current_frame[engine] = -1;
++      frame_beats[engine] = 0;
++    end
++  endtask
++
++  // take one beat of a counted sweep, checking its frame number, place and dma_last
++  task automatic count_beat();
++    int engine;
++    int frame;
++    engine = int'(dma_frame[0]);
++    if (frame_beats[engine] == 0) begin
++      frame = next_frame[engine];
++      if (dma_frame !== 12'(frame)) begin
++        fail($sformatf("dma_frame %0d starts a frame, expected frame %0d as dma_frame %0d", dma_frame, frame,
++                       frame % 4096));
++        // Follow the frame that was sent, so that one miss is reported once.
++        frame += int'(12'(dma_frame - 12'(frame)));
++      end
++      current_frame[engine] = frame;
++    end
++    frame = current_frame[engine];
++    if (dma_frame !== 12'(frame))
++      fail($sformatf("frame %0d beat %0d carries dma_frame %0d", frame, frame_beats[engine], dma_frame));
++    if (dma_last !== (frame_beats[engine] == 255))
++      fail($sformatf("frame %0d beat %0d: dma_last is %b", frame, frame_beats[engine], dma_last));
++    frame_beats[engine]++;
++    beats_taken++;
++    if (frame_beats[engine] == 256) begin
++      delivered++;
++      if (first_frame < 0)
++        first_frame = frame;
++      last_frame = frame;
++      next_frame[engine] = frame + 2;
++      frame_beats[engine] = 0;
++      if (frame == 4096)
++        $display("dma: frame 4096 delivered as dma_frame %0d at %0.1f ns", dma_frame, $realtime);
++    end
++  endtask
++
++  // check that a counted sweep delivered every frame up to last, and none beyond
++  task automatic end_count(input int last, input string name);
++    int want;
++    for (int engine = 0; engine < 2; engine++) begin
++      if (frame_beats[engine] != 0)
++        fail($sformatf("%s frame %0d: %0d of 256 beats delivered", name, current_frame[engine],
++                       frame_beats[engine]));
++      want = count_first > last + 1 ? count_first : last + 1;
++      want += (want % 2) != engine ? 1 : 0;
++      if (next_frame[engine] < want)
++        fail($sformatf("%s: engine %s delivered frames up to %0d, expected up to %0d", name, engine ? "B" : "A",
++                       next_frame[engine] - 2, want - 2));
++      else if (next_frame[engine] > want)
++        fail($sformatf("%s: engine %s delivered frame %0d, beyond the last complete frame %0d", name,
++                       engine ? "B" : "A", next_frame[engine] - 2, last));
++    end
++    counting = 0;
++  endtask
++
+   // mark frames cut by the core reset
+   task automatic note_core_reset();
+     if (!core_reset_seen) begin
+@@ -185,8 +282,12 @@
+       fail($sformatf("dma_valid high with no sweep (frame %0d data %h)", dma_frame, dma_data));
+ 
+     // take the beat of this edge
+-    if (armed && dma_valid && dma_ready && reset_edges < 2)
+-      take_beat();
++    if (armed && dma_valid && dma_ready && reset_edges < 2) begin
++      if (counting)
++        count_beat();
++      else
++        take_beat();
++    end
+     if (armed && reset_edges >= 2)
+       note_core_reset();
+ 
+diff -ruN a/tb/stimulus_player.sv b/tb/stimulus_player.sv
+--- a/tb/stimulus_player.sv
++++ b/tb/stimulus_player.sv
+@@ -72,6 +72,37 @@
+     position = -1;
+   endtask
+ 
++  // Drive a whole sweep from a constant phasor of a quarter turn per sample, which needs no sine table. The beat
++  // inputs carry the same phasor at half the amplitude, because no spectrum of such a sweep is checked.
++  task automatic phasor_sweep(input int length, input int sync_at, input int amplitude);
++    logic [13:0] high;
++    logic [13:0] low;
++    logic [13:0] in_phase;
++    logic [13:0] quadrature;
++    high = 14'(amplitude);
++    low = 14'(-amplitude);
++    for (int n = 0; n < length; n++) begin
++      @(negedge clk);
++      case (n % 4)
++        0: {in_phase, quadrature} = {high, 14'd0};
++        1: {in_phase, quadrature} = {14'd0, high};
++        2: {in_phase, quadrature} = {low, 14'd0};
++        default: {in_phase, quadrature} = {14'd0, low};
++      endcase
++      sweep_active = 1'b1;
++      sweep_sync = (n == sync_at);
++      adc_i = in_phase;
++      adc_q = quadrature;
++      adc_x = $signed(in_phase) >>> 1;
++      adc_y = $signed(quadrature) >>> 1;
++      position = n;
++    end
++    @(negedge clk);
++    drive(64'd0);
++    fall_cycle = cycle;
++    position = -1;
++  endtask
++
+   // wait until the segment reaches a position
+   task automatic wait_position(input int target);
+     while (position < target)
 diff -ruN a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
 --- a/tb/tb_chios_ofdr.sv
 +++ b/tb/tb_chios_ofdr.sv
@@ -166,7 +308,37 @@ diff -ruN a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
    real period_ns = 7.8125;
    int errors = 0;
    longint cycle = 0;
-@@ -259,7 +263,10 @@
+@@ -239,17 +243,27 @@
+     end
+   end
+ 
++  longint watchdog_deadline = 0;
++
+   task automatic start_watchdog(input int cycles);
++    watchdog_deadline = cycle + cycles;
+     fork
+       begin
+-        repeat (cycles) @(posedge clk);
+-        $display("ERROR %0.1f ns %s: watchdog, no verdict after %0d cycles", $realtime, test_name, cycles);
++        while (cycle < watchdog_deadline)
++          repeat (watchdog_deadline - cycle) @(posedge clk);
++        $display("ERROR %0.1f ns %s: watchdog, no verdict after %0d cycles", $realtime, test_name, cycle);
+         $display("BENCH FAIL");
+         $finish;
+       end
+     join_none
+   endtask
+ 
++  // give a long step of a run its own cycles on top of the run's limit
++  task automatic extend_watchdog(input int cycles);
++    watchdog_deadline += cycles;
++    $display("%s: watchdog extended by %0d cycles", test_name, cycles);
++  endtask
++
+   // case data
+ 
+   function automatic logic [31:0] entry(input int sweep, input int index);
+@@ -259,7 +273,10 @@
    task automatic load_case(input string name);
      string folder;
      case_name = name;
@@ -178,7 +350,7 @@ diff -ruN a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
      for (int i = 0; i < FIELDS * MAX_SWEEPS; i++)
        sweep_table[i] = 32'hFFFF_FFFF;
      for (int i = 0; i < 512 * MAX_WINDOWS; i++)
-@@ -399,7 +406,7 @@
+@@ -399,7 +416,7 @@
      wait_gap();
      if (entry(sweep, F_LENGTH) === 32'hFFFF_FFFF)
        fail($sformatf("sweep %0d is missing from case %s", sweep, case_name));
@@ -187,7 +359,7 @@ diff -ruN a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
      segment_done = 0;
      $display("%s: sweep %0d starts at %0.1f ns, %0d frames and %0d strobes expected", test_name, sweep,
               $realtime, entry(sweep, F_FRAMES), entry(sweep, F_STROBES_MIN));
-@@ -1131,7 +1138,7 @@
+@@ -1131,7 +1148,7 @@
      reg_write(ADDR_FRAME_LIMIT, 32'h0000_0321);
      for (int i = 0; i < 8; i++) begin
        case (i)
@@ -196,7 +368,7 @@ diff -ruN a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
          1: address = 12'h02C;
          2: address = 12'h03C;
          3: address = 12'h04C;
-@@ -1237,6 +1244,149 @@
+@@ -1237,6 +1254,220 @@
      $display("%s: random response readies checked", test_name);
    endtask
  
@@ -341,12 +513,83 @@ diff -ruN a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
 +    configure(5);
 +    skip_sweep(5, latency[5]);
 +    check_first_frames(5, 1);
++
++    long_skip_sweep();
++  endtask
++
++  // A sweep of more than 4,096 frames with skip 3 and no limit delivers frames 3 to 4,095 and then frames 4,096,
++  // 4,097 and on as dma_frame 0, 1 and on. The skip must not act again on the 12-bit numbers after the wrap.
++  task automatic long_skip_sweep();
++    localparam int SKIP = 3;
++    localparam int SYNC = 520;
++    localparam int STROBES = 256 * 4099 + 1024 + 100;
++    localparam int LENGTH = SYNC + 2 + STROBES;
++    localparam logic [31:0] INCREMENT = 32'h4000_0000;
++    logic [31:0] strobes;
++    logic [31:0] frames;
++    logic [31:0] drops;
++    int latency;
++    int last;
++    int complete;
++
++    // configure a step below the increment, so the clamp gives a strobe in every cycle after the first
++    wait_gap();
++    reg_write(ADDR_OFFSET_I, 32'h0);
++    reg_write(ADDR_OFFSET_Q, 32'h0);
++    reg_write(ADDR_GAIN_I, 32'h4000);
++    reg_write(ADDR_GAIN_Q, 32'h4000);
++    reg_write(ADDR_LOOP, 32'h602);
++    reg_write(ADDR_INIT_INC, INCREMENT);
++    reg_write(ADDR_STEP, INCREMENT - (INCREMENT >> 2));
++    reg_write(ADDR_FRAME_LIMIT, 32'h0);
++    reg_write(ADDR_FRAME_SKIP, SKIP);
++    reg_write(ADDR_STATUS, FLAGS);
++    reg_write(ADDR_CTRL, 32'd1);
++
++    // play the sweep
++    extend_watchdog(LENGTH + 20000);
++    u_sink.count_sweep(SKIP);
++    $display("%s: sweep 6 of %0d cycles with skip %0d starts at %0.1f ns", test_name, LENGTH, SKIP, $realtime);
++    fork
++      u_player.phasor_sweep(LENGTH, SYNC, 6200);
++      begin
++        u_player.wait_position(SYNC + 300);
++        expect_read(ADDR_STATUS, BUSY, BUSY, OKAY, "busy during sweep 6");
++      end
++    join
++    wait_busy_fall(6, latency);
++
++    // derive the frames from the strobe count
++    reg_read(ADDR_STROBES, strobes);
++    reg_read(ADDR_FRAMES, frames);
++    reg_read(ADDR_DROPS, drops);
++    complete = strobes >= 1024 ? (int'(strobes) - 1024) / 256 + 1 : 0;
++    last = complete - 1;
++    if (strobes != LENGTH - SYNC - 2)
++      fail($sformatf("sweep 6: STROBES is %0d, expected %0d at one strobe per cycle", strobes, LENGTH - SYNC - 2));
++    if (last < 4096 + SKIP - 1)
++      fail($sformatf("sweep 6: %0d strobes complete frames up to %0d only, short of frame %0d", strobes, last,
++                     4096 + SKIP - 1));
++    if (frames != u_sink.delivered)
++      fail($sformatf("sweep 6: FRAMES is %0d, %0d frames were delivered", frames, u_sink.delivered));
++    if (u_sink.delivered != complete - SKIP)
++      fail($sformatf("sweep 6: %0d frames delivered, expected frames %0d to %0d", u_sink.delivered, SKIP, last));
++    if (drops != 0)
++      fail($sformatf("sweep 6: DROPS is %0d with no back-pressure", drops));
++    u_sink.end_count(last, "sweep 6");
++
++    // expect CLAMP_HIGH alone, set by the step below the increment
++    expect_read(ADDR_STATUS, CLAMP_HIGH, FLAGS, OKAY, "sweep 6 flags");
++    $display("%s: sweep 6 ended with %0d strobes, %0d frames delivered up to frame %0d, %0d dropped", test_name,
++             strobes, u_sink.delivered, last, drops);
++    $display("%s: sweep 6 with skip %0d past frame 4095, BUSY fell %0d cycles after the end", test_name, SKIP,
++             latency);
 +  endtask
 +
    // run selection
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1279,6 +1429,10 @@
+@@ -1279,6 +1510,10 @@
          start_watchdog(60000);
          test_axi();
        end
