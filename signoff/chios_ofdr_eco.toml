@@ -283,9 +283,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin after the floorplan and stitches the chains after placement"
 
-# Power on the sustained run from the sweep's first strobe to its last sample
+# Power on the sustained run from the sweep's first strobe to its last sample. Every run of the copy's bench reads its
+# cases from the copy, so the run is named by its plusargs.
 [power]
-workload = "test=$workload"
+workload = "+test=$workload +cases=build/frame_skip/src/tests/cases/"
 from_ns = "$from"
 to_ns = "$to"
 
