@@ -38,6 +38,16 @@ Trial of the views
 
 The trial did not cover OCV, crosstalk, the scan ports and the shift constraints, ``rst_n`` and ``aresetn``, the other bits of each bus, or paths between ``clk`` and ``aclk`` through the block.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ``FRAME_SKIP`` register (offset 0x028), made as a functional ECO on the Release 1.0 layout. For the SoC:
+
+* **Views.** ``make frame-skip-views`` writes the same eight views from the ECO's database to ``build/frame_skip/views/``, and they replace those of Release 1.0. The outline, every pin, the pin order and the supply pins are unchanged, so a floorplan and a top-level route made for 1.0 still fit; take the new models, netlist and SPEF for timing. ``make frame-skip-views`` also runs the views check on them, and ``make frame-skip-views-trial`` the trial in the small top (73 checks passed, largest difference 0.015 ns, commit daeb126).
+* **Software.** ``FRAME_SKIP`` resets to 0, so software that never writes it sees Release 1.0's behaviour, except in a sweep of more than 4,096 frames with a non-zero ``FRAME_LIMIT``: Release 1.0 delivered frames 4,096 and up again under the numbers 0 to ``FRAME_LIMIT`` - 1, and Release 1.1 delivers none of them. With a skip K, the first frame on the DMA port carries ``dma_frame`` = K, and with K odd it is engine B's frame. Write ``FRAME_SKIP`` before the sweep starts; a write after the sync pulse applies to the next sweep.
+* **Scan.** The 26 new flip-flops are on the chains: chain 7 (``aclk``) now has 316 flip-flops, chains 0 to 5 have 2,229 and chain 6 has 2,228. Regenerate the test patterns from the 1.1 netlist.
+* **Timing, power and supply.** Figures of the ECO's layout are in the README's targets table with the run that made each. The new logic lies between registers and changes no port's own path.
+
 Outline and pins
 ----------------
 

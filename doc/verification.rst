@@ -35,6 +35,11 @@ Testbench
    * - ``axi``
      - Register map, write strobes, reserved addresses, ``s_axi_bready`` and ``s_axi_rready`` toggled at random
 
+Release 1.1 bench
+-----------------
+
+The patched copy (``make frame-skip-source``) carries the bench changes of ``eco/frame_skip_bench.patch``: every run reads its cases from the folder that ``+cases=DIR`` gives, the ``axi`` run checks 0x030 instead of 0x028 as an unlisted offset, and a twelfth run, ``skip``, checks in seven sweeps an even and an odd skip, a skip at the limit, a skip longer than the sweep, a skip with a limit, a write during a sweep, the register's read-back, byte strobes and reset, and last a sweep of 1,050,468 strobes with K = 3 across the frame-number wrap, which must deliver frames 4,096 to 4,098 as ``dma_frame`` 0 to 2. The short sweeps are bit-exact against the patched model; the long one checks numbers, counts and order only. The unit bench ``tests/units/result_control`` drives both engines' result control through 16 sweeps, six of them past frame 4,096, with pre-frame blocks, skips and limits, and checks data across the wrap. On the 1.0 RTL with only the bench changes the 11 runs pass and ``skip`` fails (0x028 reads 0, frames below the skip delivered); with the wrap flag removed from the skip test the long sweep fails (frames 4,096 to 4,098 missing). ``make frame-skip-bench`` runs all 12 runs on the patched RTL (the ``skip`` run takes about 40 s, the others under 1.2 s each).
+
 Coverage and mutants
 --------------------
 
@@ -125,6 +130,15 @@ Each check below fails on a bad input of its own, which CI or its make target sh
    * - ``tests/gen_decap_case.py --check``
      - The kit's decks on decaps beside every logic master and on clips of the routed layout
      - ``bad_pad``: a Metal1 pad 0.10 um from a decap
+   * - ``tests/eco_gate.py`` (``make frame-skip-gate``)
+     - The Release 1.1 ECO's report and mode reports: no start cell moved, no router or antenna violation, slack met, and the sign-off configuration's except list equal to the patch's removed cells
+     - ``tests/cases/eco_gate``: a moved start cell, negative hold in either mode, router violations, a wrong except list, an unreadable line, a missing mode report
+   * - ``make frame-skip-bad``
+     - The ECO stage stops when a start cell moves
+     - A patch with one line more that moves ``u_axi.cfg_frame_limit[0]`` by 4.8 um
+   * - Difference job (``make frame-skip-diff``)
+     - Register inputs, macro pins and outputs that the patched RTL changes, between the old and the new synthesized netlist; no difference may be undecided or left unlisted
+     - None of its own: the equivalence of the ECO's netlist with the patched RTL (``make frame-skip-checks``) fails if it misses a changed input
 
 Not checked
 -----------

@@ -127,3 +127,43 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0
      - 2.37
      - ``clean_rebuild.rst``
+   * - Release 1.1 ECO, trial 1: repair may size start cells
+     - before 0c872dd
+     - stopped: 37 start cells moved
+     - +0.128
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router
+     - 2.38
+     - ``eco_frame_skip.rst``
+   * - Release 1.1 ECO, trial 2: start cells held
+     - 0c872dd
+     - GDS, one clock leaf at 9 sinks
+     - +0.160 (extracted)
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - 2.38
+     - ``eco_frame_skip.rst``
+   * - Release 1.1 ECO, trial 3: leaves capped; trial 4: with load isolation
+     - between 0c872dd and 45f0037
+     - GDS
+     - -1.035; -1.221
+     - -1.933; -2.087
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - 2.38
+     - ``eco_frame_skip.rst``
+   * - Release 1.1 ECO: isolation and cone placement
+     - 45f0037 (daeb126 the same layout)
+     - GDS
+     - +0.135 (extracted)
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - 2.38
+     - ``eco_frame_skip.rst``

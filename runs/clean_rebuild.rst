@@ -118,3 +118,20 @@ The hand-off is written by ``make views`` to ``build/chios_ofdr/views/``:
      - Constraints of each mode
 
 With them go the specification, the interface and integration notes, the reference model (``model/chios_model.py``) and the run records in ``runs/``.
+
+Release 1.0 after the Release 1.1 work
+--------------------------------------
+
+The Release 1.1 ECO leaves the 1.0 sources, flow and record as they are. To show that 1.0 still rebuilds and passes, a fresh clone of commit 0c872dd (the first commit with the ECO's make rules) with ``build/`` linked to an empty folder and ``HOME`` set to an empty folder ran ``make signoff``. It rebuilt every stage; the final DEF was the same, byte for byte, as the working build's and as that of a second fresh clone (daeb126), and the whole sign-off, with the kit's extra DRC rules, compared with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          14 of 14 items passed, 1682 s
+   PASS  drc          3 of 3 items passed, 4661 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chios_ofdr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   idle power: ratio 2.09% (limit 15%)
+   grid current: PASS
+
+A first attempt of the same run ended when the machine ran out of memory during DRC, while other runs (the ECO's own checks) shared it; the sign-off's process was killed (exit 137) after every check but DRC had passed. The run above repeated it in the same clone, with the runs beside it held to the memory left, in 5,145 s with the idle power and grid current checks.
