@@ -17,3 +17,21 @@ chios_ofdr,setup_slack_ns,0.28403
 chios_ofdr,synth_cells,149029
 chios_ofdr,timed_endpoints,66713
 chios_ofdr,wire_length_um,6.32732e+06
+chios_ofdr_eco,bench_idle_end_ns,31892.5
+chios_ofdr_eco,bench_idle_start_ns,644.5
+chios_ofdr_eco,bench_load_end_ns,101950
+chios_ofdr_eco,bench_load_start_ns,69147.9
+chios_ofdr_eco,bench_samples_per_frame,256
+chios_ofdr_eco,cell_area_um2,2.3771e+06
+chios_ofdr_eco,core_area_um2,5.43409e+06
+chios_ofdr_eco,die_area_um2,5.6454e+06
+chios_ofdr_eco,excepted_endpoints,1900
+chios_ofdr_eco,exceptions,15
+chios_ofdr_eco,hold_slack_ns,0.095344
+chios_ofdr_eco,max_delays_ns,63.4375
+chios_ofdr_eco,period_ns,7.8125
+chios_ofdr_eco,power_mw,268.783
+chios_ofdr_eco,setup_slack_ns,0.274423
+chios_ofdr_eco,synth_cells,148883
+chios_ofdr_eco,timed_endpoints,66845
+chios_ofdr_eco,wire_length_um,6.4743e+06
