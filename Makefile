@@ -316,6 +316,8 @@ grid-current-cases:
 POWER_IDLE ?= build/signoff/power_idle
 POWER_SUSTAINED ?= build/signoff/power_sustained
 SUSTAINED_REPORT ?= $(POWER_SUSTAINED)/report.json
+# Files that both runs must have read alike; empty takes the 1.0 layout's
+IDLE_INPUTS ?=
 
 SIGNOFF_CONFIG ?= signoff/chios_ofdr.toml
 
@@ -325,7 +327,7 @@ idle-power: $(BUILD)/final.gds
 	@if [ "$(SUSTAINED_REPORT)" = "$(POWER_SUSTAINED)/report.json" ]; then \
 	    signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_SUSTAINED) \
 	    > $(BUILD)/logs/power_sustained.log 2>&1 || { tail -20 $(BUILD)/logs/power_sustained.log; exit 1; }; fi
-	python3 scripts/idle_power.py $(POWER_IDLE)/report.json $(SUSTAINED_REPORT)
+	python3 scripts/idle_power.py $(POWER_IDLE)/report.json $(SUSTAINED_REPORT) $(IDLE_INPUTS)
 
 # Whole sign-off of the routed block, then the project's measures that rest on its results
 SIGNOFF_RUN = build/signoff/chios_ofdr
@@ -359,7 +361,8 @@ FS_COPIED := rtl tb model tests/cases tests/units tests/gen_cases.py tests/run_b
 FS_COPIED_FILES := $(shell find $(FS_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 FS_MAKE = $(MAKE) --no-print-directory BUILD=$(FS) FILE_LIST=$(FS)/files.f CHECKS=$(FS)/checks ECO_BUILD=1 \
     SIGNOFF_CONFIG=signoff/chios_ofdr_eco.toml SIGNOFF_RUN=$(FS_SIGNOFF_RUN) POWER_IDLE=build/signoff/eco_power_idle \
-    POWER_SUSTAINED=build/signoff/eco_power_sustained
+    POWER_SUSTAINED=build/signoff/eco_power_sustained \
+    IDLE_INPUTS="$(FS)/final.def constraints/func.sdc $(FS_SRC)/tb/tb_chios_ofdr.sv"
 FS_SIGNOFF_RUN = build/signoff/chios_ofdr_eco
 FS_LIBS = $(addprefix --lib ,$(SLOW_LIBS))
 FS_SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \

@@ -76,6 +76,8 @@ Sign-off measures line and branch coverage of all runs together, and draws mutan
 
 The sign-off prover did not settle these mutants within its time, so they stay counted as survivors. The reasons above come from reading the RTL, not from a proof. Only the fold order behind mutants 95 and 107 is checked in simulation, and a mutant check on commit 9926b2a left both as survivors again (26 of 30 and 17 of 20 caught).
 
+On the Release 1.1 patched copy the draw moves with the new expressions of the result control. A mutant check of the ECO's configuration (``--only mutants`` at commit b87a3be, which added the long sweep to the ``skip`` run) caught 26 of 30 and 17 of 20. Without the long sweep it caught 25 of 30: mutant 31, the wrap flag stuck at 0 in the skip test, shows only past frame 4,096 of a sweep, and the long sweep now catches it. The survivors are 0, 2, 7 and 15 over all modules and 95, 99 and 109 in control logic, the same mutants as in Release 1.0 under the draw's new numbers (99 is 1.0's 98, 109 its 107), for the reasons in the table above.
+
 Own checks
 ----------
 

@@ -121,3 +121,24 @@ Not checked
 * The long bench sweep across the frame-number wrap checks frame numbers, counts and order, not spectral data; the unit bench of the result control checks data across the wrap.
 * The exact edge at which a ``FRAME_SKIP`` write stops applying to the sweep in progress is specified but not run; the bench writes 200 samples before and 300 after the pulse.
 * The stage reads one extraction for both corners, as the rest of the flow does, and does not repair antennas, since it found none.
+
+Release 1.1 sign-off
+--------------------
+
+A fresh clone of commit c68911e, with ``build/`` linked to an empty folder and ``HOME`` set to an empty folder, ran ``make frame-skip-signoff SIGNOFF_FLAGS=--release``. It rebuilt the 1.0 flow, the patched copy, its synthesis, the difference job, the patch and the ECO stage (final DEF the same, byte for byte, as the working build's), merged the GDS, and ran ``signoff run signoff/chios_ofdr_eco.toml --release`` (33 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 694 s
+   PASS  gatesim      24 of 24 items passed, 816 s
+   PASS  lvs          14 of 14 items passed, 1785 s
+   PASS  drc          3 of 3 items passed, 1972 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chios_ofdr_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``report.json`` marks the run as a release. Its figures: setup +0.274 ns (slow corner), hold +0.095 ns (fast corner; +0.241 slow, +0.162 typical), clock latency 1.87 ns and skew 0.23 ns, port skew 0.067 ns, static drop 0.188% on ``VDD`` and 0.082% on ``VSS``, power 268.8 mW on the sustained run (67.3 mW in the SRAMs), wire length 6.474 m (1.0: 6.327 m), lines 99.4% and branches 99.1%, mutants 26 of 30 and 17 of 20, 148,883 synthesized and 163,720 placed cells, utilization 62.8%, DRC 0 markers (main rules; a release leaves out the extra rules of a block this size), LVS clean, 0 antenna nets, and the ECO's figures: 697 cells added, 179 removed, 0 resized, 0 moved, 1,409 nets routed again.
+
+The target then ran the idle-power ratio, which stopped: the project's script took the idle run's name only in the form ``test=idle``, while the ECO's configuration names its runs by their plusargs (``+test=idle +cases=...``), and it compared the 1.0 layout's input files. The script now reads both forms of a run's name and takes the files to compare from make (its bad cases still fail). On the same two reports of the release run it gives 4.287 mW of standard-cell power idle against 201.506 mW sustained, a ratio of 2.13% (limit 15%, PASS). The grid current check on the release run's IR results passed: the worst segment carries 45.4% of its limit, on a ``VSS`` Metal1 rail, as in Release 1.0.
+
+The stricter antenna check on the ECO's GDS (``make antenna-strict`` with ``BUILD=build/frame_skip``) gave 0 markers in 31 categories in 46.6 minutes. The 1.1 views (``make frame-skip-views``) passed the views check (1,964 items) and the trial in the small top (73 checks, largest difference 0.015 ns).

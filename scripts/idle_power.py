@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Idle-power ratio
 import json
+import re
 import sys
 
 LIMIT = 0.15
@@ -28,9 +29,11 @@ def read_power(path, run):
     totals = [item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"]
     if len(totals) != 1:
         fail(f"{path}: the power check has no single total item")
-    if f"on the run test={run}," not in totals[0]:
+    # the run is named by its name (test=idle) or by its plusargs (+test=idle +cases=DIR)
+    match = re.search(r"on the run \+?test=([A-Za-z_]+)((?: \+\S+)*),\s*(.*)$", totals[0])
+    if not match or match.group(1) != run:
         fail(f"{path}: the total is not from the run test={run}: {totals[0]}")
-    setting = totals[0].split(f"test={run},", 1)[1].strip()
+    setting = match.group(3).strip()
 
     # standard-cell power is the total without macros and pads
     figures = report.get("figures", {})
@@ -49,15 +52,16 @@ def read_power(path, run):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: idle_power.py IDLE_REPORT SUSTAINED_REPORT")
+    if len(sys.argv) < 3:
+        fail("usage: idle_power.py IDLE_REPORT SUSTAINED_REPORT [INPUT...]")
+    same_inputs = sys.argv[3:] or SAME_INPUTS
     idle, idle_setting, idle_inputs = read_power(sys.argv[1], "idle")
     full, full_setting, full_inputs = read_power(sys.argv[2], "sustained")
 
     # both runs must measure the same layout in the same way
     if idle_setting != full_setting:
         fail(f"the runs differ in mode or corner: {idle_setting} against {full_setting}")
-    for name in SAME_INPUTS:
+    for name in same_inputs:
         if name not in idle_inputs or name not in full_inputs:
             fail(f"{name} is missing from the inputs of a report")
         if idle_inputs[name] != full_inputs[name]:
