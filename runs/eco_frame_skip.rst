@@ -142,3 +142,5 @@ A fresh clone of commit c68911e, with ``build/`` linked to an empty folder and `
 The target then ran the idle-power ratio, which stopped: the project's script took the idle run's name only in the form ``test=idle``, while the ECO's configuration names its runs by their plusargs (``+test=idle +cases=...``), and it compared the 1.0 layout's input files. The script now reads both forms of a run's name and takes the files to compare from make (its bad cases still fail). On the same two reports of the release run it gives 4.287 mW of standard-cell power idle against 201.506 mW sustained, a ratio of 2.13% (limit 15%, PASS). The grid current check on the release run's IR results passed: the worst segment carries 45.4% of its limit, on a ``VSS`` Metal1 rail, as in Release 1.0.
 
 The stricter antenna check on the ECO's GDS (``make antenna-strict`` with ``BUILD=build/frame_skip``) gave 0 markers in 31 categories in 46.6 minutes. The 1.1 views (``make frame-skip-views``) passed the views check (1,964 items) and the trial in the small top (73 checks, largest difference 0.015 ns).
+
+CI (``.ci/run`` with ``HOME`` unset, on a clean clone): commit a09b361 passed 37 of 37 checks in 1,396 s, and commit 8d113e0, the last with a change outside the records, 37 of 37 in 1,346 s.
