@@ -23,9 +23,10 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(FILE_LIST) 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/session.tcl $(SDC) $(TOOL_FILES)
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/session.tcl $(SDC) $(TOOL_FILES)
 
 export DESIGN_TOP := $(DESIGN)
+export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
@@ -271,15 +272,15 @@ antenna-strict-bad: scripts/antenna_strict.py tests/gen_antenna_case.py
 	@echo "make: the strict antenna check failed the bad layouts, as it must"
 
 # Layout pictures of the placed and the routed design
-picture: $(BUILD)/chios_ofdr.png
-pictures: $(BUILD)/chios_ofdr.png $(BUILD)/chios_ofdr_routed.png
+picture: $(BUILD)/$(DESIGN).png
+pictures: $(BUILD)/$(DESIGN).png $(BUILD)/$(DESIGN)_routed.png
 
-$(BUILD)/chios_ofdr.png: $(BUILD)/detail_place.def scripts/picture.tcl
+$(BUILD)/$(DESIGN).png: $(BUILD)/detail_place.def scripts/picture.tcl
 	@FLOW_DEF=$(BUILD)/detail_place.def FLOW_PICTURE=$@ $(VIEW_IMAGE_COMMAND) scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	@test -s $@ && echo "make: picture in $@"
 
-$(BUILD)/chios_ofdr_routed.png: $(BUILD)/final.def scripts/picture.tcl
+$(BUILD)/$(DESIGN)_routed.png: $(BUILD)/final.def scripts/picture.tcl
 	@FLOW_DEF=$(BUILD)/final.def FLOW_PICTURE=$@ FLOW_ROUTED=1 $(VIEW_IMAGE_COMMAND) scripts/picture.tcl \
 	    > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
 	@test -s $@ && echo "make: picture in $@"
@@ -297,10 +298,11 @@ check-floorplan-bad: $(BUILD)/detail_place.def
 	else echo "make: the floorplan check failed the bad layout, as it must"; fi
 
 # Supply feed points at the SoC's strap crossings: the committed list must match the routed layout
+POWER_SOURCES ?= signoff/power_sources.toml
 check-power-sources: $(BUILD)/final.def
 	python3 scripts/strap_crossings.py $(BUILD)/final.def $(BUILD)/power_sources.toml
-	@if cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml; then echo "make: feed points match the layout"; \
-	else echo "make: signoff/power_sources.toml differs from the layout, run scripts/strap_crossings.py"; exit 1; fi
+	@if cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES); then echo "make: feed points match the layout"; \
+	else echo "make: $(POWER_SOURCES) differs from the layout, run scripts/strap_crossings.py"; exit 1; fi
 
 # Current density of the supply grid, from the segment currents of a sign-off IR run
 IR_RUN ?= build/signoff/record/ir
@@ -330,7 +332,7 @@ idle-power: $(BUILD)/final.gds
 	python3 scripts/idle_power.py $(POWER_IDLE)/report.json $(SUSTAINED_REPORT) $(IDLE_INPUTS)
 
 # Whole sign-off of the routed block, then the project's measures that rest on its results
-SIGNOFF_RUN = build/signoff/chios_ofdr
+SIGNOFF_RUN ?= build/signoff/chios_ofdr
 # --record or --release, for a run that writes runs/signoff.csv or applies the release bars
 SIGNOFF_FLAGS ?=
 
@@ -340,7 +342,7 @@ signoff-home:
 
 signoff: signoff-home $(BUILD)/final.gds
 	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
-	@signoff run signoff/chios_ofdr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	    grep -v '^ *note:' $(BUILD)/logs/signoff.log; exit $$status
 	$(MAKE) --no-print-directory idle-power SUSTAINED_REPORT=$(SIGNOFF_RUN)/report.json
 	$(MAKE) --no-print-directory grid-current IR_RUN=$(SIGNOFF_RUN)/ir
@@ -503,8 +505,49 @@ frame-skip-views-trial: $(FS)/final.gds
 	$(FS_MAKE) views-trial TRIAL=build/views_trial_eco
 endif
 
+# Single-engine derivative: the Release 1.1 copy with a derived top that defaults to one engine, its own bench, and
+# its own synthesis, floorplan and layout by the block's stage scripts under the level's settings
+SG := build/single
+SG_SRC := $(SG)/src
+SG_BUILD := build/chios_ofdr_single
+SG_MAKE = $(MAKE) --no-print-directory DESIGN=chios_ofdr_single BUILD=$(SG_BUILD) FILE_LIST=$(SG)/files.f \
+    LEVEL_SETTINGS=flow/single.tcl CHECKS=$(SG_BUILD)/checks
+
+.PHONY: single-source single-synth single-floorplan single-place single-cts single-route single-final single
+
+ifeq ($(ECO_BUILD),)
+$(SG)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) scripts/single_top.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the single-engine RTL changed"; fi
+
+# The Release 1.1 RTL with the derived top, and its file list from the root
+$(SG)/files.f: $(SG)/src.sum
+	@rm -rf $(SG_SRC) && mkdir -p $(SG_SRC)/tests $(SG)/logs
+	@cp -a rtl tb model design.json $(SG_SRC)/ && cp -a tests/cases tests/units tests/gen_cases.py tests/run_bench.sh $(SG_SRC)/tests/
+	@find $(SG_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(FS_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(SG_SRC) < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/single_top.py $(SG_SRC)
+	@sed -e 's/#.*//' -e '/^ *$$/d' -e 's#^#$(SG_SRC)/#' $(SG_SRC)/rtl/files.f > $@.new && mv $@.new $@
+	@echo "make: single-engine RTL in $(SG_SRC), file list $@"
+
+single-source: $(SG)/files.f
+
+single-synth: $(SG)/files.f
+	@$(SG_MAKE) synth
+
+single-floorplan single-place single-cts single-route single-final: single-%: $(SG)/files.f
+	@$(SG_MAKE) $*
+
+single: $(SG)/files.f
+	@$(SG_MAKE) gds
+
+endif
+
 clean:
-	rm -rf $(BUILD) $(FS)
+	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD)
 
 # Continuous integration: the test command of the README
 ci:

@@ -89,12 +89,26 @@ proc tap_candidates {tap original target reach} {
     lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }
 }
 
+# Move a tap fed by a clock gate next to the gate, because the gate's weak output would otherwise drive the wire to
+# the SRAM and slow the gate's whole branch; a tap fed by a buffer stays at its SRAM
 proc feed_tap {tap net} {
     set input [$tap findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     $input connect $net
+    set driver [lindex [lsearch -inline -all -not [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}
+    }] {}] 0]
+    if {[[$driver getMaster] getName] eq $::gate_master} {
+        if {![info exists ::tap_home($tap)]} {
+            set ::tap_home($tap) [$tap getLocation]
+        }
+        $tap setLocation {*}[$driver getLocation]
+    } elseif {[info exists ::tap_home($tap)]} {
+        $tap setLocation {*}$::tap_home($tap)
+        unset ::tap_home($tap)
+    }
     estimate_parasitics -placement
 }
 

@@ -21,8 +21,8 @@ proc macro_size {inst} {
 set plan {}
 
 # Lay the feedback rows from the west, R0 along the north edge and MX along the south
-foreach {row orientation} [list $north_row R0 $south_row MX] {
-    set x [expr {$core_left + $row_start_x}]
+foreach {row orientation start_x} [list $north_row R0 $north_row_start_x $south_row MX $south_row_start_x] {
+    set x [expr {$core_left + $start_x}]
     foreach {path master} $row {
         set inst [find_macro $path $master]
         lassign [macro_size $inst] width height
@@ -57,7 +57,9 @@ foreach {path master} $window_coefficients {
 }
 
 # Face the result buffers across the readout channel, clear of the east edge logic
-foreach {path master} $result_buffers orientation {R0 MX} {
+set orientations {R0 MX}
+foreach {path master} $result_buffers {
+    set orientations [lassign $orientations orientation]
     set inst [find_macro $path $master]
     lassign [macro_size $inst] width height
     set x [expr {$core_right - $result_east_logic - $width}]

@@ -1,7 +1,7 @@
 # Flow settings
 
 # Design and kit
-set design_top chios_ofdr
+set design_top $::env(DESIGN_TOP)
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Take the technology LEF of the open flow's platform, which sign-off reads too, because the kit's own copy names its
 # TopMetal via rules otherwise and its DEF does not read back there
@@ -46,6 +46,8 @@ set top_tracks {
 # Macros: rows of FFT feedback buffers along the north and south edges
 set macro_halo 40.0
 set row_start_x 250.0
+set north_row_start_x $row_start_x
+set south_row_start_x $row_start_x
 set row_gap 60.0
 set north_row {
     u_fft_a/u_fb1 RM_IHPSG13_2P_256x32
@@ -193,3 +195,8 @@ set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 # Checks on the placed design
 set utilization_max 70.0
 set report_path_count 20
+
+# Settings of another level built by the same scripts
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}

@@ -72,7 +72,11 @@ foreach {path master} $north_row { lappend planned $path $master R0 }
 foreach {path master} $south_row { lappend planned $path $master MX }
 lappend planned {*}$window_delay R0
 foreach {path master} $window_coefficients { lappend planned $path $master MX }
-lappend planned {*}[lrange $result_buffers 0 1] R0 {*}[lrange $result_buffers 2 3] MX
+set orientations {R0 MX}
+foreach {path master} $result_buffers {
+    set orientations [lassign $orientations orientation]
+    lappend planned $path $master $orientation
+}
 set found 0
 foreach {path master orientation} $planned {
     set matches {}

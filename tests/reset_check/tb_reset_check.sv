@@ -1,4 +1,10 @@
 // Reset from an unknown start
+
+// Design under test, the block unless make names another level
+`ifndef DESIGN_TOP
+`define DESIGN_TOP chios_ofdr
+`endif
+
 `timescale 1ns/1ps
 
 module tb_reset_check;
@@ -50,7 +56,7 @@ module tb_reset_check;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  chios_ofdr dut (
+  `DESIGN_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .aclk          (aclk),

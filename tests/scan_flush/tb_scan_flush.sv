@@ -1,4 +1,10 @@
 // Scan chain flush
+
+// Design under test, the block unless make names another level
+`ifndef DESIGN_TOP
+`define DESIGN_TOP chios_ofdr
+`endif
+
 `timescale 1ns/1ps
 
 module tb_scan_flush;
@@ -29,7 +35,7 @@ module tb_scan_flush;
   wire  [1:0]  s_axi_rresp;
   wire         s_axi_rvalid;
 
-  chios_ofdr dut (
+  `DESIGN_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .aclk          (aclk),
