@@ -105,7 +105,7 @@ define reset_run
 	@mkdir -p $(RESET_DIR)
 	@echo "checks: reset check of $(1), log in $(RESET_DIR)/$(1).log"
 	@start=$$(date +%s); \
-	timeout 900 poppy sim -DFUNCTIONAL -nospecify --threads $(THREADS) --top tb_reset_check $(2) \
+	timeout 900 poppy sim -DFUNCTIONAL -DDESIGN_TOP=$(DESIGN) -nospecify --threads $(THREADS) --top tb_reset_check $(2) \
 	    $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(RESET_TB) > $(RESET_DIR)/$(1).log 2>&1; code=$$?; \
 	grep -e '^reset check:' -e '^ERROR' $(RESET_DIR)/$(1).log; \
 	echo "checks: reset check of $(1) took $$(( $$(date +%s) - start )) s, exit $$code"; \
@@ -146,7 +146,7 @@ define scan_run
 	@python3 scripts/scan_lengths.py $(SCAN_CHAINS) $(SCAN_DIR)/$(1).f --netlist $(2) --chain-count 8
 	@echo "checks: scan flush of $(2), log in $(SCAN_DIR)/$(1).log"
 	@start=$$(date +%s); \
-	timeout 900 poppy sim -DFUNCTIONAL --threads $(THREADS) --top tb_scan_flush -f $(SCAN_DIR)/$(1).f $(2) \
+	timeout 900 poppy sim -DFUNCTIONAL -DDESIGN_TOP=$(DESIGN) --threads $(THREADS) --top tb_scan_flush -f $(SCAN_DIR)/$(1).f $(2) \
 	    $(SCAN_DIR)/cells.v $(CHECK_SRAM_MODELS) $(SCAN_TB) > $(SCAN_DIR)/$(1).log 2>&1; code=$$?; \
 	grep -e '^scan flush: .*chain' -e 'passed,' -e '^ERROR' $(SCAN_DIR)/$(1).log; \
 	echo "checks: scan flush took $$(( $$(date +%s) - start )) s, exit $$code"; \
