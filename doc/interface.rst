@@ -1,7 +1,7 @@
 Chios-OFDR interface
 ====================
 
-This document describes what you see at the ports and registers of ``chios_ofdr``. The data path behind them is described in the Chios-OFDR specification, which also defines every number format used here.
+This document describes what you see at the ports and registers of ``chios_ofdr``. The data path behind them is described in the Chios-OFDR specification, which also defines every number format used here. The single-engine derivative ``chios_ofdr_single`` has the same ports and registers, and the section Single-engine derivative lists what you see differently there.
 
 Ports
 -----
@@ -181,7 +181,7 @@ The four ADC ports carry one sample each per ``clk`` cycle, all of the same inst
 DMA port
 --------
 
-The readout offers a beat with ``dma_valid`` and holds ``dma_data``, ``dma_frame`` and ``dma_last`` unchanged until a rising edge of ``clk`` with ``dma_ready`` high takes it. ``dma_ready`` may change in any cycle. A frame is 256 beats, in the order that the specification gives in section Readout, and ``dma_last`` is high on its last beat. Beats of two frames can alternate, so sort them by ``dma_frame``. ``dma_valid`` is low while the core is in reset.
+The readout offers a beat with ``dma_valid`` and holds ``dma_data``, ``dma_frame`` and ``dma_last`` unchanged until a rising edge of ``clk`` with ``dma_ready`` high takes it. ``dma_ready`` may change in any cycle. A frame is 256 beats, in the order that the specification gives in section Readout, and ``dma_last`` is high on its last beat. Beats of two frames can alternate, so sort them by ``dma_frame``. In the single-engine derivative they never do. ``dma_valid`` is low while the core is in reset.
 
 .. list-table:: Beat format
    :header-rows: 1
@@ -280,12 +280,12 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - ``FRAME_LIMIT``
      - RW
      - 0x0000_0000
-     - Bits 11:0, the first frame number that is not delivered; 0 delivers all. With ``FRAME_SKIP`` at 0 it is the number of frames delivered per sweep. Frames with numbers at or above it are not delivered, however long the sweep (Release 1.1; Release 1.0 compared the number modulo 4,096).
+     - Bits 11:0, the first frame number that is not delivered; 0 delivers all. With ``FRAME_SKIP`` at 0 it is the number of frames delivered per sweep, except in the single-engine derivative, which delivers only the even frames below it. Frames with numbers at or above it are not delivered, however long the sweep (Release 1.1; Release 1.0 compared the number modulo 4,096).
    * - 0x028
      - ``FRAME_SKIP``
      - RW
      - 0x0000_0000
-     - Release 1.1. Bits 11:0, the number of frames at the start of each sweep that are not delivered: frames 0 to ``FRAME_SKIP`` - 1 are neither written nor counted as delivered or dropped, and the first delivered frame carries ``dma_frame`` = ``FRAME_SKIP``. With a non-zero ``FRAME_LIMIT``, frames ``FRAME_SKIP`` to ``FRAME_LIMIT`` - 1 are delivered, and none if ``FRAME_SKIP`` is at or above ``FRAME_LIMIT``. In Release 1.0 this offset is not listed.
+     - Release 1.1. Bits 11:0, the number of frames at the start of each sweep that are not delivered: frames 0 to ``FRAME_SKIP`` - 1 are neither written nor counted as delivered or dropped, and the first delivered frame carries ``dma_frame`` = ``FRAME_SKIP`` (in the single-engine derivative, ``FRAME_SKIP`` + 1 when it is odd). With a non-zero ``FRAME_LIMIT``, frames ``FRAME_SKIP`` to ``FRAME_LIMIT`` - 1 are delivered, and none if ``FRAME_SKIP`` is at or above ``FRAME_LIMIT``. In Release 1.0 this offset is not listed.
    * - 0x040
      - ``STROBES``
      - RO
@@ -308,3 +308,39 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - Word n (0 to 511): bits 15:0 w[n], bits 31:16 w[n + 512], unsigned Q0.16. Needs the core, and no sweep may be busy.
 
 The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, and ``STEP``, ``FRAME_LIMIT`` and ``FRAME_SKIP`` (Release 1.1) when its ``sweep_sync`` is taken, with the value that the register holds in the ``clk`` cycle after the edge that captures the sample with the pulse. A write that completes later takes effect at the next sweep. The specification's section on result buffers gives each case in which the skip meets another rule. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set.
+
+Single-engine derivative
+------------------------
+
+``chios_ofdr_single`` has the ports of ``chios_ofdr`` with the same names, widths, edges and budgets, and the same register map with the same reset values, ``FRAME_SKIP`` included. No register tells the two products apart, so software takes the product from the description of its SoC. The rules behind the differences are in the Chios-OFDR specification, section Single-engine derivative.
+
+.. list-table:: What differs at the ports and registers
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``chios_ofdr``
+     - ``chios_ofdr_single``
+   * - Frames
+     - One every 256 strobes, numbered 0, 1, 2 and so on
+     - One every 512 strobes, even numbers only
+   * - ``dma_frame``
+     - Even for engine A, odd for engine B
+     - Always even (bit 0 is 0)
+   * - Beats on the DMA port
+     - Beats of two frames can alternate, up to one beat per cycle
+     - One frame at a time, in frame order, at most one beat every second cycle on average with ``dma_ready`` high
+   * - ``FRAME_LIMIT`` = L, ``FRAME_SKIP`` = 0
+     - Frames 0 to L - 1, at most L frames
+     - Even frames below L, at most L/2 frames for an even L and (L + 1)/2 for an odd one
+   * - ``FRAME_SKIP`` = K
+     - First frame K
+     - First frame K for an even K and K + 1 for an odd one. With a non-zero L, no frame when no even number lies from K to L - 1 (for example K = 3 and L = 4)
+   * - ``FRAMES`` after a sweep of T strobes, K and L at 0, no drop
+     - floor((T - 1024) / 256) + 1 for T of at least 1,024
+     - floor((T - 1024) / 512) + 1 for T of at least 1,024
+   * - ``DROPS``, ``STATUS.DROP``
+     - Frames dropped by either engine
+     - Frames dropped by engine A
+
+Beyond frame 4,095 the numbers wrap as in the block. With ``FRAME_LIMIT`` at 0, a sweep of at least 1,049,600 strobes delivers frame 4,096 under ``dma_frame`` 0, and with ``FRAME_SKIP`` at 4,095 that is the first frame delivered.

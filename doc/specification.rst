@@ -3,6 +3,8 @@ Chios-OFDR specification
 
 Chios-OFDR is the acquisition front end of a fiber-sensor interrogator. It takes four 14-bit ADC streams at 128 MHz, measures the optical frequency of the swept laser from an auxiliary interferometer, resamples both polarization beat channels at equal optical-frequency steps, and sends windowed 512-point spectra of both channels to the SoC's DMA. The block is ``chios_ofdr``, one flat IHP SG13G2 layout with 11 SRAM macros.
 
+A second product, the single-engine derivative ``chios_ofdr_single``, has engine A alone, seven SRAM macros and the function of Release 1.1. It has its own layout and sign-off. Where it behaves differently, the sections below say so, and the section Single-engine derivative gives its rules in full.
+
 The ports and registers are listed in the Chios-OFDR interface document. This document defines what the block computes, exactly enough that the reference model (``model/chios_model.py``) reproduces every output bit, and how the block is clocked, reset, laid out and tested.
 
 Overview
@@ -43,6 +45,8 @@ A sweep of the laser is announced by ``sweep_active``. While it is high, the tra
    * - ``u_axi``
      - AXI4-Lite slave and register file
      - ``aclk``
+
+The single-engine derivative has the same units without ``u_fft_b``.
 
 Number formats
 --------------
@@ -237,7 +241,7 @@ For each strobe t, each engine takes one folded sample. Engine A uses n = t mod 
    u_re = sat16((w[n] * s_re[t - 512] + w[n + 512] * s_re[t] + 32768) >> 16)
    u_im = sat16((w[n] * s_im[t - 512] + w[n + 512] * s_im[t] + 32768) >> 16)
 
-The two engines are 256 apart in n, so one reads ``u_coef_lo`` while the other reads ``u_coef_hi``, and each coefficient memory is read once per strobe.
+The two engines are 256 apart in n, so one reads ``u_coef_lo`` while the other reads ``u_coef_hi``, and each coefficient memory is read once per strobe. The single-engine derivative keeps the window unit as it is, so both memories are still read and both folds formed on every strobe, and engine B's fold is left unused.
 
 During the drain, flush samples enter the window unit as s = 0.
 
@@ -245,6 +249,8 @@ Frames
 ------
 
 Frame f of a sweep covers strobes 256f to 256f + 1023. Engine A takes the even frames and engine B the odd ones. The frame number f counts from the sweep's sync and has no bound, while ``dma_frame`` and the block's frame registers carry it modulo 4,096, so a sweep of more than 1,048,576 strobes (about 8.2 ms at one strobe per cycle) reuses the 12-bit numbers. Every rule of this document that compares a frame number with a register compares f itself (Release 1.1; see Frame limit and frame skip). Frame f enters its engine as the folded samples u[0] to u[511] of strobes 256f + 512 to 256f + 1023, in that order. A frame is complete if all 1,024 of its strobes are real (none is a flush sample). With T strobes in a sweep, the complete frames are those with 256f + 1023 < T. A sweep of fewer than 1,024 strobes therefore delivers nothing. The folds of strobes 0 to 511 for engine A and 0 to 767 for engine B belong to no frame and are discarded, as is everything that was in an engine before the sweep.
+
+In the single-engine derivative only the even frames exist, one every 512 strobes (see Single-engine derivative).
 
 FFT engines
 -----------
@@ -286,7 +292,7 @@ Each engine's result buffer (``u_result``, a single-port 512x64 SRAM) holds two 
 
 **Frame limit and frame skip.** When the snapshot's ``FRAME_LIMIT`` is not zero, frames with numbers at or above it are neither written nor counted as dropped. From Release 1.1, frames with numbers below the snapshot's ``FRAME_SKIP`` are neither written nor counted as delivered or dropped either. A frame that is neither written nor counted is *passed over*: its engine transforms it as usual, but it never reaches the result buffer, the drop rule, the counters, ``STATUS.DROP`` or the DMA port. With L = ``FRAME_LIMIT`` and K = ``FRAME_SKIP`` from the snapshot, the complete frames that can be delivered are those with K <= f and, where L is not 0, f < L. Frame numbers keep their meaning, so the first frame that can be delivered carries ``dma_frame`` = K.
 
-Release 1.1 specifies how the skip meets the other rules, for the block's two engines (a build with one engine has only even frames and is not a Release 1.1 configuration):
+Release 1.1 specifies how the skip meets the other rules, for the block's two engines. The single-engine derivative follows the same rules with engine A's frames alone, and its cases are worked out in the section Single-engine derivative.
 
 * **Skip at or above the limit.** With L not 0 and K >= L, no frame can be delivered. The sweep runs, drains and ends as any other; ``FRAMES`` and ``DROPS`` stay 0 and ``STATUS.DROP`` is not set.
 * **Skip longer than the sweep.** With K at or above the number of complete frames (256K + 1023 >= T for T strobes), no frame is delivered, with the same outcome as above. ``STROBES`` counts every strobe of the sweep as usual.
@@ -322,14 +328,14 @@ Bins 0 and 256 are real. Beat 0 carries Re Z[0] in bits 15:0 (X[0]), Re Z[256] i
 
 rev8(j') is 256 - rev8(j), and both words lie in the same octave of the write order, so a frame is read roughly in the order in which it was written.
 
-**Interleaving.** The readout serves engine A in cycles of parity 1 and engine B in cycles of parity 0. With frames pending in both engines, it sends beats of the two frames alternately, so each frame leaves at up to one beat every second cycle and the port carries one beat per cycle. ``dma_frame`` carries the number of the beat's frame (engine A's even, engine B's odd), and ``dma_last`` marks the frame's last beat. Frames of one engine leave in order. The DMA sorts beats by ``dma_frame``.
+**Interleaving.** The readout serves engine A in cycles of parity 1 and engine B in cycles of parity 0. With frames pending in both engines, it sends beats of the two frames alternately, so each frame leaves at up to one beat every second cycle and the port carries one beat per cycle. ``dma_frame`` carries the number of the beat's frame (engine A's even, engine B's odd), and ``dma_last`` marks the frame's last beat. Frames of one engine leave in order. The DMA sorts beats by ``dma_frame``. In the single-engine derivative, frames never alternate and the port carries at most one beat every second cycle on average (see Single-engine derivative).
 
 **Handshake.** A beat moves when ``dma_valid`` and ``dma_ready`` are both high at a rising edge of ``clk``. The output registers load a new beat in any cycle in which ``dma_valid`` is low or ``dma_ready`` is high, and ``dma_ready`` drives that load enable directly. A beat offered is held unchanged until it is taken.
 
 Throughput
 ----------
 
-At one strobe per cycle each engine completes a frame every 512 strobes and the block one every 256. The sustained testbench run measures ``FIGURE samples_per_frame N``: the strobes between the first and the last delivered frame, divided by the number of delivered frames less one. The strobe count of a frame is taken at the strobe that completes it (256f + 1023), so the figure is 256 (f_last - f_first) / (N - 1) for the lowest and highest delivered frame numbers f_first and f_last of N frames. With no frame dropped this is exactly 256, which is the specification's limit.
+At one strobe per cycle each engine completes a frame every 512 strobes and the block one every 256. The sustained testbench run measures ``FIGURE samples_per_frame N``: the strobes between the first and the last delivered frame, divided by the number of delivered frames less one. The strobe count of a frame is taken at the strobe that completes it (256f + 1023), so the figure is 256 (f_last - f_first) / (N - 1) for the lowest and highest delivered frame numbers f_first and f_last of N frames. With no frame dropped this is exactly 256, which is the specification's limit. The single-engine derivative delivers only even frames, so its figure is exactly 512 with no frame dropped, and its limit is 512.
 
 Clock structure and power
 -------------------------
@@ -354,7 +360,7 @@ The block idles between sweeps, and its standard-cell power with the clocks runn
    * - AXI4-Lite register file
      - an access is in progress, or a status flag is being set
 
-The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the registers, which eases hold on their inputs and gives the read data more of the cycle.
+The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the registers, which eases hold on their inputs and gives the read data more of the cycle. The single-engine derivative has no gate for engine B, and fewer SRAM clock pins (see Single-engine derivative).
 
 Floorplan
 ---------
@@ -402,12 +408,180 @@ Macros keep a 40 um halo. Signals use Metal1 to Metal5, and Metal5 also crosses 
 
 Each macro's read data goes straight into a register placed at its pins. The macros' clock-to-output at the slow corner is 5.1 to 5.3 ns for the 256- and 64-word macros and 6.4 to 6.9 ns for the 512-word ones, so the 512-word macros leave under 1 ns for the wire to that register.
 
+The single-engine derivative has its own outline and macro arrangement, described in the section Single-engine derivative. The halo, layers, power grid and IR-drop limit are those of the block.
+
 Scan
 ----
 
 Every flip-flop is a scan flip-flop. There are eight chains: chains 0 to 6 on ``clk``, balanced in length, and chain 7 on ``aclk``, each stitched by placement. No chain mixes clocks, and no chain ends on a reset synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. In scan mode the reset synchronizers are bypassed. The RTL declares the scan ports and drives ``scan_out`` low; the flow swaps the flip-flops and stitches the chains.
 
+The single-engine derivative has the same eight chains.
+
 Sizing
 ------
 
-The parameter ``FFT_ENGINES`` of ``chios_ofdr`` is 2 as planned and may be 1. With one engine, engine B and its four memories are absent, only even frames exist, and a frame follows every 512 strobes with no overlap.
+The requirements allow one or two FFT engines, planned as two, and expect one engine, with no overlap between engines and a frame every 512 samples, to remove about a third of the cells. The parameter ``FFT_ENGINES`` of the top is 2 in ``chios_ofdr`` and 1 in ``chios_ofdr_single``. With one engine, engine B and its four memories are absent, only even frames exist, and a frame follows every 512 strobes.
+
+The first plan for the derivative took two thirds of the block's planned 110,000 cells, about 73,000. The block itself synthesizes to 149,040 cells, so that plan is corrected here. Taken from the measured block, the derivative is planned at about 104,000 cells, about 70% of the block. Its first synthesis gave 103,558 cells and 2.004 mm2, including the 0.643 mm2 of macros. That is 0.695 of the block's count, so one engine does remove about a third of the measured block. The derivative keeps the whole function of Release 1.1, and no logic was added or left out to reach the figure.
+
+Single-engine derivative
+------------------------
+
+``chios_ofdr_single`` is the block with ``FFT_ENGINES`` = 1 for the lower-cost module. It has engine A alone and the whole function of Release 1.1, frame skip included. It is a design of its own, with its own synthesis, floorplan, layout and sign-off, built beside the block, which stays as released. Everything that this section does not mention is as for the block: ports, pin edges and order, clocks and resets, modes, port budgets, layers, IR-drop limit, clock gating, scan ports and chains. The reference model covers it with ``fft_engines`` = 1.
+
+**Top.** Neither the testbench nor sign-off can set a parameter of the top, so the derivative needs a top whose default is one engine. make generates it (``make single-source``) in a copy of the RTL under ``build/single/src``. It applies the Release 1.1 patches to the copy and writes ``rtl/chios_ofdr_single.v`` from the copy's ``rtl/chios_ofdr.v``, with the module renamed and ``FFT_ENGINES`` defaulting to 1 (``scripts/single_top.py``). Nothing else is edited. The block's ``rtl/`` and both of its releases therefore stay byte for byte as they are, and every instance path below the top is the same as in the block, so the same constraints and layout scripts serve both designs. The sign-off names are the block's except the level, ``chios_ofdr_single``, configured in ``signoff/chios_ofdr_single.toml``.
+
+**Frames.** Engine A takes the even frames, as in the block, and odd frames do not exist. Frame f = 2p covers strobes 512p to 512p + 1023 and enters the engine as the folds of strobes 512p + 512 to 512p + 1023, so a frame follows every 512 strobes, and two consecutive frames share one segment. With T strobes in a sweep, the complete frames are the even f with 256f + 1023 < T, which is floor((T - 1024) / 512) + 1 frames for T of at least 1,024 and none below. ``dma_frame`` carries f modulo 4,096, so its bit 0 is always 0. The numbers run 0, 2, 4 and so on to 4,094, and frame 4,096 of a long sweep carries 0 again. The folds of strobes 0 to 511 belong to no frame. Inside the engine they carry the number 4,094, but they never form a whole block.
+
+**Frame skip and frame limit.** The rules of the section Result buffers apply with engine A's frames alone. With K = ``FRAME_SKIP`` and L = ``FRAME_LIMIT`` from the snapshot, the frames that can be delivered are the complete even f with K <= f and, where L is not 0, f < L. The first delivered frame is therefore the lowest even f >= K, so an odd K delivers frame K + 1 first, and the first ``dma_frame`` equals K only for an even K. Unlike in the block, a non-zero L is not the number of frames delivered. With K = 0, frames 0, 2 and so on up to the last even number below L are delivered, at most L/2 frames for an even L and (L + 1)/2 for an odd one. No frame is delivered when L is not 0 and no even number lies from K to L - 1. That includes K >= L and also an odd K with L = K + 1. Such a sweep runs, drains and ends as any other, ``FRAMES`` and ``DROPS`` stay 0, and ``STATUS.DROP`` is not set. A skip longer than the sweep has the same outcome, which happens when the lowest even f >= K is not complete (256f + 1023 >= T).
+
+Past 4,095, engine A notes the end of its first whole block of number 4,094. That block is frame 4,094 (strobes 1,048,064 to 1,049,087), because the block before frame 0, which carries the same number, is never whole, so the note is set once the sweep has 1,049,088 strobes. Frame 4,094 is judged by its number. Every later frame (4,096 on, carried as 0, 2 and so on) is past any K and at or above any non-zero L. With L at 0, K = 4,095 therefore passes over frames 0 to 4,094 and delivers frame 4,096 first, under ``dma_frame`` 0, if the sweep has at least 1,049,600 strobes.
+
+The table works the rules through for sweeps with ``dma_ready`` high, so that no frame is dropped.
+
+.. list-table:: Frames delivered with one engine
+   :header-rows: 1
+
+   * - ``FRAME_SKIP``
+     - ``FRAME_LIMIT``
+     - Strobes
+     - Frames delivered (``dma_frame``)
+     - ``FRAMES``
+   * - 0
+     - 0
+     - 900
+     - none
+     - 0
+   * - 0
+     - 0
+     - 1,083
+     - 0
+     - 1
+   * - 0
+     - 0
+     - 5,120
+     - even, 0 to 16
+     - 9
+   * - 1
+     - 0
+     - 5,120
+     - even, 2 to 16
+     - 8
+   * - 3
+     - 0
+     - 5,120
+     - even, 4 to 16
+     - 7
+   * - 0
+     - 5
+     - 5,120
+     - 0, 2, 4
+     - 3
+   * - 2
+     - 5
+     - 5,120
+     - 2, 4
+     - 2
+   * - 3
+     - 4
+     - 5,120
+     - none
+     - 0
+   * - 4
+     - 4
+     - 5,120
+     - none
+     - 0
+   * - 17
+     - 0
+     - 5,631
+     - none, frame 18 needs 5,632 strobes
+     - 0
+   * - 17
+     - 0
+     - 5,632
+     - 18
+     - 1
+   * - 0
+     - 0
+     - 1,050,000
+     - even, 0 to 4,094, then frame 4,096 as 0
+     - 2,049
+   * - 0
+     - 4,095
+     - 1,050,000
+     - even, 0 to 4,094
+     - 2,048
+   * - 4,094
+     - 0
+     - 1,050,000
+     - 4,094, then frame 4,096 as 0
+     - 2
+   * - 4,095
+     - 0
+     - 1,050,000
+     - frame 4,096 as 0
+     - 1
+   * - 4,095
+     - 0
+     - 1,049,599
+     - none
+     - 0
+
+**Result buffer.** Engine A writes its result buffer only in cycles of parity 0, and the readout reads it only in cycles of parity 1, as in the block. The first frame that engine A writes in a sweep goes into slot 0, whatever its number, because passed-over frames change no slot. Later frames alternate between the slots, and a dropped frame's slot is used again for the next frame. A frame is read only after its last word is written, and frames leave in order.
+
+**Drain.** The drain is the block's. The 512 flush samples after the last strobe push the last complete frame through engine A, and the readout then needs about 512 cycles for it, so the rule that the next rise of ``sweep_active`` comes at least 1,280 cycles after its fall holds unchanged with ``dma_ready`` high. A sweep of fewer than 1,024 strobes delivers nothing, and ``STATUS.BUSY`` falls once its drain has passed through engine A.
+
+**Readout pacing.** The readout serves engine A only in cycles of parity 1, also when no other frame is pending. It therefore reads one word every second cycle, and a frame of 256 beats takes about 512 cycles to leave, which equals the frame period at one strobe per cycle. With ``dma_ready`` high a beat leaves at most every second cycle on average. Beats held back while ``dma_ready`` is low (at most eight) can leave in consecutive cycles afterwards. At one strobe per cycle the readout has no spare rate, so time lost while ``dma_ready`` is low is not made up during the sweep, and the delays of several stalls add up. When engine A, writing a new frame into the slot that is still being read, comes to a word that has not been read, that frame is dropped by the drop rule, which gives the readout one frame period back. Below one strobe per cycle the readout catches up between frames.
+
+**Drop rule and counters.** The drop rule is the block's. A dropped frame writes no further words, ``DROPS`` counts it once, ``STATUS.DROP`` is set, and a delivered frame is always whole. ``STROBES`` counts every strobe of the sweep, ``FRAMES`` the frames whose last beat has been taken (even frames only), and ``DROPS`` the frames dropped by engine A. All three clear when the sweep's ``sweep_sync`` is taken. Once ``STATUS.BUSY`` has fallen, ``FRAMES`` plus ``DROPS`` equals the number of complete even frames f with K <= f and, where L is not 0, f < L.
+
+**BUSY and STATUS.** ``STATUS.BUSY`` falls by the block's rule, once every unit after the start has been quiet for four cycles. Engine B's terms of that rule are held inactive, so after the drain the rule waits for engine A, its result buffer and the readout alone. The other bits of ``STATUS`` behave as in the block.
+
+**Telling the products apart.** The two products have the same register map, reset values and ``STATUS`` bits, and no register holds an identifier, a version or the number of engines. Software written for one SoC knows which product that SoC contains and needs no check. Software that serves both can tell them apart only from a sweep. In the derivative ``dma_frame`` is always even, and for a sweep of at least 1,024 strobes with K = 0, L = 0 and no drop, ``FRAMES`` is floor((``STROBES`` - 1024) / 512) + 1, against floor((``STROBES`` - 1024) / 256) + 1 for the block. Because that needs a laser sweep, such software should take the engine count from the description of its SoC.
+
+**Memories.** The derivative has seven macros, which take 0.643 mm2 (the rounded areas in the table add up to 0.644):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Area (mm2)
+   * - ``u_window/u_delay``
+     - RM_IHPSG13_2P_512x32
+     - 685.5 x 219.8
+     - 0.151
+   * - ``u_window/u_coef_lo``, ``u_window/u_coef_hi``
+     - RM_IHPSG13_1P_256x32, two
+     - 416.6 x 118.8
+     - 0.099
+   * - ``u_fft_a/u_fb1``, ``u_fft_a/u_fb3``
+     - RM_IHPSG13_2P_256x32, two
+     - 702.8 x 137.0
+     - 0.193
+   * - ``u_fft_a/u_fb2``
+     - RM_IHPSG13_1P_64x64
+     - 784.5 x 64.4
+     - 0.051
+   * - ``u_fft_a/u_result``
+     - RM_IHPSG13_1P_512x64
+     - 784.5 x 191.3
+     - 0.150
+
+**Clock gates and SRAM clock pins.** Engine B's gate is absent, which leaves nine unit gates: eight on ``clk`` (tracking, timing, beat delay, the two resamplers, window unit, engine A and readout) and one on ``aclk`` for the register file. The seven macros have ten clock pins, two on each two-port macro (write and read port) and one on each single-port macro. The window unit's gate drives four of them (``u_delay``, ``u_coef_lo``, ``u_coef_hi``) and engine A's gate six (``u_fb1``, ``u_fb2``, ``u_fb3``, ``u_result``). The targets for insertion delay, skew and the lead of the SRAM clock pins are the block's.
+
+**Scan.** The eight chains are those of the block: chains 0 to 6 on ``clk``, balanced in length, and chain 7 on ``aclk``. In the trial layout the ``clk`` chains held 9,846 flip-flops, 1,406 or 1,407 a chain, and the ``aclk`` chain 316, all 10,162 registers of that synthesis.
+
+**Floorplan.** The arrangement is redesigned from the data flow rather than shrunk from the block, and the same macro script places both designs from the core that it queries (``flow/macros.tcl``, with the derivative's settings in ``flow/single.tcl``). Engine A's row of three feedback buffers is 702.8 + 784.5 + 702.8 + 2 x 60 = 2,310 um long, which no longer fits along one edge of a core about 2,330 to 2,360 um wide when it starts near x of 250 um. The buffers are therefore split between the two edges, which the absence of engine B leaves free:
+
+* North edge, from x of about 250 um eastwards: engine A's stage 1 and stage 2 buffers (``u_fb1``, ``u_fb2``), 60 um apart, R0 with their pins facing south.
+* South edge, from x of about 1,300 um eastwards: the stage 3 buffer (``u_fb3``), MX with its pins facing north, below the result buffer, which the stages after it feed.
+* West part: tracking, timing, beat delay and resamplers, next to the ADC pins.
+* Window unit centred at 36% of the core width, between its delay line (R0, above the centre line) and its two coefficient memories (MX, below it).
+* Centre-east: the result buffer, R0 above the centre line, with the readout below it and about 200 um of logic between it and the east edge for the DMA and AXI4-Lite pins.
+
+The pins keep the block's edges and order: the ADC streams on the west edge, the sweep pins at the west end of the north edge, ``clk`` and ``rst_n`` near the centre of the north edge, the DMA port, the AXI4-Lite port, ``aclk`` and ``aresetn`` on the east edge, and the scan pins at the west end of the south edge.
+
+**Outline.** The outline is derived as the block's is, from the cell area after the clock tree and repair on a trial outline. On the trial die of 2,500 by 1,667 um (core 2,459.5 by 1,617.8 um, commit ffe35fa) the derivative had 1.604 mm2 of standard cells after the clock tree and repair, so its core is (1.604 + 0.643) / 0.62 = 3.62 mm2. A 3:2 core of that area is 2,332 by 1,555 um. With the 20 um margin on each side for the grid, and the die kept at 3:2 as for the block, the die is 2,373 by 1,582 um (3.754 mm2, under the 7 mm2 limit). Its core, snapped to the sites and to 406 rows, is 2,332.3 by 1,534.7 um (3.579 mm2). That core still holds the north row (250 + 702.8 + 60 + 784.5 = 1,797 um from its west edge), the stage 3 buffer on the south edge (1,300 to 2,003 um) and the result buffer 200 um from the east edge, with 166 um between the delay line and the result buffer. On the trial outline the routed derivative filled 56.5% of its core, and on the derived outline it fills 62.8% once routed.

@@ -2,8 +2,8 @@
 
 set design_top chios_ofdr_single
 
-# Floorplan: trial outline, a 3:2 die
-set die_width 2500.0
+# Floorplan: a 3:2 die from the cell area measured on the trial outline of 2,500 um
+set die_width 2373.0
 set die_height [expr {$die_width * 2.0 / 3.0}]
 
 # Macros: engine A's stage 1 and 2 buffers along the north edge, its stage 3 buffer on the south edge below the

@@ -2,7 +2,7 @@
 #
 # The design description is the derivative's copy, with paths from the project's root (written by make: single-bench).
 
-include = ["signoff/chios_ofdr_single.limits.toml"]
+include = ["signoff/chios_ofdr_single.limits.toml", "signoff/power_sources_single.toml"]
 design = "build/single/design.json"
 
 # The clocks come from the SoC aligned at the pins, 2:1, and the SDC times paths between them as synchronous
