@@ -44,7 +44,7 @@ space := $(empty) $(empty)
 
 define eqcheck_job
 	@rm -rf $(1) && mkdir -p $(1)/in
-	@sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" tools/eqcheck/$(2).yaml > $(1)/job.yaml
+	@sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" -e "s|@TOP@|$(DESIGN)|" tools/eqcheck/$(2).yaml > $(1)/job.yaml
 endef
 
 define eqcheck_run
