@@ -145,10 +145,60 @@ The Release 1.1 plan (the specification's text marked Release 1.1, the register 
    * - E10
      - low
      - In a build with one FFT engine, an odd skip names a first frame that does not exist.
-     - Release 1.1 is specified for the block's two engines; a one-engine build is not a Release 1.1 configuration.
-     - None needed: the block is built with two engines.
+     - Release 1.1 is specified for the block's two engines. The single-engine derivative, which carries Release 1.1, now states the case: only even frames exist, so an odd K delivers frame K + 1 first.
+     - The derivative's ``skip`` run (odd and even K, K at or above L).
    * - E11
      - low
      - The plan's bounds on cells added and nets routed were not numbers, resized cells were not covered by the frozen table, and the difference compared only register inputs.
      - The sign-off goals now give numbers (the plan plus 25%), the stage holds every start cell out of the repair so that none is resized (goal ``cells_resized`` at 0), and the difference job compares every register input, macro input pin and output port (2,976 macro pins and 119 outputs).
      - The ECO's sign-off (frozen and goals); the difference job's report.
+
+Single-engine derivative
+------------------------
+
+The derivative's plan (the specification's section Single-engine derivative with its notes in other sections, and the matching section of the interface document) was reviewed before its bench was written and its outline fixed, by a reviewer who had no part in it and saw only the requirements and that plan. The review worked frame numbers, skips and limits at each boundary, short sweeps, drops, the drain, the outline's arithmetic, the macro rows, the clock lead and the cell count through it, and reported seven faults. The frame table, the frame count formula, the snapshot rule, the macro and row arithmetic and the counts of gates, SRAM clock pins and scan flip-flops held. Runs named here are those of the derivative's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A sweep of 1,024 strobes: the gate table assigned the result buffers and the window memories to no gate. Read as hanging under engine A's gate, which turns off once frame 0 is written, the result buffer cannot be read and BUSY never falls; the window memories would see no clock for a load between sweeps.
+     - The gate table now names the gate of every macro and its whole enable: the window unit's gate, with its delay line and coefficient memories, stays on while a window access is pending, and each engine's gate, with its feedback buffers and result buffer, stays on while one of its frames waits to be read. The RTL has these enables.
+     - ``sustained`` and ``sweeps`` (every frame read out and checked), ``window`` (loads and reads between sweeps); sign-off's gatesim runs them on both netlists.
+   * - S2
+     - medium
+     - The 3:2 die of 2,373 by 1,582 um with 20 um margins leaves a core of about 3.60 mm2, so (1.604 + 0.643) / 3.60 is 62.5%, not 62%.
+     - The Floorplan text gives the core snapped to whole rows (2,332.3 by 1,534.7 um, 3.579 mm2) and the measured 62.8%, 0.8 points over the target as the block is 0.7 over it, and keeps the die at 3:2.
+     - The flow's area report of the derived outline and the floorplan rules (61.6% placed, at most 70%).
+   * - S3
+     - medium
+     - ``dma_ready`` low for 300 cycles in mid-sweep drops nothing but leaves the readout about 284 cycles behind, which it does not make up; BUSY then falls about 284 cycles late, and a sweep rising 1,280 cycles after the fall is ignored and flagged.
+     - The sweep rule now holds only with ``dma_ready`` high through the sweep and its drain; after back-pressure you wait for ``STATUS.BUSY`` to fall. This holds for the block as well.
+     - ``backpressure`` (both runs): sweeps with ``dma_ready`` stalls, each next sweep started after BUSY falls.
+   * - S4
+     - medium
+     - Registers at 2.10 to 2.50 ns with SRAM pins 0.3 ns ahead of the earliest register give 0.70 ns of skew, over the 0.6 ns limit; the plan did not say what the lead is measured from.
+     - The lead is measured from the mean arrival of the clock's registers, and the specification states that the registers of both clocks may spread about 0.3 ns around that mean within the skew limit.
+     - The clock report on the routed derivative (skew 0.482 ns at the slow corner over 10,172 register and 10 SRAM clock pins, leads 0.20 to 0.29 ns).
+   * - S5
+     - medium
+     - With K = 2 and L = 5 the interface promised frames 2, 3 and 4, where the derivative delivers 2 and 4; K = 3 with L = 4 promised frame 3, where it delivers none; K = 4,095 named ``dma_frame`` 4,096.
+     - The register text now gives the first frame modulo 4,096 and the derivative's even frames, with an odd K delivering K + 1 first and K = 3, L = 4 delivering nothing; the specification's frame-limit paragraph says the same.
+     - ``skip``: odd and even K, K at or above L.
+   * - S6
+     - low
+     - A sweep of 1,024 to 1,279 strobes gives frame 0 alone on both products, so the frame count cannot tell them apart there.
+     - The specification names the sweep that can: at least 1,280 strobes with K = 0 and L = 0 or at least 3.
+     - None needed: no check depends on it, and software takes the engine count from the SoC's description.
+   * - S7
+     - low
+     - Neither document named the derivative's cell bound.
+     - The Sizing section gives the locked bound of 147,000 cells and the margin of the measured 103,558.
+     - Sign-off's size check on the derivative.

@@ -285,7 +285,7 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - ``FRAME_SKIP``
      - RW
      - 0x0000_0000
-     - Release 1.1. Bits 11:0, the number of frames at the start of each sweep that are not delivered: frames 0 to ``FRAME_SKIP`` - 1 are neither written nor counted as delivered or dropped, and the first delivered frame carries ``dma_frame`` = ``FRAME_SKIP`` (in the single-engine derivative, ``FRAME_SKIP`` + 1 when it is odd). With a non-zero ``FRAME_LIMIT``, frames ``FRAME_SKIP`` to ``FRAME_LIMIT`` - 1 are delivered, and none if ``FRAME_SKIP`` is at or above ``FRAME_LIMIT``. In Release 1.0 this offset is not listed.
+     - Release 1.1. Bits 11:0, the number of frames at the start of each sweep that are not delivered: frames 0 to ``FRAME_SKIP`` - 1 are neither written nor counted as delivered or dropped, and the first delivered frame is frame ``FRAME_SKIP``, on ``dma_frame`` modulo 4,096. With a non-zero ``FRAME_LIMIT``, frames ``FRAME_SKIP`` to ``FRAME_LIMIT`` - 1 are delivered, and none if ``FRAME_SKIP`` is at or above ``FRAME_LIMIT``. In the single-engine derivative only the even frames of that range exist: an odd ``FRAME_SKIP`` delivers frame ``FRAME_SKIP`` + 1 first (``dma_frame`` 0 when that is 4,096), and K = 3 with L = 4 delivers nothing. In Release 1.0 this offset is not listed.
    * - 0x040
      - ``STROBES``
      - RO

@@ -125,7 +125,7 @@ A sweep that ends before its ``sweep_sync`` is taken gives no strobes and no dra
 The snapshot decouples the data path from the register file, so writes to the configuration during a sweep take effect at the next sweep. A user must keep these rules at the pins:
 
 * ``sweep_sync`` follows the rise of ``sweep_active`` by at least 512 cycles, which is the settling time of the tracking loop at ``LOOP`` gains of 2 and 6 and an increment within 1% of ``INIT_INC``. Larger shifts settle more slowly.
-* The next rise of ``sweep_active`` comes at least 1,280 cycles after its fall, which covers the drain and the readout with ``dma_ready`` high. A rise while the block is busy is ignored and flagged.
+* The next rise of ``sweep_active`` comes at least 1,280 cycles after its fall, which covers the drain and the readout when ``dma_ready`` stays high through the sweep and its drain. The readout does not make up cycles lost to a low ``dma_ready`` during the sweep, so after back-pressure you must wait for ``STATUS.BUSY`` to fall instead. A rise while the block is busy is ignored and flagged.
 * The window memory is loaded before the first sweep. Accesses to it while a sweep is busy get SLVERR, so it cannot change under a sweep.
 
 Tracking unit
@@ -290,7 +290,7 @@ Each engine's result buffer (``u_result``, a single-port 512x64 SRAM) holds two 
 
 **Drop rule.** Before each word write, the engine checks whether the word that it would overwrite belongs to a complete frame and has not yet been read. If so, the incoming frame is dropped: it writes no further words, ``DROPS`` counts it, ``STATUS.DROP`` is set, and its slot is used again for the engine's next frame. A frame that has begun to leave the block is therefore always completed, and every delivered frame comes from one transform.
 
-**Frame limit and frame skip.** When the snapshot's ``FRAME_LIMIT`` is not zero, frames with numbers at or above it are neither written nor counted as dropped. From Release 1.1, frames with numbers below the snapshot's ``FRAME_SKIP`` are neither written nor counted as delivered or dropped either. A frame that is neither written nor counted is *passed over*: its engine transforms it as usual, but it never reaches the result buffer, the drop rule, the counters, ``STATUS.DROP`` or the DMA port. With L = ``FRAME_LIMIT`` and K = ``FRAME_SKIP`` from the snapshot, the complete frames that can be delivered are those with K <= f and, where L is not 0, f < L. Frame numbers keep their meaning, so the first frame that can be delivered carries ``dma_frame`` = K.
+**Frame limit and frame skip.** When the snapshot's ``FRAME_LIMIT`` is not zero, frames with numbers at or above it are neither written nor counted as dropped. From Release 1.1, frames with numbers below the snapshot's ``FRAME_SKIP`` are neither written nor counted as delivered or dropped either. A frame that is neither written nor counted is *passed over*: its engine transforms it as usual, but it never reaches the result buffer, the drop rule, the counters, ``STATUS.DROP`` or the DMA port. With L = ``FRAME_LIMIT`` and K = ``FRAME_SKIP`` from the snapshot, the complete frames that can be delivered are those with K <= f and, where L is not 0, f < L. Frame numbers keep their meaning, so the first frame that can be delivered is frame K, on ``dma_frame`` modulo 4,096. In the single-engine derivative only even frames exist, so an odd K delivers frame K + 1 first.
 
 Release 1.1 specifies how the skip meets the other rules, for the block's two engines. The single-engine derivative follows the same rules with engine A's frames alone, and its cases are worked out in the section Single-engine derivative.
 
@@ -349,18 +349,18 @@ The block idles between sweeps, and its standard-cell power with the clocks runn
      - Enabled while
    * - tracking, timing, beat delay
      - a sweep is started, until the tracking pipeline has emptied after the sweep's end
-   * - resamplers, window unit (logic)
+   * - resamplers
      - strobes or flush samples are in flight
-   * - window memories
-     - as the window unit, or an AXI4-Lite window access is pending
-   * - each FFT engine
-     - strobes or flush samples are in flight, or its last frame is being written
-   * - result buffers and readout
-     - a frame is being written or waits to be read
+   * - window unit, with its delay line and coefficient memories
+     - strobes or flush samples are in flight, or an AXI4-Lite window access is pending
+   * - each FFT engine, with its feedback buffers and result buffer
+     - strobes or flush samples are in flight, its last frame is being written, or one of its frames waits to be read
+   * - readout
+     - a frame waits to be read or is being read
    * - AXI4-Lite register file
      - an access is in progress, or a status flag is being set
 
-The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the registers, which eases hold on their inputs and gives the read data more of the cycle. The single-engine derivative has no gate for engine B, and fewer SRAM clock pins (see Single-engine derivative).
+The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the mean arrival of their clock's registers, which eases hold on their inputs and gives the read data more of the cycle. The skew limit covers that lead, so the registers of both clocks may spread over at most about 0.3 ns around their mean. The single-engine derivative has no gate for engine B, and fewer SRAM clock pins (see Single-engine derivative).
 
 Floorplan
 ---------
@@ -422,7 +422,7 @@ Sizing
 
 The requirements allow one or two FFT engines, planned as two, and expect one engine, with no overlap between engines and a frame every 512 samples, to remove about a third of the cells. The parameter ``FFT_ENGINES`` of the top is 2 in ``chios_ofdr`` and 1 in ``chios_ofdr_single``. With one engine, engine B and its four memories are absent, only even frames exist, and a frame follows every 512 strobes.
 
-The first plan for the derivative took two thirds of the block's planned 110,000 cells, about 73,000. The block itself synthesizes to 149,040 cells, so that plan is corrected here. Taken from the measured block, the derivative is planned at about 104,000 cells, about 70% of the block. Its first synthesis gave 103,558 cells and 2.004 mm2, including the 0.643 mm2 of macros. That is 0.695 of the block's count, so one engine does remove about a third of the measured block. The derivative keeps the whole function of Release 1.1, and no logic was added or left out to reach the figure.
+The first plan for the derivative took two thirds of the block's planned 110,000 cells, about 73,000. The block itself synthesizes to 149,040 cells, so that plan is corrected here. Taken from the measured block, the derivative is planned at about 104,000 cells, about 70% of the block. Its first synthesis gave 103,558 cells and 2.004 mm2, including the 0.643 mm2 of macros. That is 0.695 of the block's count, so one engine does remove about a third of the measured block. The derivative keeps the whole function of Release 1.1, and no logic was added or left out to reach the figure. Its locked bound is 147,000 synthesized cells, twice the first plan, so the measured count has 43,442 cells of margin. The block's bound is 220,000, and both stay under the 150,000 cells that sign-off fits on this machine at 130 nm.
 
 Single-engine derivative
 ------------------------
@@ -530,7 +530,7 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 
 **Result buffer.** Engine A writes its result buffer only in cycles of parity 0, and the readout reads it only in cycles of parity 1, as in the block. The first frame that engine A writes in a sweep goes into slot 0, whatever its number, because passed-over frames change no slot. Later frames alternate between the slots, and a dropped frame's slot is used again for the next frame. A frame is read only after its last word is written, and frames leave in order.
 
-**Drain.** The drain is the block's. The 512 flush samples after the last strobe push the last complete frame through engine A, and the readout then needs about 512 cycles for it, so the rule that the next rise of ``sweep_active`` comes at least 1,280 cycles after its fall holds unchanged with ``dma_ready`` high. A sweep of fewer than 1,024 strobes delivers nothing, and ``STATUS.BUSY`` falls once its drain has passed through engine A.
+**Drain.** The drain is the block's. The 512 flush samples after the last strobe push the last complete frame through engine A, and the readout then needs about 512 cycles for it, so the rule that the next rise of ``sweep_active`` comes at least 1,280 cycles after its fall holds unchanged with ``dma_ready`` high through the sweep. After back-pressure you wait for ``STATUS.BUSY`` to fall, as for the block. A sweep of fewer than 1,024 strobes delivers nothing, and ``STATUS.BUSY`` falls once its drain has passed through engine A.
 
 **Readout pacing.** The readout serves engine A only in cycles of parity 1, also when no other frame is pending. It therefore reads one word every second cycle, and a frame of 256 beats takes about 512 cycles to leave, which equals the frame period at one strobe per cycle. With ``dma_ready`` high a beat leaves at most every second cycle on average. Beats held back while ``dma_ready`` is low (at most eight) can leave in consecutive cycles afterwards. At one strobe per cycle the readout has no spare rate, so time lost while ``dma_ready`` is low is not made up during the sweep, and the delays of several stalls add up. When engine A, writing a new frame into the slot that is still being read, comes to a word that has not been read, that frame is dropped by the drop rule, which gives the readout one frame period back. Below one strobe per cycle the readout catches up between frames.
 
@@ -538,7 +538,7 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 
 **BUSY and STATUS.** ``STATUS.BUSY`` falls by the block's rule, once every unit after the start has been quiet for four cycles. Engine B's terms of that rule are held inactive, so after the drain the rule waits for engine A, its result buffer and the readout alone. The other bits of ``STATUS`` behave as in the block.
 
-**Telling the products apart.** The two products have the same register map, reset values and ``STATUS`` bits, and no register holds an identifier, a version or the number of engines. Software written for one SoC knows which product that SoC contains and needs no check. Software that serves both can tell them apart only from a sweep. In the derivative ``dma_frame`` is always even, and for a sweep of at least 1,024 strobes with K = 0, L = 0 and no drop, ``FRAMES`` is floor((``STROBES`` - 1024) / 512) + 1, against floor((``STROBES`` - 1024) / 256) + 1 for the block. Because that needs a laser sweep, such software should take the engine count from the description of its SoC.
+**Telling the products apart.** The two products have the same register map, reset values and ``STATUS`` bits, and no register holds an identifier, a version or the number of engines. Software written for one SoC knows which product that SoC contains and needs no check. Software that serves both can tell them apart only from a sweep. In the derivative ``dma_frame`` is always even, and for a sweep of at least 1,024 strobes with K = 0, L = 0 and no drop, ``FRAMES`` is floor((``STROBES`` - 1024) / 512) + 1, against floor((``STROBES`` - 1024) / 256) + 1 for the block. The difference shows only in a sweep of at least 1,280 strobes with K = 0 and L = 0 (or L of 3 or more), whose frame 1 the block delivers and the derivative does not; shorter sweeps give both products frame 0 alone. Because that needs a laser sweep, such software should take the engine count from the description of its SoC.
 
 **Memories.** The derivative has seven macros, which take 0.643 mm2 (the rounded areas in the table add up to 0.644):
 
@@ -584,4 +584,4 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 
 The pins keep the block's edges and order: the ADC streams on the west edge, the sweep pins at the west end of the north edge, ``clk`` and ``rst_n`` near the centre of the north edge, the DMA port, the AXI4-Lite port, ``aclk`` and ``aresetn`` on the east edge, and the scan pins at the west end of the south edge.
 
-**Outline.** The outline is derived as the block's is, from the cell area after the clock tree and repair on a trial outline. On the trial die of 2,500 by 1,667 um (core 2,459.5 by 1,617.8 um, commit ffe35fa) the derivative had 1.604 mm2 of standard cells after the clock tree and repair, so its core is (1.604 + 0.643) / 0.62 = 3.62 mm2. A 3:2 core of that area is 2,332 by 1,555 um. With the 20 um margin on each side for the grid, and the die kept at 3:2 as for the block, the die is 2,373 by 1,582 um (3.754 mm2, under the 7 mm2 limit). Its core, snapped to the sites and to 406 rows, is 2,332.3 by 1,534.7 um (3.579 mm2). That core still holds the north row (250 + 702.8 + 60 + 784.5 = 1,797 um from its west edge), the stage 3 buffer on the south edge (1,300 to 2,003 um) and the result buffer 200 um from the east edge, with 166 um between the delay line and the result buffer. On the trial outline the routed derivative filled 56.5% of its core, and on the derived outline it fills 62.8% once routed.
+**Outline.** The outline is derived as the block's is, from the cell area after the clock tree and repair on a trial outline. On the trial die of 2,500 by 1,667 um (core 2,459.5 by 1,617.8 um, commit ffe35fa) the derivative had 1.604 mm2 of standard cells after the clock tree and repair, so its core is (1.604 + 0.643) / 0.62 = 3.62 mm2. A 3:2 core of that area is 2,332 by 1,555 um. With the 20 um margin on each side for the grid, and the die kept at 3:2 as for the block, the die is 2,373 by 1,582 um (3.754 mm2, under the 7 mm2 limit). Its core, snapped to the sites and to 406 rows, is 2,332.3 by 1,534.7 um (3.579 mm2). That core still holds the north row (250 + 702.8 + 60 + 784.5 = 1,797 um from its west edge), the stage 3 buffer on the south edge (1,300 to 2,003 um) and the result buffer 200 um from the east edge, with 166 um between the delay line and the result buffer. On the trial outline the routed derivative filled 56.5% of its core, and on the derived outline it fills 62.8% once routed. Keeping the die at 3:2 with the 20 um margins and whole rows leaves a core of 3.579 mm2 rather than 3.62 mm2, so the derivative sits 0.8 points above the 62% target, as the block sits 0.7 points above it. The placed design stays under the 70% that the floorplan rules allow.
