@@ -8,6 +8,7 @@ import re
 import sys
 import time
 import traceback
+from dataclasses import replace
 from fractions import Fraction
 from pathlib import Path
 
@@ -349,6 +350,42 @@ def check_sequencing(model):
     return ok
 
 
+def check_one_engine(model):
+    print("check 7: one FFT engine")
+    ok = True
+    cfg, stimulus, _ = chirp_stimulus(model)
+    two = model.simulate_sweep(cfg, *stimulus)
+    one = model.simulate_sweep(replace(cfg, fft_engines=1), *stimulus)
+
+    # Keep engine A's frames of the two-engine sweep, bit for bit
+    even = [number for number in two.frames if number % 2 == 0]
+    same = all(one.frames[number].beats == two.frames[number].beats for number in even if number in one.frames)
+    ok &= report("frames", list(one.frames) == even and same and one.strobes == two.strobes,
+                 f"{len(one.frames)} of {len(two.frames)} frames, numbers {even[0]} to {even[-1]} even, "
+                 f"beats {'equal' if same else 'differ'}")
+    ok &= report("incomplete frames", one.incomplete_frames == [n for n in two.incomplete_frames if n % 2 == 0],
+                 f"incomplete {one.incomplete_frames}")
+
+    # Count a frame every 512 strobes
+    figure = model.samples_per_frame(list(one.frames)) if len(one.frames) > 1 else None
+    ok &= report("throughput", figure == 512, f"samples_per_frame {figure}")
+
+    # Limit to frames below 5, which leaves engine A's 0, 2 and 4
+    limited = model.simulate_sweep(replace(cfg, fft_engines=1, frame_limit=5), *stimulus)
+    ok &= report("frame limit", list(limited.frames) == [0, 2, 4] and limited.limited_frames
+                 and all(n % 2 == 0 and n >= 5 for n in limited.limited_frames),
+                 f"limit 5 gives frames {list(limited.frames)}, limited {limited.limited_frames[:3]} and on")
+
+    # Refuse an engine count outside 1 to 2
+    try:
+        model.simulate_sweep(replace(cfg, fft_engines=3), *stimulus)
+        refused = False
+    except ValueError:
+        refused = True
+    ok &= report("engine count", refused, "3 engines refused")
+    return ok
+
+
 def check_rom(model, path):
     print(f"check 5: twiddle ROM {path}")
     text = path.read_text()
@@ -378,6 +415,7 @@ def main():
         ("CORDIC and Farrow", check_units),
         ("twiddle ROM", lambda model: check_rom(model, arguments.rom)),
         ("sweep sequencing", check_sequencing),
+        ("one engine", check_one_engine),
     ]
 
     # Count a crash or a missing file as a failure

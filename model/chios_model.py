@@ -54,6 +54,8 @@ REV9 = np.array([rev(index, 9) for index in range(512)], dtype=np.int64)
 
 @dataclass
 class Config:
+    # Engines of the block, 2 or 1 for the single-engine derivative
+    fft_engines: int = 2
     offset_i: int = 0
     offset_q: int = 0
     gain_i: int = 0x4000
@@ -452,6 +454,9 @@ def simulate_sweep(cfg, adc_x, adc_y, adc_i, adc_q, sweep_active, sweep_sync, en
         if len(values) != cycles:
             raise ValueError(f"{name} has {len(values)} cycles, sweep_active has {cycles}")
 
+    if cfg.fft_engines not in (1, 2):
+        raise ValueError(f"the block has 1 or 2 FFT engines, not {cfg.fft_engines}")
+
     result = SweepResult()
     start = _find_start(sweep_active, enable)
     if start is None:
@@ -511,4 +516,11 @@ def simulate_sweep(cfg, adc_x, adc_y, adc_i, adc_q, sweep_active, sweep_sync, en
         result.ry = _array(farrow(y[n + 1], y[n], y[n - 1], y[n - 2], mu)).tolist()
 
     _frames(cfg, result.rx, result.ry, result)
+
+    # Keep engine A's even frames alone with one engine, since engine B's odd frames do not exist
+    if cfg.fft_engines == 1:
+        for name, numbers in list(vars(result).items()):
+            if name.endswith("_frames"):
+                setattr(result, name, [number for number in numbers if number % 2 == 0])
+        result.frames = {number: frame for number, frame in result.frames.items() if number % 2 == 0}
     return result
