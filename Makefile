@@ -31,7 +31,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(SDC)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: ci synth floorplan place cts route eco final gds picture pictures check-floorplan check-floorplan-bad signoff idle-power \
+.PHONY: ci synth floorplan place cts route eco final gds picture pictures check-floorplan check-floorplan-bad signoff signoff-block idle-power \
 	idle-power-cases check-power-sources grid-current grid-current-cases views check-views check-views-bad antenna-strict \
 	antenna-strict-bad views-trial views-trial-bad bench-checks-bad signoff-home clean FORCE
 .DELETE_ON_ERROR:
@@ -340,7 +340,10 @@ SIGNOFF_FLAGS ?=
 signoff-home:
 	@if [ -z "$${HOME+set}" ]; then echo "make: set HOME before the sign-off, whose LVS extractor crashes without it"; exit 1; fi
 
-signoff: signoff-home $(BUILD)/final.gds
+# Every level: the block, its Release 1.1 ECO and the single-engine derivative, one whole run at a time
+signoff: signoff-block frame-skip-signoff single-signoff
+
+signoff-block: signoff-home $(BUILD)/final.gds
 	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) > $(BUILD)/logs/signoff.log 2>&1; status=$$?; \
 	    grep -v '^ *note:' $(BUILD)/logs/signoff.log; exit $$status
@@ -510,10 +513,15 @@ endif
 SG := build/single
 SG_SRC := $(SG)/src
 SG_BUILD := build/chios_ofdr_single
+SG_SIGNOFF_RUN = build/signoff/chios_ofdr_single
 SG_MAKE = $(MAKE) --no-print-directory DESIGN=chios_ofdr_single BUILD=$(SG_BUILD) FILE_LIST=$(SG)/files.f \
-    LEVEL_SETTINGS=flow/single.tcl CHECKS=$(SG_BUILD)/checks
+    LEVEL_SETTINGS=flow/single.tcl CHECKS=$(SG_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_single.toml \
+    SIGNOFF_RUN=$(SG_SIGNOFF_RUN) POWER_IDLE=build/signoff/single_power_idle \
+    POWER_SUSTAINED=build/signoff/single_power_sustained POWER_SOURCES=signoff/power_sources_single.toml \
+    IDLE_INPUTS="$(SG_BUILD)/final.def constraints/func.sdc $(SG_SRC)/tb/tb_chios_ofdr_single.sv"
 
 .PHONY: single-source single-synth single-floorplan single-place single-cts single-route single-final single
+.PHONY: single-bench-source single-bench
 
 ifeq ($(ECO_BUILD),)
 $(SG)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) scripts/single_top.py FORCE
@@ -544,7 +552,82 @@ single-floorplan single-place single-cts single-route single-final: single-%: $(
 single: $(SG)/files.f
 	@$(SG_MAKE) gds
 
+# The derivative's bench in the copy: single/bench.patch turns a copy of each bench file named below into the file
+# with _single in its name, the derivative's design description takes the place of the block's, and the model with
+# one engine writes the case data
+SG_BENCH_FILES := tb/tb_chios_ofdr.sv tb/dma_sink.sv tb/fold_order_checks.sv tests/gen_cases.py tests/run_bench.sh
+SG_BENCH_INPUTS := single/design.json single/bench.patch scripts/eco_design.py
+
+$(SG)/bench.sum: $(SG_BENCH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the single-engine bench changed"; fi
+
+# The derivative's design description and file list from the root, apart from the file list of its synthesis
+$(SG)/design.json: $(SG)/files.f $(SG)/bench.sum
+	@cd $(SG_SRC) && for file in $(SG_BENCH_FILES); do cp $$file $${file%.*}_single.$${file##*.}; done
+	@patch -p1 -s --no-backup-if-mismatch -d $(SG_SRC) < single/bench.patch \
+	    || { echo "make: single/bench.patch does not apply"; exit 1; }
+	@cp single/design.json $(SG_SRC)/design.json
+	@python3 -c 'import json, sys; listed = [line.split("#")[0].strip() for line in open(sys.argv[2])]; \
+	    sys.exit(json.load(open(sys.argv[1]))["files"] != [name for name in listed if name])' \
+	    single/design.json $(SG_SRC)/rtl/files.f || { echo "make: single/design.json differs from the copy's rtl/files.f"; exit 1; }
+	@cd $(SG_SRC) && python3 tests/gen_cases_single.py > ../logs/cases_single.log 2>&1 \
+	    || { tail -20 ../logs/cases_single.log; exit 1; }
+	@grep -c 'written' $(SG)/logs/cases_single.log | sed 's/^/make: single-engine cases written: /'
+	@python3 scripts/eco_design.py $(SG_SRC) $@ $(SG)/bench_files.f
+
+single-bench-source: $(SG)/design.json
+
+# The derivative's bench runs on its RTL, from the copy's root
+single-bench: $(SG)/design.json
+	cd $(SG_SRC) && BENCH_BUILD=../bench bash tests/run_bench_single.sh
 endif
+
+# The derivative's layout checks, the project's own checks and its sign-off, by the block's rules under its settings
+.PHONY: single-gate single-floorplan-rules single-early single-equivalence single-checks single-power-sources \
+    single-picture single-signoff
+
+single-gate: $(SG)/files.f
+	@$(SG_MAKE) final
+	python3 tests/flow_gate.py $(SG_BUILD)
+
+single-floorplan-rules: $(SG)/files.f
+	@$(SG_MAKE) check-floorplan check-floorplan-bad
+
+single-early: $(SG)/files.f $(SG)/design.json
+	@$(SG_MAKE) place
+	@mkdir -p $(SG_BUILD)/logs
+	@signoff run signoff/chios_ofdr_single.toml -j $(THREADS) --early $(SG_BUILD)/detail_place.def \
+	    --out build/signoff/single_early > $(SG_BUILD)/logs/signoff_early.log 2>&1; status=$$?; \
+	    tail -n 12 $(SG_BUILD)/logs/signoff_early.log; test $$status -eq 0 \
+	    && tail -n 1 $(SG_BUILD)/logs/signoff_early.log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+single-equivalence: $(SG)/files.f
+	@$(SG_MAKE) equivalence
+
+single-checks: $(SG)/files.f
+	@failed=0; \
+	$(SG_MAKE) equivalence || failed=1; \
+	$(SG_MAKE) reset-check || failed=1; \
+	$(SG_MAKE) scan-flush || failed=1; \
+	$(SG_MAKE) clock-report || failed=1; \
+	test $$failed -eq 0
+
+single-power-sources: $(SG)/files.f
+	@$(SG_MAKE) check-power-sources
+
+single-picture: $(SG)/files.f
+	@$(SG_MAKE) pictures
+
+# Whole sign-off of the derivative, then the idle-power ratio and the grid current from its run
+single-signoff: signoff-home $(SG)/files.f $(SG)/design.json
+	@$(SG_MAKE) gds
+	@echo "make: whole sign-off of the single-engine derivative, log in $(SG_BUILD)/logs/signoff.log"
+	@signoff run signoff/chios_ofdr_single.toml $(SIGNOFF_FLAGS) --out $(SG_SIGNOFF_RUN) \
+	    > $(SG_BUILD)/logs/signoff.log 2>&1; status=$$?; grep -v '^ *note:' $(SG_BUILD)/logs/signoff.log; exit $$status
+	$(SG_MAKE) idle-power SUSTAINED_REPORT=$(SG_SIGNOFF_RUN)/report.json
+	$(SG_MAKE) grid-current IR_RUN=$(SG_SIGNOFF_RUN)/ir
 
 clean:
 	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD)

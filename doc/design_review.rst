@@ -181,7 +181,7 @@ The derivative's plan (the specification's section Single-engine derivative with
      - medium
      - ``dma_ready`` low for 300 cycles in mid-sweep drops nothing but leaves the readout about 284 cycles behind, which it does not make up; BUSY then falls about 284 cycles late, and a sweep rising 1,280 cycles after the fall is ignored and flagged.
      - The sweep rule now holds only with ``dma_ready`` high through the sweep and its drain; after back-pressure you wait for ``STATUS.BUSY`` to fall. This holds for the block as well.
-     - ``backpressure`` (both runs): sweeps with ``dma_ready`` stalls, each next sweep started after BUSY falls.
+     - ``backpressure`` (both runs): a sweep with a 2,500-cycle stall and two with stalls of 128 cycles in every 1,024, each next sweep started once BUSY has fallen.
    * - S4
      - medium
      - Registers at 2.10 to 2.50 ns with SRAM pins 0.3 ns ahead of the earliest register give 0.70 ns of skew, over the 0.6 ns limit; the plan did not say what the lead is measured from.
