@@ -52,6 +52,10 @@ fi
 
 mkdir -p build/ci
 
+# Run the single-engine derivative's checks beside the block's, at their own thread count
+THREADS=${SINGLE_THREADS:-6} bash tests/ci_single.sh > build/ci/single.log 2>&1 &
+single_pid=$!
+
 # Reference model and unit benches
 check model python3 model/check_model.py
 for unit in tests/units/*/run.sh; do
@@ -96,6 +100,26 @@ check frame-skip-bad make frame-skip-bad
 check frame-skip-checks make THREADS="$threads" frame-skip-checks
 rm -rf build/signoff/ci_eco
 check signoff-eco-frozen signoff_eco_verdict build/ci/eco.log --only lock,design,bench,frozen --out build/signoff/ci_eco
+
+# Take the derivative's results
+wait "$single_pid"
+single_status=$?
+grep '^ci single:' build/ci/single.log
+single_passed=$(sed -n 's/^ci single: \([0-9]*\) passed, \([0-9]*\) failed$/\1/p' build/ci/single.log)
+single_failed=$(sed -n 's/^ci single: \([0-9]*\) passed, \([0-9]*\) failed$/\2/p' build/ci/single.log)
+if [ -z "$single_passed" ] || [ -z "$single_failed" ]; then
+    echo "ci: the single-engine checks left no summary"
+    failed=$((failed + 1))
+    failures+=("single-engine")
+else
+    passed=$((passed + single_passed))
+    failed=$((failed + single_failed))
+    [ "$single_failed" -eq 0 ] || failures+=("single-engine")
+    if [ "$single_status" -ne 0 ] && [ "$single_failed" -eq 0 ]; then
+        failed=$((failed + 1))
+        failures+=("single-engine exit $single_status")
+    fi
+fi
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
