@@ -586,11 +586,11 @@ endif
 
 # The derivative's layout checks, the project's own checks and its sign-off, by the block's rules under its settings
 .PHONY: single-gate single-floorplan-rules single-early single-equivalence single-checks single-power-sources \
-    single-picture single-signoff
+    single-picture single-signoff single-idle-power single-grid-current
 
 single-gate: $(SG)/files.f
 	@$(SG_MAKE) final
-	python3 tests/flow_gate.py $(SG_BUILD)
+	python3 tests/flow_gate.py $(SG_BUILD) chios_ofdr_single
 
 single-floorplan-rules: $(SG)/files.f
 	@$(SG_MAKE) check-floorplan check-floorplan-bad
@@ -626,7 +626,13 @@ single-signoff: signoff-home $(SG)/files.f $(SG)/design.json
 	@echo "make: whole sign-off of the single-engine derivative, log in $(SG_BUILD)/logs/signoff.log"
 	@signoff run signoff/chios_ofdr_single.toml $(SIGNOFF_FLAGS) --out $(SG_SIGNOFF_RUN) \
 	    > $(SG_BUILD)/logs/signoff.log 2>&1; status=$$?; grep -v '^ *note:' $(SG_BUILD)/logs/signoff.log; exit $$status
+	$(MAKE) --no-print-directory single-idle-power single-grid-current
+
+# The idle-power ratio and the grid current from the derivative's last whole run
+single-idle-power: $(SG)/files.f
 	$(SG_MAKE) idle-power SUSTAINED_REPORT=$(SG_SIGNOFF_RUN)/report.json
+
+single-grid-current: $(SG)/files.f
 	$(SG_MAKE) grid-current IR_RUN=$(SG_SIGNOFF_RUN)/ir
 
 clean:

@@ -48,6 +48,16 @@ Release 1.1 adds the ``FRAME_SKIP`` register (offset 0x028), made as a functiona
 * **Scan.** The 26 new flip-flops are on the chains: chain 7 (``aclk``) now has 316 flip-flops, chains 0 to 5 have 2,229 and chain 6 has 2,228. Regenerate the test patterns from the 1.1 netlist.
 * **Timing, power and supply.** Figures of the ECO's layout are in the README's targets table with the run that made each. The new logic lies between registers and changes no port's own path.
 
+Single-engine derivative
+------------------------
+
+``chios_ofdr_single`` is the lower-cost product with one FFT engine and the function of Release 1.1. It has not been signed off yet: its first full pass and the items still open are in ``runs/single_first_pass.rst`` and ``signoff/pending``. For the SoC:
+
+* **Outline and pins.** The die is 2,373 by 1,582 um (3.754 mm2), with its core 20 um inside as in the block. Every port keeps its name, width, edge and order, but the pins' positions follow the shorter edges, so take them from the derivative's DEF (``build/chios_ofdr_single/final.def``), not from the block's. The routing layers and TopMetal1 supply pins are the block's, and TopMetal2 is free.
+* **Supply.** The feed points for its IR-drop sign-off are the crossings of 8 TopMetal2 straps with its 31 TopMetal1 stripes of each rail (``signoff/power_sources_single.toml``, written by ``scripts/strap_crossings.py`` from the routed DEF).
+* **Software.** The register map is the block's. Only even frame numbers appear on ``dma_frame``, one frame every 512 strobes; an odd ``FRAME_SKIP`` K delivers frame K + 1 first (specification, Single-engine derivative).
+* **Views.** The hand-off views have not been written for the derivative yet; ``make views`` builds them for the block only.
+
 Outline and pins
 ----------------
 

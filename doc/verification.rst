@@ -40,6 +40,24 @@ Release 1.1 bench
 
 The patched copy (``make frame-skip-source``) carries the bench changes of ``eco/frame_skip_bench.patch``: every run reads its cases from the folder that ``+cases=DIR`` gives, the ``axi`` run checks 0x030 instead of 0x028 as an unlisted offset, and a twelfth run, ``skip``, checks in seven sweeps an even and an odd skip, a skip at the limit, a skip longer than the sweep, a skip with a limit, a write during a sweep, the register's read-back, byte strobes and reset, and last a sweep of 1,050,468 strobes with K = 3 across the frame-number wrap, which must deliver frames 4,096 to 4,098 as ``dma_frame`` 0 to 2. The short sweeps are bit-exact against the patched model; the long one checks numbers, counts and order only. The unit bench ``tests/units/result_control`` drives both engines' result control through 16 sweeps, six of them past frame 4,096, with pre-frame blocks, skips and limits, and checks data across the wrap. On the 1.0 RTL with only the bench changes the 11 runs pass and ``skip`` fails (0x028 reads 0, frames below the skip delivered); with the wrap flag removed from the skip test the long sweep fails (frames 4,096 to 4,098 missing). ``make frame-skip-bench`` runs all 12 runs on the patched RTL (the ``skip`` run takes about 40 s, the others under 1.2 s each).
 
+Single-engine derivative bench
+------------------------------
+
+The derivative's bench lives in the derivative's copy (``make single-bench-source``): ``single/bench.patch`` turns copies of the Release 1.1 bench files into ``tb_chios_ofdr_single.sv``, ``dma_sink_single.sv``, ``fold_order_checks_single.sv``, ``gen_cases_single.py`` and ``run_bench_single.sh``, and ``single/design.json`` names its twelve runs. The bench instantiates ``chios_ofdr_single`` with no parameter, and its cases come from the reference model with ``fft_engines`` = 1, which keeps engine A's even frames alone. The model's change leaves the 1.0 and 1.1 case data byte for byte (all 28 and 32 case files compared), and its self-check 7 fails on a copy without the filter of odd frames.
+
+The runs keep the block's names. The checks that differ from the block's:
+
+* Every ``dma_frame`` is even, and frames never interleave.
+* ``FRAMES`` plus ``DROPS`` equals the count of complete even frames from K on and below a non-zero L, worked out from ``STROBES``, K and L alone, without the model.
+* ``STATUS.BUSY`` falls within 1,280 cycles of the sweep's end with ``dma_ready`` high (at most 1,111 seen), and no later after a sweep that delivers nothing than after the same sweep with K = 0.
+* ``skip`` plays eleven sweeps from the specification's table of frames delivered with one engine: K = 2 with L = 5 (``dma_ready`` low until both frames are written), K = 1, K = 3, L = 5, K = 3 with L = 4, K = 4 with L = 4, K = 17 at 5,631 and at 5,632 strobes, sweeps of 900 and 1,083 strobes, K = 0 after an ``aresetn`` pulse, and last K = 4,095 over 1,050,000 strobes, which delivers frame 4,096 alone as ``dma_frame`` 0. The long sweep checks numbers and counts, not spectra.
+* ``backpressure`` adds two sweeps with ``dma_ready`` low for 128 cycles in every 1,024: at one strobe per cycle one frame must be dropped, and below that rate none.
+* ``sustained`` measures ``samples_per_frame`` from its delivered frames and prints it in its FIGURE line (512.00 from 7 frames).
+
+Each new check failed once on a bad input in a scratch copy: the block's two-engine RTL, other stall lengths, a delayed ``dma_ready`` and a shifted latency. ``make single-bench`` runs all twelve runs on the derivative's RTL in about 32 s, ``skip`` taking 27 s. ``signoff run signoff/chios_ofdr_single.toml --only lock,design,bench,coverage,mutants`` passed on the sources of commit 0edee25 (lines 1,592 of 1,606, 99.1%; branches 1,057 of 1,069, 98.9%; mutants 26 of 30 and 17 of 20), and the derivative's whole sign-off at commit 736999c gave the same coverage and mutant figures and passed gatesim on both netlists (24 of 24). The survivors are the block's seven under the derivative's draw numbers (0, 2, 7, 15 over all modules and 92, 100, 110 in control logic, for the reasons in the table below; 92 and 100 are the block's 95 and 99, engine A's ``block_first`` and ``block_real``, and 110 its 109). The block's own runs were run again at the end of this work and pass unchanged (11 of 11 on the 1.0 RTL, 12 of 12 on the 1.1 copy).
+
+Not run for the derivative: the table's other rows past frame 4,095 (K = 0 with L = 4,095, K = 4,094, and K = 4,095 at 1,049,599 strobes), a check of its own for the readout's pace of at most one beat every second cycle, and a unit bench of the result control with one engine (the block's unit bench drives both engines' result control, which is the same module).
+
 Coverage and mutants
 --------------------
 

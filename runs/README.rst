@@ -167,3 +167,33 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 router
      - 2.38
      - ``eco_frame_skip.rst``
+   * - Single-engine derivative, trial outline, taps on the window gate's output
+     - settings of ffe35fa before its clock tree change
+     - GDS, clock skew 0.760 ns
+     - +0.361 (extracted)
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router
+     - 1.60
+     - ``single_first_pass.rst``
+   * - Single-engine derivative, trial outline, taps beside the gate
+     - ffe35fa
+     - GDS
+     - +0.269 (extracted)
+     - 0.000
+     - +0.093 (fast)
+     - 0
+     - 0 router
+     - 1.60
+     - ``single_first_pass.rst``
+   * - Single-engine derivative, derived outline, first whole sign-off
+     - 0442c6d (signed off at 736999c)
+     - sign-off, all but the record passed
+     - +0.365 (sign-off)
+     - 0.000
+     - +0.032 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 1.61
+     - ``single_first_pass.rst``

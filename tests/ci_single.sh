@@ -41,7 +41,7 @@ check single-source make single-source single-bench-source
 
 # Flow at full size through detailed routing, its gate and the floorplan rules
 check single-flow make THREADS="$threads" single-final
-check single-flow-gate python3 tests/flow_gate.py build/chios_ofdr_single
+check single-flow-gate python3 tests/flow_gate.py build/chios_ofdr_single chios_ofdr_single
 check single-floorplan-rules make THREADS="$threads" single-floorplan-rules
 
 # Early sign-off on the placed design, equivalence of the routed netlist, and the bench's sign-off

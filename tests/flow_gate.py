@@ -6,11 +6,12 @@ import re
 import sys
 
 build = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/chios_ofdr")
+level = sys.argv[2] if len(sys.argv) > 2 else "chios_ofdr"
 pending = pathlib.Path("signoff/pending").read_text()
 
 
 def listed(check):
-    return re.search(rf"^chios_ofdr:{check}\b", pending, re.M) is not None
+    return re.search(rf"^{level}:{check}\b", pending, re.M) is not None
 
 
 problems = []
