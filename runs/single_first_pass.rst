@@ -180,3 +180,8 @@ Not checked, or open
 * The hand-off views (``make views``) and the stricter antenna check (``make antenna-strict``) were not run on the derivative.
 * The congestion between the delay line and the result buffer, all within the reserved tracks, was left as it is for this pass.
 * The flow's own setup figure (+0.299 ns) reads 0.066 ns below sign-off's (+0.365 ns), on the safe side; the cause of the difference was not looked into.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit f780b83, with ``HOME`` unset and ``build/`` linked to an empty folder, passed 44 checks with 0 failed in about 21 minutes, the derivative's seven checks (flow through the post-route ECO in 106 s, early sign-off, equivalence, bench sign-off) running beside the block's. The clone's 1.0 final DEF and 1.1 ECO DEF were the same byte for byte as before the derivative (sha256 13adb12b... and 7877edb0...).
