@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size about 73,000 cells (one FFT engine removes about a third of 110,000); the bound is twice that
+# Planned at first as about 73,000 cells (a third fewer than 110,000), the bound twice that; the specification's
+# Sizing section corrects the plan to about 104,000 from the first synthesis (103,558 cells), which stays under it
 cells = 147000
 
 [limits]
@@ -82,7 +83,8 @@ load_ff = 20
 figure = "bench_samples_per_frame"
 max = 512
 
-# Outline under 7 mm2 until it is fixed from the derivative's measured cell area, a 3:2 rectangle at 62% utilization
+# Outline: a 3:2 die of 2,373 by 1,582 um (3,754,086 um2), derived in the specification's Floorplan section from the
+# cell area after the clock tree and repair on the trial outline, at 62% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 3755000
