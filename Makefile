@@ -513,9 +513,10 @@ endif
 SG := build/single
 SG_SRC := $(SG)/src
 SG_BUILD := build/chios_ofdr_single
+SG_SETTINGS := flow/single.tcl
 SG_SIGNOFF_RUN = build/signoff/chios_ofdr_single
 SG_MAKE = $(MAKE) --no-print-directory DESIGN=chios_ofdr_single BUILD=$(SG_BUILD) FILE_LIST=$(SG)/files.f \
-    LEVEL_SETTINGS=flow/single.tcl CHECKS=$(SG_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_single.toml \
+    LEVEL_SETTINGS=$(SG_SETTINGS) CHECKS=$(SG_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_single.toml \
     SIGNOFF_RUN=$(SG_SIGNOFF_RUN) POWER_IDLE=build/signoff/single_power_idle \
     POWER_SUSTAINED=build/signoff/single_power_sustained POWER_SOURCES=signoff/power_sources_single.toml \
     IDLE_INPUTS="$(SG_BUILD)/final.def constraints/func.sdc $(SG_SRC)/tb/tb_chios_ofdr_single.sv"

@@ -45,6 +45,29 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin -max_utilization $repair_max_utilization \
     -hold_missed_only -skip_cell_moves
 
+# Delay each scan input after its buffer, where the level asks for it
+if {$eco_scan_delay_cell ne ""} {
+    foreach bterm [$block getBTerms] {
+        if {![string match {scan_in*} [$bterm getName]]} {
+            continue
+        }
+        set buffer_net ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set buffer_net [[$output getNet] getName]
+                }
+            }
+        }
+        if {$buffer_net eq ""} {
+            error "flow: [$bterm getName] has no input buffer"
+        }
+        insert_buffer -buffer_cell $eco_scan_delay_cell -net [get_nets $buffer_net] -buffer_name scan_delay \
+            -net_name scan_delay
+        puts "flow: eco delays [$bterm getName] after the net $buffer_net"
+    }
+}
+
 # Legalize only new and resized cells, with the rest held in place
 set held {}
 foreach inst [$block getInsts] {

@@ -179,6 +179,9 @@ set repair_max_utilization 80
 # 0.1 ns that repair had given them, and the sign-off read 0.007 ns less than the flow on the same layout, so the ECO
 # restores the full margin.
 set eco_hold_margin 0.1
+
+# Delay cell put after each scan input's buffer by the ECO, where a level asks for it
+set eco_scan_delay_cell ""
 set slew_margin 10
 set cap_margin 10
 

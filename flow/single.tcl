@@ -17,8 +17,14 @@ set south_row {
 }
 set south_row_start_x 1300.0
 
-# Macros: window memories west of centre, clear of the result buffer
-set window_centre 0.36
+# Macros: window memories west of centre, leaving a channel of about 320 um to the result buffer through which
+# engine A's stage 2 logic reaches the stage 3 buffer on the south edge
+set window_centre 0.30
 set result_buffers {
     u_fft_a/u_result RM_IHPSG13_1P_512x64
 }
+
+# ECO: the shift mode budgets each scan input from the mean clock arrival, and chain 0 begins at a flip-flop clocked
+# 0.11 ns after it, which missed hold at the fast corner by 0.016 ns. A delay cell after every scan input's buffer
+# costs nothing in a 40 ns shift period.
+set eco_scan_delay_cell sg13g2_dlygate4sd3_1
