@@ -11,9 +11,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $wire_rc_file
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco.spef
-}
+read_corner_parasitics $build_dir/eco.spef
 
 # Report the worst setup and hold slack at each corner
 set report [open $report_dir/eco_$mode.rpt w]

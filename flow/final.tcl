@@ -32,12 +32,10 @@ save_stage final 1
 write_verilog $build_dir/final.v
 puts "flow: wrote $build_dir/final.v"
 
-# Time both corners on extracted wires, from one extraction read for each corner
+# Time both corners on extracted wires
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+read_corner_parasitics $build_dir/final.spef
 report_clock_tree final
 report_stage_timing final
 report_checks -path_delay min -corner fast -group_path_count $report_path_count -endpoint_path_count 1 \

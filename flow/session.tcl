@@ -57,6 +57,27 @@ proc open_stage {previous} {
     read_constraints
 }
 
+# Read an extraction at every corner, with its capacitance scaled where the level asks for it
+proc read_corner_parasitics {spef} {
+    foreach corner $::corners {
+        set file $spef
+        if {[dict exists $::corner_cap_scale $corner]} {
+            set scale [dict get $::corner_cap_scale $corner]
+            set file [file rootname $spef]_$corner.spef
+            set input [open $spef]
+            set text [read $input]
+            close $input
+            if {![regsub -line {^\*C_UNIT 1 (\w+)$} $text "*C_UNIT $scale \\1" text]} {
+                error "flow: no *C_UNIT 1 line in $spef"
+            }
+            set output [open $file w]
+            puts -nonewline $output $text
+            close $output
+        }
+        read_spef -corner $corner $file
+    }
+}
+
 proc save_stage {stage {with_def 0}} {
     write_db $::build_dir/$stage.odb
     if {$with_def} {

@@ -195,6 +195,10 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
+# Capacitance scale of each corner's parasitics in the final and ECO reports, where a level sets it; empty reads one
+# extraction at every corner, as the block's releases were built
+set corner_cap_scale {}
+
 # Checks on the placed design
 set utilization_max 70.0
 set report_path_count 20
