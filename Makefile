@@ -583,6 +583,22 @@ single-bench-source: $(SG)/design.json
 # The derivative's bench runs on its RTL, from the copy's root
 single-bench: $(SG)/design.json
 	cd $(SG_SRC) && BENCH_BUILD=../bench bash tests/run_bench_single.sh
+
+# The derivative's unit benches (engine A's result control alone) on its RTL, from the root
+.PHONY: single-units single-units-bad
+SG_UNITS := build/single_units
+
+single-units: $(SG)/files.f
+	@mkdir -p $(SG_UNITS)/logs; failed=0; for unit in single/units/*/run.sh; do \
+	    name=$$(basename $$(dirname $$unit)); log=$(SG_UNITS)/logs/unit_$$name.log; \
+	    echo "make: unit $$name of the single-engine derivative"; \
+	    SOURCE_DIR=$(SG_SRC) BUILD_DIR=$(SG_UNITS) sh $$unit > $$log 2>&1 \
+	    && grep -i -E "pass|fail" $$log | tail -1 || { tail -5 $$log; failed=1; }; \
+	done; test $$failed -eq 0
+
+# The unit bench and the readout pace checks must fail their bad inputs, each in a patched copy of the derived sources
+single-units-bad: $(SG)/design.json
+	@bash single/units/bad_inputs.sh $(SG_SRC) build/single_units_bad
 endif
 
 # The derivative's layout checks, the project's own checks and its sign-off, by the block's rules under its settings
@@ -635,6 +651,19 @@ single-idle-power: $(SG)/files.f
 
 single-grid-current: $(SG)/files.f
 	$(SG_MAKE) grid-current IR_RUN=$(SG_SIGNOFF_RUN)/ir
+
+# The derivative's hand-off views with their check and trial, and the strict antenna check. The bad views and the
+# antenna cases go under the derivative's build, clear of the block's.
+.PHONY: single-views single-views-trial single-antenna-strict
+
+single-views: $(SG)/files.f
+	$(SG_MAKE) views check-views check-views-bad VIEWS_BAD=$(SG_BUILD)/views/bad
+
+single-views-trial: $(SG)/files.f
+	$(SG_MAKE) views-trial views-trial-bad TRIAL=build/views_trial_single
+
+single-antenna-strict: $(SG)/files.f
+	$(SG_MAKE) antenna-strict antenna-strict-bad ANTENNA_CASES=$(SG_BUILD)/antenna_strict/cases
 
 clean:
 	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD)

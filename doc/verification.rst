@@ -56,7 +56,110 @@ The runs keep the block's names. The checks that differ from the block's:
 
 Each new check failed once on a bad input in a scratch copy: the block's two-engine RTL, other stall lengths, a delayed ``dma_ready`` and a shifted latency. ``make single-bench`` runs all twelve runs on the derivative's RTL in about 32 s, ``skip`` taking 27 s. ``signoff run signoff/chios_ofdr_single.toml --only lock,design,bench,coverage,mutants`` passed on the sources of commit 0edee25 (lines 1,592 of 1,606, 99.1%; branches 1,057 of 1,069, 98.9%; mutants 26 of 30 and 17 of 20), and the derivative's whole sign-off at commit 736999c gave the same coverage and mutant figures and passed gatesim on both netlists (24 of 24). The survivors are the block's seven under the derivative's draw numbers (0, 2, 7, 15 over all modules and 92, 100, 110 in control logic, for the reasons in the table below; 92 and 100 are the block's 95 and 99, engine A's ``block_first`` and ``block_real``, and 110 its 109). The block's own runs were run again at the end of this work and pass unchanged (11 of 11 on the 1.0 RTL, 12 of 12 on the 1.1 copy).
 
-Not run for the derivative: the table's other rows past frame 4,095 (K = 0 with L = 4,095, K = 4,094, and K = 4,095 at 1,049,599 strobes), a check of its own for the readout's pace of at most one beat every second cycle, and a unit bench of the result control with one engine (the block's unit bench drives both engines' result control, which is the same module).
+Engine A's result control is also checked alone. ``make single-units`` runs the unit bench ``single/units/result_control`` on the derived RTL and builds it in ``build/single_units``. The bench drives one ``fft_engine`` with ``WRITE_PARITY`` 0, as the derivative's top does, feeds it one fold per cycle numbered as the window unit numbers engine A's folds, and asks for a word in every cycle of parity 1, as the readout does. It takes the frame patterns of the Release 1.1 unit bench and checks every word of every delivered frame against the model, together with the frame numbers, the read order and the slots. The frames delivered and dropped in each sweep are compared with numbers written into the bench from the specification's table, and their sum with the frame rule. Long sweeps cost about 1 s each there against about 27 s in the ``skip`` run, so the rows past frame 4,095 are played in the unit bench. Its 25 sweeps cover every row of the table and the cases below.
+
+.. list-table:: Unit bench sweeps past frame 4,095 and further cases
+   :header-rows: 1
+   :widths: 16 10 10 30 34
+
+   * - Strobes
+     - K
+     - L
+     - Frames delivered (``dma_frame``)
+     - Why
+   * - 1,050,000 (table)
+     - 0
+     - 0
+     - even, 0 to 4,094, then 4,096 as 0 (2,049)
+     - Numbers wrap with no skip or limit
+   * - 1,050,000 (table)
+     - 0
+     - 4,095
+     - even, 0 to 4,094 (2,048)
+     - Frame 4,094 is judged by its number, frame 4,096 is at or above L
+   * - 1,050,000 (table)
+     - 4,094
+     - 0
+     - 4,094, then 4,096 as 0 (2)
+     - Frame 4,096 is past any K
+   * - 1,050,000 (table)
+     - 4,095
+     - 0
+     - 4,096 as 0 (1)
+     - Frame 4,094 is passed over
+   * - 1,049,599 (table)
+     - 4,095
+     - 0
+     - none
+     - Frame 4,096 needs one strobe more
+   * - 1,049,600
+     - 4,095
+     - 0
+     - 4,096 as 0 (1)
+     - The shortest sweep that delivers frame 4,096
+   * - 1,049,087 and 1,049,088
+     - 4,094
+     - 0
+     - none, then 4,094 (1)
+     - The wrap note is set only by a whole block 4,094
+   * - 1,050,000
+     - 4,094
+     - 4,095
+     - 4,094 (1)
+     - The block that sets the note is judged by its number
+   * - 1,050,000
+     - 0
+     - 5
+     - 0, 2, 4 (3)
+     - Frames 4,096 to 4,100 are not delivered again as 0 to 4
+   * - 1,050,000
+     - 4,095
+     - 4,095
+     - none
+     - No even number from K to L - 1
+   * - 5,120
+     - 4,094
+     - 0
+     - none
+     - The block before frame 0, numbered 4,094, never sets the note
+   * - 5,120, readout stalled
+     - 2
+     - 0
+     - 2, 4, with 6 dropped
+     - Both slots fill and every later frame is dropped
+   * - 5,120, after a long sweep
+     - 3
+     - 4,095
+     - even, 4 to 16 (7)
+     - The sweep start clears the wrap note
+
+The readout's pace is checked at the DMA port by the bench's sink in every run, so also in sign-off's runs on the netlists. In any run of cycles with ``dma_ready`` high, the beats taken may exceed one every second cycle (rounded up) by one, because a pair of words gives two beats at once. After ``dma_ready`` was low they may exceed it by eight more, the beats that may be held back, until the port is next empty. Each run prints the largest excess that it saw. With nothing held back it is 1 in every run that delivers frames, and after a stall it is 6 in ``backpressure`` and 5 in ``skip`` and ``window``.
+
+The number of beats held back cannot be told at the port, because words read after the rise of ``dma_ready`` join them. ``tests/run_bench_single.sh`` therefore binds a second checker into the design, next to the fold order checker and like it left out of sign-off's runs. It counts the beats in the readout's queue and the one offered on the port while ``dma_ready`` is low, and fails above eight. This is a miss. Both ``backpressure`` runs fail on the derived RTL with 9 beats held back, 8 queued and 1 on the port (at 174,156.8 ns, and at 89,662.2 ns with ``ready=40``). The readout's eight credits cover the beats that are requested but not yet loaded into the output registers, so the beat on the port comes on top of them. The specification says that at most eight beats are held back while ``dma_ready`` is low and that they can leave in consecutive cycles afterwards. The beat on the port is held back as well and leaves first, so nine leave back to back after a long stall. Either the specification must count eight beats behind the one on the port, or the readout must hold one beat fewer. The RTL was not changed and the checker stays in, so ``make single-bench`` reports 10 of 12 runs passed until this is decided. The other runs pass, and the two failing runs show no other error.
+
+Each new check failed on a bad input, a patched copy of the derived sources that ``make single-units-bad`` makes under ``build/single_units_bad``. The target passes only when every failure below is seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Bad input
+     - Failure seen
+   * - Unit bench, rows past frame 4,095
+     - Wrap note never set in the result control
+     - K = 0 with L = 4,095 delivers 2,049 frames, K = 4,094 only 1
+   * - Unit bench, K = 4,095 at 1,049,599 strobes
+     - Frame 4,094 taken as past any skip
+     - Frame 4,094 delivered, 1 frame where none is due
+   * - Pace with nothing held back (``sustained``)
+     - Engine A read in every cycle without a write, and the readout asking in every cycle
+     - 4 beats in 4 cycles, 2 above the pace where 1 is allowed (129 at most), data still bit-exact
+   * - Pace after a stall and beats held back (``backpressure``)
+     - Readout queue and credits of 16
+     - 17 beats held back, and 20 beats in 20 cycles, 10 above the pace where 9 is allowed
+
+The unit bench took 20 to 29 s, ``make single-units-bad`` about 51 s and ``make single-bench`` 42 to 54 s with ``skip`` taking 35 to 46 s, all while the machine carried a load of 6 to 10. Run side by side at that load, the ``skip`` run of the previous bench took 44.3 s and the new one 44.5 s, so the pace check adds no time that can be measured. ``signoff run signoff/chios_ofdr_single.toml --only lock,design,bench`` passed with the new sink (bench 16 of 16 in 36 s).
 
 Coverage and mutants
 --------------------

@@ -39,6 +39,10 @@ mkdir -p build/ci
 # Derived sources, the bench's design description and case data
 check single-source make single-source single-bench-source
 
+# Engine A's result control alone, and the bad inputs of the derivative's own bench checks
+check single-units make single-units
+check single-units-bad make single-units-bad
+
 # Flow at full size through detailed routing, its gate and the floorplan rules
 check single-flow make THREADS="$threads" single-final
 check single-flow-gate python3 tests/flow_gate.py build/chios_ofdr_single chios_ofdr_single
