@@ -51,12 +51,105 @@ Release 1.1 adds the ``FRAME_SKIP`` register (offset 0x028), made as a functiona
 Single-engine derivative
 ------------------------
 
-``chios_ofdr_single`` is the lower-cost product with one FFT engine and the function of Release 1.1. It has not been signed off yet: its first full pass and the items still open are in ``runs/single_first_pass.rst`` and ``signoff/pending``. For the SoC:
+``chios_ofdr_single`` is the lower-cost product with one FFT engine and the function of Release 1.1. It is a hardened, flat block of its own with the ports and register map of ``chios_ofdr``, and everything that this section does not mention is as for the block: port budgets, routing layers, supply pins, modes, clocks, resets and test. It has not been signed off yet. Its first full pass and the items still open are in ``runs/single_first_pass.rst`` and ``signoff/pending``.
 
-* **Outline and pins.** The die is 2,373 by 1,582 um (3.754 mm2), with its core 20 um inside as in the block. Every port keeps its name, width, edge and order, but the pins' positions follow the shorter edges, so take them from the derivative's DEF (``build/chios_ofdr_single/final.def``), not from the block's. The routing layers and TopMetal1 supply pins are the block's, and TopMetal2 is free.
-* **Supply.** The feed points for its IR-drop sign-off are the crossings of 8 TopMetal2 straps with its 31 TopMetal1 stripes of each rail (``signoff/power_sources_single.toml``, written by ``scripts/strap_crossings.py`` from the routed DEF).
-* **Software.** The register map is the block's. Only even frame numbers appear on ``dma_frame``, one frame every 512 strobes; an odd ``FRAME_SKIP`` K delivers frame K + 1 first (specification, Single-engine derivative).
-* **Views.** The hand-off views have not been written for the derivative yet; ``make views`` builds them for the block only.
+The figures of the derivative's layout are gathered in one table below. They come from the layout that the flow builds since commit fa02301 (window memories at 30% of the core width, a delay cell after each scan input), and its timing figures are those that the flow reports since commit be940e7, on the extraction with its capacitance scaled by corner as sign-off scales it. That layout is not yet signed off, so take the figures again from the closed layout when it exists.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 2,373 by 1,582 um, with its origin at the lower left corner and the core 20 to 25 um inside the outline. Signals use Metal1 to Metal5, the supply pins are on TopMetal1, and TopMetal2 carries nothing of the derivative. Every port is on the same edge as in the block, and each edge uses the block's pin layers (Metal3 on the west and east edges, Metal2 and Metal4 on the north and south edges). The placer sets the pins along each edge, however, so their positions, their order along the edge and the layer of a single pin differ from the block's and can change with each layout. Take them from the derivative's DEF (``build/chios_ofdr_single/final.def``) or its abstract, never from the block's.
+
+The table gives each pin group's span. On the west and east edges the span is in y from the lower edge of the die, and on the north and south edges in x from its left edge. Six pins have no arcs, because the functional constraints hold or cut them (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_rresp[0]``, ``s_axi_bresp[0]``), and the placer put them away from their buses, so the table lists them apart.
+
+.. list-table:: Figures of the derivative's layout (commit fa02301, timing reported at commit be940e7)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 2,373 by 1,582 um (3,754,086 um2)
+   * - Core
+     - 2,332.3 by 1,534.7 um in 406 rows, from (20.16, 22.68) um
+   * - Cells and utilization
+     - 114,242 cells, 62.9% of the core with the seven macros
+   * - Decaps
+     - 70,461 (52,258 ``sg13g2_decap_8``, 18,203 ``sg13g2_decap_4``), about 2.18 nF
+   * - Supply stripes on TopMetal1, 6 um wide, pitch 75.6 um, from y = 22 to 1,558 um
+     - 31 of ``VSS`` from x = 33.76 um, 31 of ``VDD`` from x = 71.56 um
+   * - Feed points (``signoff/power_sources_single.toml``)
+     - 8 straps and 248 crossings for each rail
+   * - West edge, Metal3
+     - ``adc_i`` 151.6 to 170.1, ``adc_q`` 176.0 to 211.3, ``adc_y`` 1,067.2 to 1,445.2, ``adc_x`` 1,460.3 to 1,551.1
+   * - North edge, Metal2 and Metal4
+     - ``sweep_active`` (Metal4) and ``sweep_sync`` (Metal2) at 229.4, ``clk`` at 973.4, ``rst_n`` at 1,033.0 (both Metal2)
+   * - East edge, Metal3
+     - ``s_axi_*``, ``aclk`` and ``aresetn`` 275.9 to 387.7, ``dma_*`` 1,204.1 to 1,519.1
+   * - East edge, pins without arcs
+     - ``s_axi_araddr[1:0]`` at 30.7 and 31.5, ``s_axi_rresp[0]`` at 685.9, ``s_axi_bresp[0]`` at 1,063.9, ``s_axi_awaddr[1:0]`` at 1,550.2 and 1,551.1
+   * - South edge, Metal2 and Metal4
+     - ``scan_in`` 30.7 to 33.6, ``scan_en`` at 852.5, ``scan_mode`` at 1,051.2, ``scan_out`` 1,064.6 to 1,075.2
+   * - Mean clock arrival at the registers, slow corner
+     - 1.86 ns for ``clk``, 1.99 ns for ``aclk``
+   * - Clock insertion and skew over the registers of both clocks, slow corner
+     - 1.99 ns, 0.42 ns; SRAM clock pins 0.201 to 0.289 ns ahead of their registers
+   * - Slack in the flow, extracted, functional mode
+     - setup +0.137 ns (slow corner), hold +0.079 ns (fast corner)
+   * - Scan chains
+     - 1,407 flip-flops in chains 0 to 3, 1,406 in chains 4 to 6, 316 in chain 7 (``aclk``)
+   * - Views check
+     - 1,950 passed, 0 failed
+   * - Stricter antenna rules
+     - 0 markers in 31 categories (``make single-antenna-strict``, 32 minutes)
+
+Power
+~~~~~
+
+The supply pins are TopMetal1 stripes like the block's, 31 a rail over the narrower die. Feed them from TopMetal2 straps across the die as for the block, ``VDD`` straps centred at y = 50 + 200k um and ``VSS`` straps at y = 150 + 200k um, with a via array at every crossing with a stripe of the strap's own net. The sign-off IR analysis feeds the grid at exactly these crossings (``signoff/power_sources_single.toml``, written by ``scripts/strap_crossings.py`` from the routed DEF, which ``make single-power-sources`` compares with the layout).
+
+The power figures so far come from the derivative's first whole sign-off, at commit 736999c on the first pass layout of commit 0442c6d (``runs/single_first_pass.rst``). That layout had the same outline, supply pins and macros as the current one, but its window memories sat further east, so the figures will change slightly with the closed layout.
+
+.. list-table:: Power and supply, first whole sign-off at commit 736999c
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Power at the typical corner (1.2 V, 25 C), ``+test=sustained``, one strobe per cycle
+     - 170.7 mW, of which 42.1 mW in the SRAMs
+   * - Idle standard-cell power over sustained standard-cell power
+     - 3.49% (limit 15%)
+   * - Static IR drop, fed at the strap crossings
+     - 0.154% (1.85 mV), against 3% per rail
+   * - Grid current density, worst segment
+     - 47.5% of its limit (a Metal1 rail of ``VSS``)
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk``, ``aclk``, ``rst_n`` and ``aresetn`` have the block's frequencies, relation and reset rules. The derivative has nine unit clock gates, because engine B's is absent, and ten SRAM clock pins on its seven macros. For your clock tree, treat each clock pin as a sink whose registers sit behind the mean arrival given in the table. The figures at the typical and fast corners have not been taken from this layout.
+
+Views
+~~~~~
+
+``make single-views`` writes the eight hand-off views of the derivative to ``build/chios_ofdr_single/views/`` (``chios_ofdr_single.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``, ``.v``, ``.spef``, ``_func.sdc`` and ``_shift.sdc``), all from its final database, by the block's rules. Each timing model and the shift constraints are written in a session that reads one corner's libraries alone. The same target then runs the views check against the derivative's DEF and the check's bad case, whose copies it leaves in ``views/bad``. That folder is not part of the hand-off.
+
+The check found the abstract 2,373 by 1,582 um with 267 pins on Metal2, Metal3, Metal4 and TopMetal1 and every pin shape of the layout, 265 signal pins and 291 arcs related to ``clk`` in each model, and a ``clk`` to ``dma_valid`` rise of 2.515 ns in the slow model against 1.075 ns in the fast one (first table entry). The models carry no on-chip-variation derate and no arcs for the scan ports, as for the block. They are also written on the extraction at its nominal capacitance, whereas the derivative's sign-off and flow reports scale it to 1.12 at the slow corner and 0.88 at the fast corner. A session outside make that wrote the models from the scaled extraction moved the clock-to-output arcs by up to +0.20 ns at the slow corner and -0.08 ns at the fast corner, and the setup and hold constraints by at most 0.09 ns, so allow for that margin until the views take the scaled extraction.
+
+``make single-views-trial`` does not run on the derivative yet. The trial's top instantiates the block by its cell name, ``chios_ofdr``, so its layout session finds no such cell in the derivative's abstract and stops, and the trial's bad case fails for the same reason rather than on its faults. Until the trial takes the cell name from make, the derivative's models have been compared with its netlist only by a copy of the trial with the name changed, which passed 73 checks with a largest difference of 0.003 ns (setup of ``dma_data[63]`` at the slow corner), outside make.
+
+Differences that software and test see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register map, the reset values and the ``STATUS`` bits are the block's, and no register tells the two products apart, so take the product from the description of your SoC. The data path differs as the specification's section Single-engine derivative sets out:
+
+* Only engine A's even frames exist, one every 512 strobes, so ``dma_frame`` is always even. A sweep of T strobes (T of at least 1,024) has floor((T - 1024) / 512) + 1 complete frames.
+* With ``FRAME_SKIP`` K and ``FRAME_LIMIT`` L, the delivered frames are the complete even f with K <= f and, where L is not 0, f < L. An odd K therefore delivers frame K + 1 first, and a non-zero L is not the number of frames delivered.
+* The readout sends at most one beat every second cycle on average, which equals the frame rate at one strobe per cycle. Time lost while ``dma_ready`` is low is not made up during the sweep, so stalls that add up can drop a frame, which ``DROPS`` counts.
+* The drain, the rule for the next rise of ``sweep_active`` and ``STATUS.BUSY`` behave as in the block.
+
+For test, the eight chains are clocked as in the block (chains 0 to 6 by ``clk``, chain 7 by ``aclk``) and have the lengths in the table. Generate the patterns from the derivative's own netlist. The derivative has seven SRAM macros, with their BIST inputs tied inside as in the block, and scan tests see them only as black boxes.
 
 Outline and pins
 ----------------

@@ -42,7 +42,7 @@ proc write_top {path} {
     foreach {port pin direction edge} $::trial_ports {
         set taken($pin) $port
     }
-    set master [[ord::get_db] findMaster chios_ofdr]
+    set master [[ord::get_db] findMaster $::design_top]
     set widths {}
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -84,7 +84,7 @@ proc write_top {path} {
     set file [open $path w]
     puts $file "module $::trial_top ([join $ports {, }]);"
     puts $file [join $declarations \n]
-    puts $file "  chios_ofdr $::block_instance (\n[join $connections ,\n]);"
+    puts $file "  $::design_top $::block_instance (\n[join $connections ,\n]);"
     puts $file "endmodule"
     close $file
     puts "views trial: wrote $path, [llength $ports] top ports on [dict size $widths] block ports and buses"
@@ -202,7 +202,7 @@ switch $step {
         # on the top's tracks. Off the grid, the router reached the clk pin by a jog and left a Metal2 spacing fault.
         set block_x 403.2
         set block_y 403.2
-        set master [[ord::get_db] findMaster chios_ofdr]
+        set master [[ord::get_db] findMaster $::design_top]
         set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
         set die_width [expr {[$master getWidth] / $units + 2 * $block_x}]
         set die_height [expr {[$master getHeight] / $units + 2 * $block_y}]
