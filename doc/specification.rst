@@ -582,6 +582,6 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 * Window unit centred at 36% of the core width, between its delay line (R0, above the centre line) and its two coefficient memories (MX, below it).
 * Centre-east: the result buffer, R0 above the centre line, with the readout below it and about 200 um of logic between it and the east edge for the DMA and AXI4-Lite pins.
 
-The pins keep the block's edges and order: the ADC streams on the west edge, the sweep pins at the west end of the north edge, ``clk`` and ``rst_n`` near the centre of the north edge, the DMA port, the AXI4-Lite port, ``aclk`` and ``aresetn`` on the east edge, and the scan pins at the west end of the south edge.
+The pin groups keep the block's edges and their places along them: the ADC streams on the west edge, the sweep pins at the west end of the north edge, ``clk`` and ``rst_n`` near the centre of the north edge, the DMA port, the AXI4-Lite port, ``aclk`` and ``aresetn`` on the east edge, and the scan pins at the west end of the south edge. Within each group's span the placer orders the bits by the cells they reach, so single pins move along their edge from one layout to the next.
 
 **Outline.** The outline is derived as the block's is, from the cell area after the clock tree and repair on a trial outline. On the trial die of 2,500 by 1,667 um (core 2,459.5 by 1,617.8 um, commit ffe35fa) the derivative had 1.604 mm2 of standard cells after the clock tree and repair, so its core is (1.604 + 0.643) / 0.62 = 3.62 mm2. A 3:2 core of that area is 2,332 by 1,555 um. With the 20 um margin on each side for the grid, and the die kept at 3:2 as for the block, the die is 2,373 by 1,582 um (3.754 mm2, under the 7 mm2 limit). Its core, snapped to the sites and to 406 rows, is 2,332.3 by 1,534.7 um (3.579 mm2). That core still holds the north row (250 + 702.8 + 60 + 784.5 = 1,797 um from its west edge), the stage 3 buffer on the south edge (1,300 to 2,003 um) and the result buffer 200 um from the east edge, with 166 um between the delay line and the result buffer. On the trial outline the routed derivative filled 56.5% of its core, and on the derived outline it fills 62.8% once routed. Keeping the die at 3:2 with the 20 um margins and whole rows leaves a core of 3.579 mm2 rather than 3.62 mm2, so the derivative sits 0.8 points above the 62% target, as the block sits 0.7 points above it. The placed design stays under the 70% that the floorplan rules allow.
