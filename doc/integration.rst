@@ -108,22 +108,22 @@ Power
 
 The supply pins are TopMetal1 stripes like the block's, 31 a rail over the narrower die. Feed them from TopMetal2 straps across the die as for the block, ``VDD`` straps centred at y = 50 + 200k um and ``VSS`` straps at y = 150 + 200k um, with a via array at every crossing with a stripe of the strap's own net. The sign-off IR analysis feeds the grid at exactly these crossings (``signoff/power_sources_single.toml``, written by ``scripts/strap_crossings.py`` from the routed DEF, which ``make single-power-sources`` compares with the layout).
 
-The power figures so far come from the derivative's first whole sign-off, at commit 736999c on the first pass layout of commit 0442c6d (``runs/single_first_pass.rst``). That layout had the same outline, supply pins and macros as the current one, but its window memories sat further east, so the figures will change slightly with the closed layout.
+The power figures come from the derivative's recording run of sign-off on the layout of commit fa02301 (``runs/single_closure.rst``).
 
-.. list-table:: Power and supply, first whole sign-off at commit 736999c
+.. list-table:: Power and supply, recording run on the layout of commit fa02301
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Power at the typical corner (1.2 V, 25 C), ``+test=sustained``, one strobe per cycle
-     - 170.7 mW, of which 42.1 mW in the SRAMs
+     - 171.1 mW, of which 42.1 mW in the SRAMs
    * - Idle standard-cell power over sustained standard-cell power
-     - 3.49% (limit 15%)
+     - 3.45% (4.44 mW against 129.0 mW; limit 15%)
    * - Static IR drop, fed at the strap crossings
-     - 0.154% (1.85 mV), against 3% per rail
+     - 0.143% (1.71 mV) on ``VDD``, 0.130% on ``VSS``, against 3% per rail
    * - Grid current density, worst segment
-     - 47.5% of its limit (a Metal1 rail of ``VSS``)
+     - 53.3% of its limit (a Metal1 rail of ``VSS``)
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~

@@ -197,3 +197,23 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 DRC
      - 1.61
      - ``single_first_pass.rst``
+   * - Single-engine derivative, window memories at 30% of the core width, at global route
+     - fa02301
+     - global route (24 edges, 25 tracks over capacity)
+     - +0.370 (estimate)
+     - 0.000
+     - +0.101 (fast)
+     - 22
+     - -
+     - 1.61
+     - ``single_closure.rst``
+   * - Single-engine derivative, closed layout, recording run
+     - fa02301
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +0.487 (sign-off)
+     - 0.000
+     - +0.096 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 1.61
+     - ``single_closure.rst``

@@ -35,3 +35,21 @@ chios_ofdr_eco,setup_slack_ns,0.274423
 chios_ofdr_eco,synth_cells,148883
 chios_ofdr_eco,timed_endpoints,66845
 chios_ofdr_eco,wire_length_um,6.4743e+06
+chios_ofdr_single,bench_idle_end_ns,31892.5
+chios_ofdr_single,bench_idle_start_ns,644.5
+chios_ofdr_single,bench_load_end_ns,101950
+chios_ofdr_single,bench_load_start_ns,69147.9
+chios_ofdr_single,bench_samples_per_frame,512
+chios_ofdr_single,cell_area_um2,1.60894e+06
+chios_ofdr_single,core_area_um2,3.57936e+06
+chios_ofdr_single,die_area_um2,3.75409e+06
+chios_ofdr_single,excepted_endpoints,1616
+chios_ofdr_single,exceptions,15
+chios_ofdr_single,hold_slack_ns,0.096488
+chios_ofdr_single,max_delays_ns,63.4375
+chios_ofdr_single,period_ns,7.8125
+chios_ofdr_single,power_mw,171.098
+chios_ofdr_single,setup_slack_ns,0.486755
+chios_ofdr_single,synth_cells,103551
+chios_ofdr_single,timed_endpoints,42959
+chios_ofdr_single,wire_length_um,4.34751e+06
