@@ -193,6 +193,11 @@ A fresh clone of commit fa02301, with ``build/`` empty and ``HOME`` set to an em
 
 The pending row ``chios_ofdr_single:record`` was taken out before this run, and ``signoff/pending`` lists nothing for the derivative. The run used the bench of commit fa02301; the readout pace and held-back checks that were added after it run in the project's own bench runs (verification notes), the pace check inside the bench that sign-off runs too, and were not part of this run.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit e56fbba, with ``HOME`` unset and ``build/`` linked to an empty folder, passed 46 checks with 0 failed in about 23 minutes. The derivative's nine checks passed, the unit bench of its result control and its bad inputs among them, and its flow through the post-route ECO passed the flow gate. The clone's 1.0 final DEF and 1.1 ECO DEF were the same byte for byte as before (sha256 13adb12b... and 7877edb0...).
+
 Not run or open
 ---------------
 
