@@ -217,3 +217,13 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 DRC
      - 1.61
      - ``single_closure.rst``
+   * - Single-engine derivative, release run from a fresh clone
+     - 8df579c (layout of fa02301)
+     - whole sign-off under the release bars, SIGNOFF PASS, record within 2%
+     - +0.487 (sign-off)
+     - 0.000
+     - +0.096 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 1.61
+     - ``single_closure.rst``

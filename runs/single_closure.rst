@@ -193,6 +193,27 @@ A fresh clone of commit fa02301, with ``build/`` empty and ``HOME`` set to an em
 
 The pending row ``chios_ofdr_single:record`` was taken out before this run, and ``signoff/pending`` lists nothing for the derivative. The run used the bench of commit fa02301; the readout pace and held-back checks that were added after it run in the project's own bench runs (verification notes), the pace check inside the bench that sign-off runs too, and were not part of this run.
 
+Release run
+-----------
+
+A second fresh clone, of commit 8df579c (the recorded row and the documents on top of the same layout), with ``build/`` empty and ``HOME`` set to an empty folder, ran ``make single-signoff SIGNOFF_FLAGS=--release``. It rebuilt every stage to the same final DEF (sha256 6d93035c...) and passed under the release bars, the record compared this time; at a release the DRC leaves out the kit's extra rules, which passed in the recording run:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 46 s
+   PASS  slack        39 of 39 items passed, 236 s
+   PASS  mutants      2 of 2 items passed, 408 s
+   PASS  gatesim      24 of 24 items passed, 599 s
+   PASS  lvs          14 of 14 items passed, 1262 s
+   PASS  drc          3 of 3 items passed, 1363 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS chios_ofdr_single: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   idle power: ratio 3.45% (limit 15%)
+   grid current: PASS
+
+Its figures equal the recording run's, which the README's Release 1.2 column gives: setup +0.48675 ns, hold +0.096488 ns, 171.1 mW, wire length 4.3475 m, 103,551 synthesized cells, die 3,754,090 um2, idle ratio 3.45%, worst grid segment 53.3%. This run used the bench with the readout pace check inside it (bench 16 of 16, mutants 26 of 30 and 17 of 20 again). The release runs of the block and of Release 1.1 were not made in this session.
+
 CI
 --
 
@@ -201,7 +222,7 @@ CI
 Not run or open
 ---------------
 
-* The release run of every level from a fresh clone (``make signoff SIGNOFF_FLAGS=--release``) was not started in this session.
+* The release run of the block (Release 1.0) and of the frame skip ECO (Release 1.1) from a fresh clone was not made in this session, so ``make signoff`` has not run end to end for every level.
 * The held-back count of the readout reaches 9 against the specification's eight in both backpressure runs of the project's bench (8 queued and 1 waiting on the port); it stays as a listed miss in the verification notes until the specification's wording or the derived readout is settled.
 * The ECO's own repair still reads one extraction at nominal capacitance; scaling it as the reports do would change the derivative's layout.
 * The hand-off views are written from the nominal extraction; at the slow corner their clock-to-output arcs read up to 0.20 ns shorter than with the scaled one.
