@@ -156,7 +156,7 @@ The Release 1.1 plan (the specification's text marked Release 1.1, the register 
 Single-engine derivative
 ------------------------
 
-The derivative's plan (the specification's section Single-engine derivative with its notes in other sections, and the matching section of the interface document) was reviewed before its bench was written and its outline fixed, by a reviewer who had no part in it and saw only the requirements and that plan. The review worked frame numbers, skips and limits at each boundary, short sweeps, drops, the drain, the outline's arithmetic, the macro rows, the clock lead and the cell count through it, and reported seven faults. The frame table, the frame count formula, the snapshot rule, the macro and row arithmetic and the counts of gates, SRAM clock pins and scan flip-flops held. Runs named here are those of the derivative's bench.
+The derivative's plan (the specification's section Single-engine derivative with its notes in other sections, and the matching section of the interface document) was reviewed before its bench was written and its outline fixed, by a reviewer who had no part in it and saw only the requirements and that plan. The review worked frame numbers, skips and limits at each boundary, short sweeps, drops, the drain, the outline's arithmetic, the macro rows, the clock lead and the cell count through it, and reported seven faults. The held-back checker of the derivative's bench later found S8. The frame table, the frame count formula, the snapshot rule, the macro and row arithmetic and the counts of gates, SRAM clock pins and scan flip-flops held. Runs named here are those of the derivative's bench.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,8 @@ The derivative's plan (the specification's section Single-engine derivative with
      - Neither document named the derivative's cell bound.
      - The Sizing section gives the locked bound of 147,000 cells and the margin of the measured 103,558.
      - Sign-off's size check on the derivative.
+   * - S8
+     - low
+     - Both ``backpressure`` runs held back 9 beats with ``dma_ready`` low, 8 in the readout's queue and 1 offered on the port, where the specification allowed at most eight.
+     - The specification's sentence was the inexact part. It now says that at most eight beats are queued behind the one offered on the port, so at most nine leave in consecutive cycles after a stall. The readout (eight credits and an output register) is unchanged in Releases 1.0, 1.1 and 1.2. The DMA paces the port with ``dma_ready``, so the count asks nothing of the SoC's design, and the interface document states none.
+     - The held-back checker of ``make single-bench``, which limits the queue to 8 and the queue with the port to 9, and its bad inputs in ``make single-units-bad`` (queue and credits of 16, and nine credits).

@@ -532,7 +532,7 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 
 **Drain.** The drain is the block's. The 512 flush samples after the last strobe push the last complete frame through engine A, and the readout then needs about 512 cycles for it, so the rule that the next rise of ``sweep_active`` comes at least 1,280 cycles after its fall holds unchanged with ``dma_ready`` high through the sweep. After back-pressure you wait for ``STATUS.BUSY`` to fall, as for the block. A sweep of fewer than 1,024 strobes delivers nothing, and ``STATUS.BUSY`` falls once its drain has passed through engine A.
 
-**Readout pacing.** The readout serves engine A only in cycles of parity 1, also when no other frame is pending. It therefore reads one word every second cycle, and a frame of 256 beats takes about 512 cycles to leave, which equals the frame period at one strobe per cycle. With ``dma_ready`` high a beat leaves at most every second cycle on average. Beats held back while ``dma_ready`` is low (at most eight) can leave in consecutive cycles afterwards. At one strobe per cycle the readout has no spare rate, so time lost while ``dma_ready`` is low is not made up during the sweep, and the delays of several stalls add up. When engine A, writing a new frame into the slot that is still being read, comes to a word that has not been read, that frame is dropped by the drop rule, which gives the readout one frame period back. Below one strobe per cycle the readout catches up between frames.
+**Readout pacing.** The readout serves engine A only in cycles of parity 1, also when no other frame is pending. It therefore reads one word every second cycle, and a frame of 256 beats takes about 512 cycles to leave, which equals the frame period at one strobe per cycle. With ``dma_ready`` high a beat leaves at most every second cycle on average. While ``dma_ready`` is low, at most eight beats are queued behind the one offered on the port, so at most nine leave in consecutive cycles after a stall. At one strobe per cycle the readout has no spare rate, so time lost while ``dma_ready`` is low is not made up during the sweep, and the delays of several stalls add up. When engine A, writing a new frame into the slot that is still being read, comes to a word that has not been read, that frame is dropped by the drop rule, which gives the readout one frame period back. Below one strobe per cycle the readout catches up between frames.
 
 **Drop rule and counters.** The drop rule is the block's. A dropped frame writes no further words, ``DROPS`` counts it once, ``STATUS.DROP`` is set, and a delivered frame is always whole. ``STROBES`` counts every strobe of the sweep, ``FRAMES`` the frames whose last beat has been taken (even frames only), and ``DROPS`` the frames dropped by engine A. All three clear when the sweep's ``sweep_sync`` is taken. Once ``STATUS.BUSY`` has fallen, ``FRAMES`` plus ``DROPS`` equals the number of complete even frames f with K <= f and, where L is not 0, f < L.
 

@@ -133,9 +133,13 @@ Engine A's result control is also checked alone. ``make single-units`` runs the 
      - even, 4 to 16 (7)
      - The sweep start clears the wrap note
 
-The readout's pace is checked at the DMA port by the bench's sink in every run, so also in sign-off's runs on the netlists. In any run of cycles with ``dma_ready`` high, the beats taken may exceed one every second cycle (rounded up) by one, because a pair of words gives two beats at once. After ``dma_ready`` was low they may exceed it by eight more, the beats that may be held back, until the port is next empty. Each run prints the largest excess that it saw. With nothing held back it is 1 in every run that delivers frames, and after a stall it is 6 in ``backpressure`` and 5 in ``skip`` and ``window``.
+The readout's pace is checked at the DMA port by the bench's sink in every run, so also in sign-off's runs on the netlists. In any run of cycles with ``dma_ready`` high, the beats taken may exceed one every second cycle (rounded up) by one, because a pair of words gives two beats at once. After ``dma_ready`` was low they may exceed it by nine more, the beats that may be held back (eight queued and the one on the port), until the port is next empty. Each run prints the largest excess that it saw. With nothing held back it is 1 in every run that delivers frames, and after a stall it is 6 in ``backpressure`` and 5 in ``skip`` and ``window``.
 
-The number of beats held back cannot be told at the port, because words read after the rise of ``dma_ready`` join them. ``tests/run_bench_single.sh`` therefore binds a second checker into the design, next to the fold order checker and like it left out of sign-off's runs. It counts the beats in the readout's queue and the one offered on the port while ``dma_ready`` is low, and fails above eight. This is a miss. Both ``backpressure`` runs fail on the derived RTL with 9 beats held back, 8 queued and 1 on the port (at 174,156.8 ns, and at 89,662.2 ns with ``ready=40``). The readout's eight credits cover the beats that are requested but not yet loaded into the output registers, so the beat on the port comes on top of them. The specification says that at most eight beats are held back while ``dma_ready`` is low and that they can leave in consecutive cycles afterwards. The beat on the port is held back as well and leaves first, so nine leave back to back after a long stall. Either the specification must count eight beats behind the one on the port, or the readout must hold one beat fewer. The RTL was not changed and the checker stays in, so ``make single-bench`` reports 10 of 12 runs passed until this is decided. The other runs pass, and the two failing runs show no other error.
+The number of beats held back cannot be told at the port, because words read after the rise of ``dma_ready`` join them. ``tests/run_bench_single.sh`` therefore binds a second checker into the design, next to the fold order checker and like it left out of sign-off's runs. It counts the beats in the readout's queue and the one offered on the port while ``dma_ready`` is low.
+
+The checker first failed above eight beats in all, and both ``backpressure`` runs failed it on the derived RTL with 9 beats held back, 8 queued and 1 on the port (at 174,156.8 ns, and at 89,662.2 ns with ``ready=40``). The other runs passed, and the two failing runs showed no other error. The readout's eight credits cover the beats that are requested but not yet loaded into the output registers, so the beat on the port comes on top of them. It is held back as well and leaves first, so nine leave back to back after a long stall, where the specification then allowed eight. The readout is the same RTL in Releases 1.0, 1.1 and 1.2, the DMA paces the port with ``dma_ready``, and the interface document states no count, so the count asks nothing of the SoC's design. The specification's sentence was therefore corrected and the RTL was not changed (design review, S8). It now says that at most eight beats are queued behind the one offered on the port while ``dma_ready`` is low, so at most nine leave in consecutive cycles after a stall.
+
+The checker now holds that sentence and counts the queue and the port separately. It fails when the queue holds more than eight beats while ``dma_ready`` is low, and when the queue and the port together hold more than nine. ``dma_valid`` is one bit, so the second limit stands for the one beat on the port. Each run prints the largest counts as they rise. The pace check's allowance after a stall went from eight to nine held-back beats with the same sentence, and nothing else in it changed. Its largest excess after a stall is still 6, so the extra beat changed no verdict. On the derived RTL ``make single-bench`` then passed 12 of 12 runs in 40.4 s (``skip`` 33.9 s). Both ``backpressure`` runs reached 8 queued and 9 held back, and ``window`` and ``skip`` 7 and 8.
 
 Each new check failed on a bad input, a patched copy of the derived sources that ``make single-units-bad`` makes under ``build/single_units_bad``. The target passes only when every failure below is seen.
 
@@ -157,9 +161,12 @@ Each new check failed on a bad input, a patched copy of the derived sources that
      - 4 beats in 4 cycles, 2 above the pace where 1 is allowed (129 at most), data still bit-exact
    * - Pace after a stall and beats held back (``backpressure``)
      - Readout queue and credits of 16
-     - 17 beats held back, and 20 beats in 20 cycles, 10 above the pace where 9 is allowed
+     - Up to 16 beats queued where 8 are allowed and 17 held back, and 22 beats in 22 cycles, 11 above the pace where 10 is allowed
+   * - Beats held back, queue and port counted apart (``backpressure``)
+     - Nine credits, with the queue widened to 16 to hold them
+     - 9 beats queued where 8 are allowed, and 10 held back, 9 queued and 1 on the port. The pace check passes this copy (7 at most after a stall), because the extra beat cannot be told at the port.
 
-The unit bench took 20 to 29 s, ``make single-units-bad`` about 51 s and ``make single-bench`` 42 to 54 s with ``skip`` taking 35 to 46 s, all while the machine carried a load of 6 to 10. Run side by side at that load, the ``skip`` run of the previous bench took 44.3 s and the new one 44.5 s, so the pace check adds no time that can be measured. ``signoff run signoff/chios_ofdr_single.toml --only lock,design,bench`` passed with the new sink (bench 16 of 16 in 36 s).
+The unit bench took 20 to 29 s, ``make single-units-bad`` about 51 s and ``make single-bench`` 42 to 54 s with ``skip`` taking 35 to 46 s, all while the machine carried a load of 6 to 10. Run side by side at that load, the ``skip`` run of the previous bench took 44.3 s and the new one 44.5 s, so the pace check adds no time that can be measured. ``signoff run signoff/chios_ofdr_single.toml --only lock,design,bench`` passed with the new sink (bench 16 of 16 in 36 s). After the correction, at a load below 1, ``make single-bench`` took 48 s with the bench's rebuild, ``make single-units-bad`` 48 s and ``make single-units`` 24 s, and every bad input failed as listed.
 
 Coverage and mutants
 --------------------

@@ -43,6 +43,9 @@ check single-source make single-source single-bench-source
 check single-units make single-units
 check single-units-bad make single-units-bad
 
+# The derivative's own bench runs, with its fold order and held-back checkers
+check single-bench make single-bench
+
 # Flow at full size through detailed routing, its gate and the floorplan rules
 check single-flow make THREADS="$threads" single-final
 check single-flow-gate python3 tests/flow_gate.py build/chios_ofdr_single chios_ofdr_single

@@ -109,8 +109,19 @@ bad_copy deep_queue rtl/readout/readout.v \
     "s/reg  \[3:0\]  queue_count;/reg  [4:0]  queue_count;/" \
     "s/queue\[write_pointer + 3'd1\]/queue[write_pointer + 4'd1]/" \
     && bench_bad deep_queue +test=backpressure \
+    'backpressure: 1[0-9] beats queued behind the port with dma_ready low, 8 allowed' \
     'backpressure: 1[0-9] beats held back with dma_ready low' \
-    'dma: [0-9]+ beats in [0-9]+ cycles with dma_ready high, [0-9]+ above one every second cycle, 9 allowed'
+    'dma: [0-9]+ beats in [0-9]+ cycles with dma_ready high, [0-9]+ above one every second cycle, 10 allowed'
+
+# Nine credits, with room for them in the queue, so one beat too many waits behind the port
+bad_copy nine_credits rtl/readout/readout.v \
+    "s/localparam \[3:0\] CREDITS = 4'd8;/localparam [3:0] CREDITS = 4'd9;/" \
+    "s/reg  \[76:0\] queue \[0:7\];/reg  [76:0] queue [0:15];/" \
+    "s/reg  \[2:0\]  \(write\|read\)_pointer;/reg  [3:0]  \1_pointer;/" \
+    "s/queue\[write_pointer + 3'd1\]/queue[write_pointer + 4'd1]/" \
+    && bench_bad nine_credits +test=backpressure \
+    'backpressure: 9 beats queued behind the port with dma_ready low, 8 allowed' \
+    'backpressure: 10 beats held back with dma_ready low, 9 queued and 1 on the port'
 
 if [ "$failed" -eq 0 ]; then
     echo "bad inputs: every check failed its bad input, as it must"
