@@ -23,7 +23,7 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(FILE_LIST) 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/session.tcl $(SDC) $(TOOL_FILES)
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/session.tcl flow/parasitics.tcl $(SDC) $(TOOL_FILES)
 
 export DESIGN_TOP := $(DESIGN)
 export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
@@ -92,7 +92,21 @@ $(eval $(call stage_rule,cts,detail_place,$(BUILD)/detail_place.odb,$(PNR_ROUTE_
 $(eval $(call stage_rule,cts_repair,cts,$(BUILD)/cts.odb,$(PNR_ROUTE_COMMAND)))
 $(eval $(call stage_rule,global_route,cts_repair,$(BUILD)/cts_repair.odb,$(PNR_ROUTE_COMMAND)))
 $(eval $(call stage_rule,detail_route,global_route,$(BUILD)/global_route.odb,$(PNR_ROUTE_COMMAND)))
-$(eval $(call stage_rule,final,eco,$(BUILD)/eco.odb))
+
+# Fill and final database, then the extraction and timing on sign-off's libraries in a session of their own
+$(BUILD)/final.sum: flow/final.tcl flow/final_report.tcl $(FLOW_COMMON) $(BUILD)/eco.sum
+
+$(BUILD)/final.odb: $(BUILD)/final.sum | $(BUILD)/eco.odb
+	@mkdir -p $(BUILD)/logs
+	@rm -f $@
+	@echo "make: final, log in $(BUILD)/logs/final.log"
+	@start=$$(date +%s); \
+	$(PNR_COMMAND) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -30 $(BUILD)/logs/final.log; exit 1; }; \
+	$(PNR_COMMAND) flow/final_report.tcl > $(BUILD)/logs/final_report.log 2>&1 \
+	    || { tail -30 $(BUILD)/logs/final_report.log; rm -f $@; exit 1; }; \
+	grep -h '^flow:' $(BUILD)/logs/final.log $(BUILD)/logs/final_report.log; \
+	echo "make: final took $$(( $$(date +%s) - start )) s"
+	@test -f $@
 
 # Post-route ECO on extracted wires, then its timing in each mode, one session a mode
 $(BUILD)/eco.sum: flow/eco.tcl flow/eco_report.tcl constraints/shift.sdc $(FLOW_COMMON) $(BUILD)/detail_route.sum
@@ -144,7 +158,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/gds_merge.py
 
 # Hand-off views of the routed block
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib _shift_slow.lib _shift_fast.lib .v .spef \
+    _func.sdc _shift.sdc)
 
 views: $(VIEW_FILES)
 
@@ -158,17 +173,22 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.gds flow/views.tcl $(FLOW_COMMON)
 	grep '^flow:' $(BUILD)/logs/views_$*.log; echo "make: $* views took $$(( $$(date +%s) - start )) s"
 	@test -s $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
 	@test -s $@
 
-$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/final.gds flow/views.tcl constraints/shift.sdc $(FLOW_COMMON)
+# Shift-mode models, one session a corner; the slow one also writes the shift constraints
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(BUILD)/final.gds flow/views.tcl constraints/shift.sdc $(FLOW_COMMON)
 	@mkdir -p $(@D) $(BUILD)/logs
-	@FLOW_VIEW_CORNER=slow FLOW_VIEW_MODE=shift $(PNR_COMMAND) flow/views.tcl > $(BUILD)/logs/views_shift.log 2>&1 \
-	    || { tail -30 $(BUILD)/logs/views_shift.log; exit 1; }
-	@grep '^flow:' $(BUILD)/logs/views_shift.log
+	@echo "make: $* shift views, log in $(BUILD)/logs/views_shift_$*.log"
+	@FLOW_VIEW_CORNER=$* FLOW_VIEW_MODE=shift $(PNR_COMMAND) flow/views.tcl > $(BUILD)/logs/views_shift_$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/logs/views_shift_$*.log; exit 1; }
+	@grep '^flow:' $(BUILD)/logs/views_shift_$*.log
 	@test -s $@
 
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_shift_slow.lib
+	@test -s $@
+
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	@cp $< $@.new && mv $@.new $@ && echo "make: copied $< to $@"
 
@@ -176,12 +196,17 @@ $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(
 check-views: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	python3 scripts/check_views.py $(VIEWS) --def $(BUILD)/final.def --top $(DESIGN)
 
-# The same check must fail on views with a pin left out of the abstract and the slow model copied as the fast one
+# The same check must fail on views with a pin left out of the abstract, the slow model copied as the fast one and a
+# fast shift model without the arcs of scan_in[0]
 VIEWS_BAD := build/views/bad
 
 check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
-	@for view in .gds .v .spef _func.sdc _slow.lib; do ln -s $(abspath $(VIEWS))/$(DESIGN)$$view $(VIEWS_BAD)/; done
+	@for view in .gds .v .spef _func.sdc _slow.lib _shift_slow.lib; do \
+	    ln -s $(abspath $(VIEWS))/$(DESIGN)$$view $(VIEWS_BAD)/; done
+	@awk '/^    pin\("scan_in\[0\]"\) \{$$/ { pin = 1 } pin && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } \
+	    skip && /^      \}$$/ { skip = 0 } pin && /^    \}$$/ { pin = 0 }' \
+	    $(VIEWS)/$(DESIGN)_shift_fast.lib > $(VIEWS_BAD)/$(DESIGN)_shift_fast.lib
 	@cp $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS_BAD)/$(DESIGN)_shift.sdc
 	@cp $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS_BAD)/$(DESIGN)_fast.lib
 	@sed -e '/^ *PIN dma_valid$$/,/^ *END dma_valid$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEWS_BAD)/$(DESIGN).lef
@@ -192,12 +217,13 @@ check-views-bad: $(VIEW_FILES) $(BUILD)/final.def scripts/check_views.py
 	@grep -q 'FAIL.*abstract has no pin dma_valid' $(VIEWS_BAD)/check.log \
 	    && grep -q 'FAIL.*same clk to dma_valid' $(VIEWS_BAD)/check.log \
 	    && grep -q 'FAIL.*shift constraints give clk a period of 7.8125' $(VIEWS_BAD)/check.log \
+	    && grep -q 'FAIL.*shift_fast.lib has no arc of scan_in\[0\]' $(VIEWS_BAD)/check.log \
 	    || { echo "make: the views check missed a fault of the bad views"; exit 1; }
 	@echo "make: the views check failed the bad views, as it must"
 
 # Trial top on the views: the model against the routed netlist and SPEF, at each corner
 TRIAL ?= build/views_trial
-TRIAL_FILES := scripts/views_trial.py scripts/views_trial.tcl flow/settings.tcl
+TRIAL_FILES := scripts/views_trial.py scripts/views_trial.tcl flow/settings.tcl flow/parasitics.tcl
 # Largest difference in ns of a port's setup or hold slack between the model and the netlist. Half the 0.05 ns hold
 # uncertainty of the constraints, so that a model error takes at most half of the only skew allowance between clk and
 # aclk. Only table interpolation and the lumped load of each port's net inside the block should separate the two.
@@ -213,7 +239,8 @@ TRIAL_BAD_LOG := $(TRIAL)/bad.log
 
 views-trial-bad: $(VIEW_FILES) $(TRIAL_FILES)
 	@rm -rf $(TRIAL_BAD_VIEWS) $(TRIAL)/bad && mkdir -p $(TRIAL_BAD_VIEWS)
-	@for view in $(abspath $(filter-out %_slow.lib %_fast.lib,$(VIEW_FILES))); do ln -s $$view $(TRIAL_BAD_VIEWS)/; done
+	@for view in $(abspath $(filter-out $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_FILES))); do \
+	    ln -s $$view $(TRIAL_BAD_VIEWS)/; done
 	@cp $(VIEWS)/$(DESIGN)_fast.lib $(TRIAL_BAD_VIEWS)/$(DESIGN)_slow.lib
 	@awk '/^    pin\("sweep_sync"\) \{$$/ { pin = 1 } pin && /^      timing\(\) \{$$/ { skip = 1 } !skip { print } \
 	    skip && /^      \}$$/ { skip = 0 } pin && /^    \}$$/ { pin = 0 }' \
@@ -224,9 +251,9 @@ views-trial-bad: $(VIEW_FILES) $(TRIAL_FILES)
 	    > $(TRIAL_BAD_LOG) 2>&1; then \
 	    cat $(TRIAL_BAD_LOG); echo "make: the views trial passed bad views"; exit 1; fi
 	@grep 'FAIL' $(TRIAL_BAD_LOG)
-	@grep -q 'FAIL  fast model sweep_sync setup untimed' $(TRIAL_BAD_LOG) \
-	    && grep -q 'FAIL  fast model is for 1.08 V 125 C' $(TRIAL_BAD_LOG) \
-	    && grep -q 'FAIL  slow dma_valid setup: .* over the bound' $(TRIAL_BAD_LOG) \
+	@grep -q 'FAIL  func fast model sweep_sync setup untimed' $(TRIAL_BAD_LOG) \
+	    && grep -q 'FAIL  func fast model is for 1.08 V 125 C' $(TRIAL_BAD_LOG) \
+	    && grep -q 'FAIL  func slow dma_valid setup: .* over the bound' $(TRIAL_BAD_LOG) \
 	    || { echo "make: the views trial missed a fault of the bad views"; exit 1; }
 	@echo "make: the views trial failed the bad views, as it must"
 
@@ -664,6 +691,7 @@ single-views-trial: $(SG)/files.f
 
 single-antenna-strict: $(SG)/files.f
 	$(SG_MAKE) antenna-strict antenna-strict-bad ANTENNA_CASES=$(SG_BUILD)/antenna_strict/cases
+
 
 clean:
 	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD)

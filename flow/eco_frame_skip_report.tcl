@@ -3,17 +3,17 @@
 source [file dirname [info script]]/session.tcl
 set mode $::env(FLOW_MODE)
 puts "flow: $mode mode, reading the frame skip ECO's final database"
-read_corner_libraries
+read_report_libraries
 read_db $build_dir/final.odb
 
 # Read the mode's constraints as sign-off does, with the scan enable held as the mode sets it
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $wire_rc_file
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+
+# Extract the wires again as the final report does, since the ECO's own extraction serves its repair
+extract_cut_parasitics $build_dir/final_$mode.spef
+read_corner_parasitics $build_dir/final_$mode.spef
 
 set report [open $report_dir/eco_frame_skip_$mode.rpt w]
 puts $report "mode $mode"

@@ -3,15 +3,17 @@
 source [file dirname [info script]]/session.tcl
 set mode $::env(FLOW_MODE)
 puts "flow: $mode mode, reading eco"
-read_corner_libraries
+read_report_libraries
 read_db $build_dir/eco.odb
 
 # Read the mode's constraints as sign-off does, with the scan enable held as the mode sets it
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $wire_rc_file
-read_corner_parasitics $build_dir/eco.spef
+
+# Extract the wires again as the final report does, since the ECO's own extraction serves its repair
+extract_cut_parasitics $build_dir/eco_$mode.spef
+read_corner_parasitics $build_dir/eco_$mode.spef
 
 # Report the worst setup and hold slack at each corner
 set report [open $report_dir/eco_$mode.rpt w]

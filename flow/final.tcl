@@ -1,4 +1,4 @@
-# Fill, final database and sign-off timing
+# Fill and final database
 
 source [file dirname [info script]]/session.tcl
 set ::clock_tree_built 1
@@ -27,18 +27,7 @@ puts $report [format "capacitance_nf %.3f" [expr {$decap_total / 1e6}]]
 close $report
 puts [format "flow: final has %s decaps, %.2f nF" [tcl::mathop::+ {*}[dict values $decaps]] [expr {$decap_total / 1e6}]]
 
-# Write the database, the DEF and the netlist before extraction
+# Write the database, the DEF and the netlist
 save_stage final 1
 write_verilog $build_dir/final.v
 puts "flow: wrote $build_dir/final.v"
-
-# Time both corners on extracted wires
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final.spef
-read_corner_parasitics $build_dir/final.spef
-report_clock_tree final
-report_stage_timing final
-report_checks -path_delay min -corner fast -group_path_count $report_path_count -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 3 > $report_dir/final.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final.electrical.rpt
-report_stage_area final

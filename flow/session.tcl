@@ -16,6 +16,16 @@ proc read_corner_libraries {} {
     }
 }
 
+# Read sign-off's libraries, which the timing reports take
+proc read_report_libraries {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib $::report_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 proc read_physical_libraries {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
@@ -57,24 +67,21 @@ proc open_stage {previous} {
     read_constraints
 }
 
+source $flow_dir/parasitics.tcl
+
+# Extract the wires with each cut's own resistance and write them out
+proc extract_cut_parasitics {spef} {
+    dict for {layer ohms} $::cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+}
+
 # Read an extraction at every corner, with its capacitance scaled where the level asks for it
 proc read_corner_parasitics {spef} {
     foreach corner $::corners {
-        set file $spef
-        if {[dict exists $::corner_cap_scale $corner]} {
-            set scale [dict get $::corner_cap_scale $corner]
-            set file [file rootname $spef]_$corner.spef
-            set input [open $spef]
-            set text [read $input]
-            close $input
-            if {![regsub -line {^\*C_UNIT 1 (\w+)$} $text "*C_UNIT $scale \\1" text]} {
-                error "flow: no *C_UNIT 1 line in $spef"
-            }
-            set output [open $file w]
-            puts -nonewline $output $text
-            close $output
-        }
-        read_spef -corner $corner $file
+        read_spef -corner $corner [corner_spef $spef $corner [file dirname $spef]]
     }
 }
 

@@ -25,6 +25,15 @@ set corner_libs(slow) [concat $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p
 set corner_libs(fast) [concat $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     [lmap master $sram_masters { string cat $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
 set setup_corner slow
+
+# Libraries of the timing reports and the views: sign-off's standard-cell Liberty, the open flow platform's copy
+# (release 0.1.3), with the SRAMs' own. The kit's release 0.1.4, which repair reads, gives each input pin a
+# capacitance range, and its tables read the block's worst setup path 0.27 ns slower than sign-off.
+foreach corner $corners {
+    set report_libs($corner) [lmap lib $corner_libs($corner) {
+        expr {[string match */sg13g2_stdcell_* $lib] ? "$platform_dir/lib/[file tail $lib]" : $lib}
+    }]
+}
 set wire_rc_file $platform_dir/setRC.tcl
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
@@ -194,10 +203,14 @@ set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # (tests/cases/decap/decap_cap.spice)
 set decap_capacitance {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# Resistance in ohms of one cut of each via layer, from the technology LEF's cut layers, for the extraction of the
+# reports and the views. Sourcing the wire values that placement and repair estimate with leaves the cut layers at a
+# ten-thousandth of that (Cont aside), and the extraction reads it from the layers.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
-# Capacitance scale of each corner's parasitics in the final and ECO reports, where a level sets it; empty reads one
-# extraction at every corner, as the block's releases were built
-set corner_cap_scale {}
+# Reports and views: time the slow corner at 1.12 and the fast corner at 0.88 of the extracted capacitance, as
+# sign-off does. The ECO's repair still reads the nominal extraction at both corners, as every release was built.
+set corner_cap_scale {slow 1.12 fast 0.88}
 
 # Checks on the placed design
 set utilization_max 70.0

@@ -28,7 +28,3 @@ set result_buffers {
 # 0.11 ns after it, which missed hold at the fast corner by 0.016 ns. A delay cell after every scan input's buffer
 # costs nothing in a 40 ns shift period.
 set eco_scan_delay_cell sg13g2_dlygate4sd3_1
-
-# Reports: time the slow corner at 1.12 and the fast corner at 0.88 of the extracted capacitance, as sign-off does,
-# since one extraction at nominal capacitance read up to 0.30 ns of setup and 0.09 ns of hold optimistic
-set corner_cap_scale {slow 1.12 fast 0.88}

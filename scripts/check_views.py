@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-VIEW_SUFFIXES = (".gds", ".lef", "_slow.lib", "_fast.lib", ".v", ".spef", "_func.sdc", "_shift.sdc")
+VIEW_SUFFIXES = (".gds", ".lef", "_slow.lib", "_fast.lib", "_shift_slow.lib", "_shift_fast.lib", ".v", ".spef",
+                 "_func.sdc", "_shift.sdc")
 # Clock periods in ns and the scan enable's case value of each mode's constraints
 MODES = {
     "func": ({"clk": 7.8125, "aclk": 15.625}, "0"),
@@ -398,6 +399,21 @@ def main():
                          f"same minimum period of {clock_pin} in the slow and the fast model: {periods['slow']}")
             print(f"views check: minimum period of {clock_pin}, "
                   + ", ".join(f"{periods[corner][0] if periods[corner] else 'none'} ns {corner}" for corner in CORNERS))
+
+    # Check each corner's shift-mode model, which must time every scan input and output
+    for corner in CORNERS:
+        path = os.path.join(arguments.views, f"{top}_shift_{corner}.lib")
+        if not os.path.isfile(path):
+            continue
+        pins = check_liberty(report, path, top, def_pins, arguments.clock)
+        if not pins:
+            continue
+        scan_pins = sorted(name for name in def_pins if re.fullmatch(r"scan_(in|out)\[\d+\]", name))
+        report.check(scan_pins, f"the layout has no scan ports for {os.path.basename(path)}")
+        timed = [name for name in scan_pins if any(group[0] == "timing" for group in pins.get(name, ({}, []))[1])]
+        for name in scan_pins:
+            report.check(name in timed, f"{os.path.basename(path)} has no arc of {name}")
+        print(f"views check: {os.path.basename(path)} times {len(timed)} of {len(scan_pins)} scan ports")
 
     print(f"views check: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

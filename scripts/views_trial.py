@@ -9,6 +9,8 @@ import sys
 import time
 
 CORNERS = ("slow", "fast")
+# Model of each mode, by the suffix of its view after the corner's name
+MODES = {"func": "", "shift": "_shift"}
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "views_trial.tcl")
 
 
@@ -114,9 +116,11 @@ def main():
     views = {suffix: find_view(arguments.views, arguments.top, suffix) for suffix in (".lef", ".v", ".spef")}
     for suffix, path in views.items():
         report.check(path is not None, f"no view {arguments.top}{suffix} among the views")
-    for corner in CORNERS:
-        views[f"_{corner}.lib"] = find_view(arguments.views, arguments.top, f"_{corner}.lib")
-        report.check(views[f"_{corner}.lib"] is not None, f"no model of the {corner} corner among the views")
+    for mode, prefix in MODES.items():
+        for corner in CORNERS:
+            suffix = f"{prefix}_{corner}.lib"
+            views[suffix] = find_view(arguments.views, arguments.top, suffix)
+            report.check(views[suffix] is not None, f"no {mode} model of the {corner} corner among the views")
     print(f"views trial: {report.passed} view checks passed, {report.failed} failed", flush=True)
     if report.failed:
         print(f"views trial: {report.passed} passed, {report.failed} failed")
@@ -132,48 +136,52 @@ def main():
         print(f"views trial: {report.passed} passed, {report.failed} failed")
         return 1
 
-    # Time the top with the model and with the netlist, one session a corner
+    # Time the top with the model and with the netlist, one session a mode and corner
     tables = {}
-    for corner in CORNERS:
-        for view, extra in (("model", {"TRIAL_LIB": views[f"_{corner}.lib"]}),
-                            ("netlist", {"TRIAL_NETLIST": views[".v"], "TRIAL_SPEF": views[".spef"]})):
-            table_path = os.path.join(arguments.out, f"paths_{view}_{corner}.txt")
-            if os.path.exists(table_path):
-                os.remove(table_path)
-            environment = dict(base, TRIAL_STEP=view, TRIAL_CORNER=corner, **extra)
-            if run_session(report, command, environment, os.path.join(arguments.out, f"{view}_{corner}.log"),
-                           arguments.timeout):
-                table = read_table(report, table_path)
-                if table is not None:
-                    check_session(report, table, view, corner)
-                    tables[(view, corner)] = table
+    for mode, prefix in MODES.items():
+        for corner in CORNERS:
+            for view, extra in (("model", {"TRIAL_LIB": views[f"{prefix}_{corner}.lib"]}),
+                                ("netlist", {"TRIAL_NETLIST": views[".v"], "TRIAL_SPEF": views[".spef"]})):
+                table_path = os.path.join(arguments.out, f"paths_{mode}_{view}_{corner}.txt")
+                if os.path.exists(table_path):
+                    os.remove(table_path)
+                environment = dict(base, TRIAL_STEP=view, TRIAL_MODE=mode, TRIAL_CORNER=corner, **extra)
+                log = os.path.join(arguments.out, f"{mode}_{view}_{corner}.log")
+                if run_session(report, command, environment, log, arguments.timeout):
+                    table = read_table(report, table_path)
+                    if table is not None:
+                        check_session(report, table, view, f"{mode} {corner}")
+                        tables[(mode, view, corner)] = table
 
     # Compare the slack of each port's checks between the model and the netlist
-    print(f"views trial: {'corner':6} {'port':15} {'check':5} {'model':>8} {'netlist':>8} {'difference':>10}")
+    print(f"views trial: {'mode':5} {'corner':6} {'port':15} {'check':5} {'model':>8} {'netlist':>8} "
+          f"{'difference':>10}")
     largest = None
-    for corner in CORNERS:
-        if not report.check(("model", corner) in tables and ("netlist", corner) in tables,
-                            f"no comparison at the {corner} corner"):
-            continue
-        model = tables[("model", corner)]["paths"]
-        netlist = tables[("netlist", corner)]["paths"]
-        untimed = set(tables[("model", corner)]["untimed"]) | set(tables[("netlist", corner)]["untimed"])
-        for key in dict.fromkeys(list(netlist) + list(model) + sorted(untimed)):
-            port, check = key
-            if key not in model or key not in netlist:
-                report.check(key in untimed, f"{corner} {port} {check} is in one session's table only")
+    for mode in MODES:
+        for corner in CORNERS:
+            name = f"{mode} {corner}"
+            if not report.check((mode, "model", corner) in tables and (mode, "netlist", corner) in tables,
+                                f"no comparison in {name}"):
                 continue
-            difference = model[key][0] - netlist[key][0]
-            print(f"views trial: {corner:6} {port:15} {check:5} {model[key][0]:8.3f} {netlist[key][0]:8.3f} "
-                  f"{difference:10.3f}")
-            if largest is None or abs(difference) > abs(largest[0]):
-                largest = (difference, corner, port, check)
-            report.check(abs(difference) <= arguments.bound,
-                         f"{corner} {port} {check}: model {model[key][0]:.3f} ns, netlist {netlist[key][0]:.3f} ns, "
-                         f"difference {difference:.3f} ns over the bound of {arguments.bound:.3f} ns")
+            model = tables[(mode, "model", corner)]["paths"]
+            netlist = tables[(mode, "netlist", corner)]["paths"]
+            untimed = set(tables[(mode, "model", corner)]["untimed"]) | set(tables[(mode, "netlist", corner)]["untimed"])
+            for key in dict.fromkeys(list(netlist) + list(model) + sorted(untimed)):
+                port, check = key
+                if key not in model or key not in netlist:
+                    report.check(key in untimed, f"{name} {port} {check} is in one session's table only")
+                    continue
+                difference = model[key][0] - netlist[key][0]
+                print(f"views trial: {mode:5} {corner:6} {port:15} {check:5} {model[key][0]:8.3f} "
+                      f"{netlist[key][0]:8.3f} {difference:10.3f}")
+                if largest is None or abs(difference) > abs(largest[0]):
+                    largest = (difference, name, port, check)
+                report.check(abs(difference) <= arguments.bound,
+                             f"{name} {port} {check}: model {model[key][0]:.3f} ns, netlist {netlist[key][0]:.3f} ns, "
+                             f"difference {difference:.3f} ns over the bound of {arguments.bound:.3f} ns")
     if report.check(largest is not None, "no path was compared"):
-        difference, corner, port, check = largest
-        print(f"views trial: largest difference {difference:.3f} ns, {corner} {port} {check}, "
+        difference, name, port, check = largest
+        print(f"views trial: largest difference {difference:.3f} ns, {name} {port} {check}, "
               f"bound {arguments.bound:.3f} ns")
 
     print(f"views trial: took {time.monotonic() - start:.0f} s")

@@ -1,7 +1,9 @@
 # Trial top of the hand-off views
 
 source [file dirname [file normalize [info script]]]/../flow/settings.tcl
+source [file dirname [file normalize [info script]]]/../flow/parasitics.tcl
 set step $::env(TRIAL_STEP)
+set mode [expr {[info exists ::env(TRIAL_MODE)] ? $::env(TRIAL_MODE) : "func"}]
 set trial_dir $::env(TRIAL_DIR)
 file mkdir $trial_dir
 set trial_top views_trial_top
@@ -23,13 +25,18 @@ set trial_ports {
     s_axi_wdata_31 s_axi_wdata[31] input  right
     s_axi_awready  s_axi_awready   output right
     s_axi_rdata_31 s_axi_rdata[31] output right
+    scan_in_0      scan_in[0]      input  bottom
+    scan_out_0     scan_out[0]     output bottom
+    scan_in_7      scan_in[7]      input  bottom
+    scan_out_7     scan_out[7]     output bottom
 }
-set timed_ports {adc_x_0 adc_q_13 sweep_sync dma_ready dma_valid dma_data_63 s_axi_awvalid s_axi_wdata_31
+set timed_ports(func) {adc_x_0 adc_q_13 sweep_sync dma_ready dma_valid dma_data_63 s_axi_awvalid s_axi_wdata_31
     s_axi_awready s_axi_rdata_31}
+set timed_ports(shift) {scan_in_0 scan_out_0 scan_in_7 scan_out_7}
 
 proc trial_corner {} {
     set corner $::env(TRIAL_CORNER)
-    if {![info exists ::corner_libs($corner)]} {
+    if {![info exists ::report_libs($corner)]} {
         error "views trial: no corner $corner in the flow settings"
     }
     return $corner
@@ -90,34 +97,41 @@ proc write_top {path} {
     puts "views trial: wrote $path, [llength $ports] top ports on [dict size $widths] block ports and buses"
 }
 
-# Constrain the top with the budgets and uncertainties of constraints/func.sdc, counted from the clocks at the top pins
-# Both sessions of a corner read the same constraints and no derate, so that the model and the netlist differ only in
-# the block.
-proc constrain_top {} {
-    create_clock -name clk -period 7.8125 [get_ports clk]
-    create_clock -name aclk -period 15.625 [get_ports aclk]
-    set_clock_uncertainty -setup 0.23 [get_clocks clk]
-    set_clock_uncertainty -setup 0.47 [get_clocks aclk]
+# Constrain the top with the budgets and uncertainties of the mode's constraints, counted from the clocks at the top
+# pins, and with their 5% on-chip-variation derate on cell and net delays
+# Both sessions of a corner read the same constraints, so that the model and the netlist differ only in the block. The
+# derate reaches the model's delay arcs but not its checks, which carry the block's own derate.
+proc constrain_top {mode} {
+    if {$mode eq "shift"} {
+        create_clock -name clk -period 40.0 [get_ports clk]
+        create_clock -name aclk -period 40.0 [get_ports aclk]
+        set_clock_uncertainty -setup 1.2 [get_clocks {clk aclk}]
+        set inputs {scan_in_0 clk 8.0 scan_in_7 aclk 8.0}
+        set outputs {scan_out_0 clk 8.0 scan_out_7 aclk 8.0}
+        set scan_case 1
+    } else {
+        create_clock -name clk -period 7.8125 [get_ports clk]
+        create_clock -name aclk -period 15.625 [get_ports aclk]
+        set_clock_uncertainty -setup 0.23 [get_clocks clk]
+        set_clock_uncertainty -setup 0.47 [get_clocks aclk]
+        set inputs {{adc_x_0 adc_q_13} clk 3.1 sweep_sync clk 3.5 dma_ready clk 3.9 {s_axi_awvalid s_axi_wdata_31} aclk 7.0}
+        set outputs {{dma_valid dma_data_63} clk 3.9 {s_axi_awready s_axi_rdata_31} aclk 7.0}
+        set scan_case 0
+    }
     set_clock_uncertainty -hold 0.05 [get_clocks {clk aclk}]
     set_propagated_clock [all_clocks]
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
 
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set_case_analysis $scan_case [get_ports {scan_en scan_mode}]
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
     set_load 0.020 [all_outputs]
 
-    foreach {ports clock late} {
-        {adc_x_0 adc_q_13} clk 3.1
-        sweep_sync clk 3.5
-        dma_ready clk 3.9
-        {s_axi_awvalid s_axi_wdata_31} aclk 7.0
-    } {
+    foreach {ports clock late} $inputs {
         set_input_delay -clock $clock -min 0.0 [get_ports $ports]
         set_input_delay -clock $clock -max $late [get_ports $ports]
     }
-    foreach {ports clock late} {
-        {dma_valid dma_data_63} clk 3.9
-        {s_axi_awready s_axi_rdata_31} aclk 7.0
-    } {
+    foreach {ports clock late} $outputs {
         set_output_delay -clock $clock -min 0.0 [get_ports $ports]
         set_output_delay -clock $clock -max $late [get_ports $ports]
     }
@@ -136,9 +150,9 @@ proc library_nominal {path} {
 
 # Write each timed port's worst setup and hold path, and every top net without parasitics, to the session's table
 proc report_trial_paths {view corner} {
-    set table [open $::trial_dir/paths_${view}_$corner.txt w]
+    set table [open $::trial_dir/paths_${::mode}_${view}_$corner.txt w]
     if {$view eq "model"} {
-        puts $table "nominal [library_nominal $::env(TRIAL_LIB)] [library_nominal [lindex $::corner_libs($corner) 0]]"
+        puts $table "nominal [library_nominal $::env(TRIAL_LIB)] [library_nominal [lindex $::report_libs($corner) 0]]"
     }
 
     # List the drivers of the top nets that the extraction missed
@@ -160,16 +174,16 @@ proc report_trial_paths {view corner} {
     }
 
     # Find the worst path of each check through each timed port
-    set details $::trial_dir/paths_${view}_$corner.rpt
+    set details $::trial_dir/paths_${::mode}_${view}_$corner.rpt
     file delete $details
-    foreach port $::timed_ports {
+    foreach port $::timed_ports($::mode) {
         set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
         foreach {check delay} {setup max hold min} {
             set ends [find_timing_paths $side [get_ports $port] -path_delay $delay -group_path_count 4 \
                 -endpoint_path_count 1 -sort_by_slack]
             if {![llength $ends]} {
                 puts $table "untimed $port $check"
-                puts "views trial: $view $corner $port $check untimed"
+                puts "views trial: $::mode $view $corner $port $check untimed"
                 continue
             }
             set end [lindex $ends 0]
@@ -177,8 +191,8 @@ proc report_trial_paths {view corner} {
             set endpoint [get_full_name [get_property $end endpoint]]
             puts $table [format "path %s %s %.4f %.4f %.4f %s" $port $check $slack [get_property $end arrival] \
                 [get_property $end required] $endpoint]
-            puts [format "views trial: %s %s %-15s %-5s slack %7.3f ns at %s" $view $corner $port $check $slack \
-                $endpoint]
+            puts [format "views trial: %s %s %s %-15s %-5s slack %7.3f ns at %s" $::mode $view $corner $port $check \
+                $slack $endpoint]
             report_checks $side [get_ports $port] -path_delay $delay -format full_clock_expanded \
                 -fields {slew cap input_pin net} -digits 4 >> $details
         }
@@ -253,27 +267,28 @@ switch $step {
     model {
         # Time the top with the block's model of one corner
         set corner [trial_corner]
-        foreach lib $corner_libs($corner) {
+        foreach lib $report_libs($corner) {
             read_liberty $lib
         }
         read_liberty $::env(TRIAL_LIB)
         read_db $trial_dir/layout.odb
-        read_spef $trial_dir/top.spef
-        constrain_top
+        read_spef [corner_spef $trial_dir/top.spef $corner $trial_dir/parasitics_${mode}_model_$corner]
+        constrain_top $mode
         report_trial_paths model $corner
     }
     netlist {
         # Time the top flat, with the block's routed netlist and its extracted wires
         set corner [trial_corner]
-        foreach lib $corner_libs($corner) {
+        foreach lib $report_libs($corner) {
             read_liberty $lib
         }
         read_verilog $trial_dir/$trial_top.v
         read_verilog $::env(TRIAL_NETLIST)
         link_design -hier $trial_top
-        read_spef -path $block_instance $::env(TRIAL_SPEF)
-        read_spef $trial_dir/top.spef
-        constrain_top
+        set folder $trial_dir/parasitics_${mode}_netlist_$corner
+        read_spef -path $block_instance [corner_spef $::env(TRIAL_SPEF) $corner $folder]
+        read_spef [corner_spef $trial_dir/top.spef $corner $folder]
+        constrain_top $mode
         report_trial_paths netlist $corner
     }
     default {
