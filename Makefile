@@ -93,7 +93,9 @@ $(eval $(call stage_rule,cts_repair,cts,$(BUILD)/cts.odb,$(PNR_ROUTE_COMMAND)))
 $(eval $(call stage_rule,global_route,cts_repair,$(BUILD)/cts_repair.odb,$(PNR_ROUTE_COMMAND)))
 $(eval $(call stage_rule,detail_route,global_route,$(BUILD)/global_route.odb,$(PNR_ROUTE_COMMAND)))
 
-# Fill and final database, then the extraction and timing on sign-off's libraries in a session of their own
+# Fill and final database, then the extraction and timing on sign-off's libraries in a session of the open timer
+# The router's own extraction and timer put endpoint slacks up to 0.076 ns above sign-off's on the same layout, and the
+# open timer, which sign-off runs, gave its extraction and slacks exactly.
 $(BUILD)/final.sum: flow/final.tcl flow/final_report.tcl $(FLOW_COMMON) $(BUILD)/eco.sum
 
 $(BUILD)/final.odb: $(BUILD)/final.sum | $(BUILD)/eco.odb
@@ -102,7 +104,7 @@ $(BUILD)/final.odb: $(BUILD)/final.sum | $(BUILD)/eco.odb
 	@echo "make: final, log in $(BUILD)/logs/final.log"
 	@start=$$(date +%s); \
 	$(PNR_COMMAND) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -30 $(BUILD)/logs/final.log; exit 1; }; \
-	$(PNR_COMMAND) flow/final_report.tcl > $(BUILD)/logs/final_report.log 2>&1 \
+	$(VIEW_COMMAND) flow/final_report.tcl > $(BUILD)/logs/final_report.log 2>&1 \
 	    || { tail -30 $(BUILD)/logs/final_report.log; rm -f $@; exit 1; }; \
 	grep -h '^flow:' $(BUILD)/logs/final.log $(BUILD)/logs/final_report.log; \
 	echo "make: final took $$(( $$(date +%s) - start )) s"
@@ -118,7 +120,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum | $(BUILD)/detail_route.odb
 	@start=$$(date +%s); \
 	$(PNR_ROUTE_COMMAND) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -30 $(BUILD)/logs/eco.log; exit 1; }; \
 	for mode in func shift; do \
-	    FLOW_MODE=$$mode $(PNR_COMMAND) flow/eco_report.tcl > $(BUILD)/logs/eco_$$mode.log 2>&1 \
+	    FLOW_MODE=$$mode $(VIEW_COMMAND) flow/eco_report.tcl > $(BUILD)/logs/eco_$$mode.log 2>&1 \
 	        || { tail -30 $(BUILD)/logs/eco_$$mode.log; rm -f $@; exit 1; }; \
 	done; \
 	grep -h '^flow:' $(BUILD)/logs/eco.log $(BUILD)/logs/eco_func.log $(BUILD)/logs/eco_shift.log; \
@@ -173,7 +175,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.gds flow/views.tcl $(FLOW_COMMON)
 	grep '^flow:' $(BUILD)/logs/views_$*.log; echo "make: $* views took $$(( $$(date +%s) - start )) s"
 	@test -s $@
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_slow.lib
 	@test -s $@
 
 # Shift-mode models, one session a corner; the slow one also writes the shift constraints
@@ -188,7 +190,7 @@ $(VIEWS)/$(DESIGN)_shift_%.lib: $(BUILD)/final.gds flow/views.tcl constraints/sh
 $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_shift_slow.lib
 	@test -s $@
 
-$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
+$(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(BUILD)/final.%
 	@mkdir -p $(@D)
 	@cp $< $@.new && mv $@.new $@ && echo "make: copied $< to $@"
 
@@ -228,7 +230,8 @@ TRIAL_FILES := scripts/views_trial.py scripts/views_trial.tcl flow/settings.tcl 
 # uncertainty of the constraints, so that a model error takes at most half of the only skew allowance between clk and
 # aclk. Only table interpolation and the lumped load of each port's net inside the block should separate the two.
 TRIAL_BOUND := 0.025
-TRIAL_RUN = python3 scripts/views_trial.py --top $(DESIGN) --bound $(TRIAL_BOUND) --command "$(PNR_COMMAND)"
+TRIAL_RUN = python3 scripts/views_trial.py --top $(DESIGN) --bound $(TRIAL_BOUND) --command "$(PNR_COMMAND)" \
+    --timer "$(PNR_COMMAND)"
 
 views-trial: $(VIEW_FILES) $(TRIAL_FILES)
 	$(TRIAL_RUN) --out $(TRIAL)/good $(VIEW_FILES)
@@ -474,7 +477,7 @@ $(FS)/final.odb: $(FS)/eco/patch.tcl $(BUILD)/final.odb $(ECO_FS_INPUTS)
 	FLOW_BUILD=$(FS) ECO_START_DB=$(BUILD)/final.odb ECO_PATCH=$(FS)/eco/patch.tcl $(PNR_ROUTE_COMMAND) \
 	    flow/eco_frame_skip.tcl > $(FS)/logs/eco_frame_skip.log 2>&1 || { tail -30 $(FS)/logs/eco_frame_skip.log; rm -f $@; exit 1; }; \
 	for mode in func shift; do \
-	    FLOW_BUILD=$(FS) FLOW_MODE=$$mode $(PNR_COMMAND) flow/eco_frame_skip_report.tcl > $(FS)/logs/eco_$$mode.log 2>&1 \
+	    FLOW_BUILD=$(FS) FLOW_MODE=$$mode $(VIEW_COMMAND) flow/eco_frame_skip_report.tcl > $(FS)/logs/eco_$$mode.log 2>&1 \
 	        || { tail -30 $(FS)/logs/eco_$$mode.log; rm -f $@; exit 1; }; \
 	done; \
 	grep -h '^flow:' $(FS)/logs/eco_frame_skip.log $(FS)/logs/eco_func.log $(FS)/logs/eco_shift.log; \
@@ -692,6 +695,32 @@ single-views-trial: $(SG)/files.f
 single-antenna-strict: $(SG)/files.f
 	$(SG_MAKE) antenna-strict antenna-strict-bad ANTENNA_CASES=$(SG_BUILD)/antenna_strict/cases
 
+# Power and setup slack by unit of each level, from its whole sign-off run. The timing session runs in the open timer
+# that the sign-off runs, because the router's timer put endpoint slacks up to 0.14 ns away from the sign-off's.
+POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN)
+POWER_SLACK = python3 scripts/power_slack.py --command "$(VIEW_COMMAND)"
+POWER_SLACK_BAD := build/power_slack/bad
+
+.PHONY: power-slack power-slack-bad
+
+power-slack: scripts/power_slack.py scripts/power_slack.tcl
+	$(POWER_SLACK) --work build/power_slack $(POWER_SLACK_RUNS) --out runs/power_slack.rst
+
+# The same script must stop on a copy of the derivative's run whose instances.tsv is cut short in a line
+power-slack-bad: scripts/power_slack.py scripts/power_slack.tcl
+	@rm -rf $(POWER_SLACK_BAD) && mkdir -p $(POWER_SLACK_BAD)/run/power
+	@for entry in $(abspath $(SG_SIGNOFF_RUN))/*; do \
+	    [ $${entry##*/} = power ] || ln -s $$entry $(POWER_SLACK_BAD)/run/; done
+	@for entry in $(abspath $(SG_SIGNOFF_RUN))/power/*; do ln -s $$entry $(POWER_SLACK_BAD)/run/power/; done
+	@rm $(POWER_SLACK_BAD)/run/power/instances.tsv
+	@head -n 100000 $(SG_SIGNOFF_RUN)/power/instances.tsv | sed '$$ s/\t[^\t]*$$//' \
+	    > $(POWER_SLACK_BAD)/run/power/instances.tsv
+	@if $(POWER_SLACK) --work $(POWER_SLACK_BAD) single=$(POWER_SLACK_BAD)/run --out $(POWER_SLACK_BAD)/power_slack.rst \
+	    > $(POWER_SLACK_BAD)/run.log 2>&1; then \
+	    cat $(POWER_SLACK_BAD)/run.log; echo "make: power-slack passed a cut instances.tsv"; exit 1; fi
+	@grep -m 1 'FAIL .*instances.tsv:100000: 5 fields, expected 6' $(POWER_SLACK_BAD)/run.log \
+	    || { tail -5 $(POWER_SLACK_BAD)/run.log; echo "make: power-slack failed for another reason"; exit 1; }
+	@echo "make: power-slack failed the cut instances.tsv, as it must"
 
 clean:
 	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD)

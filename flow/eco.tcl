@@ -156,4 +156,4 @@ close $report
 report_clock_tree eco
 report_stage_timing eco
 report_stage_area eco
-save_stage eco
+save_stage eco 1

@@ -2,9 +2,7 @@
 
 source [file dirname [info script]]/session.tcl
 set ::clock_tree_built 1
-puts "flow: reading final"
-read_report_libraries
-read_db $build_dir/final.odb
+open_report_stage final
 read_constraints
 
 # Time both corners on extracted wires, scaled as sign-off scales them

@@ -16,14 +16,17 @@ proc read_corner_libraries {} {
     }
 }
 
-# Read sign-off's libraries, which the timing reports take
-proc read_report_libraries {} {
+# Read sign-off's libraries and a stage's DEF, which the timing reports take in the open timer
+proc open_report_stage {stage} {
+    puts "flow: reading $stage.def"
     define_corners {*}$::corners
     foreach corner $::corners {
         foreach lib $::report_libs($corner) {
             read_liberty -corner $corner $lib
         }
     }
+    read_physical_libraries
+    read_def $::build_dir/$stage.def
 }
 
 proc read_physical_libraries {} {

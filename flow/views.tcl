@@ -16,19 +16,10 @@ puts "flow: $mode mode at the $corner corner, reading final"
 foreach lib $report_libs($corner) {
     read_liberty $lib
 }
-read_db $build_dir/final.odb
+read_physical_libraries
+read_def $build_dir/final.def
 
-# Extract the wires as the final report does, and hand that extraction off with the slow functional views
-set session_dir $build_dir/view_sessions/${mode}_$corner
-file mkdir $session_dir
-set spef $session_dir/$design_top.spef
-extract_cut_parasitics $spef
-if {$mode eq "func" && $corner eq $setup_corner} {
-    file copy -force $spef $view_dir/$design_top.spef
-    puts "flow: wrote $view_dir/$design_top.spef"
-}
-
-# Read the mode's constraints and this corner's extraction, scaled as sign-off scales it
+# Read the mode's constraints and this corner's part of the final report's extraction, scaled as sign-off scales it
 # The constraints are read unchanged. The driving cell that they set on clk and aclk does not enter the model, which
 # came out the same with it and without it.
 set ::clock_tree_built 1
@@ -40,7 +31,8 @@ if {$mode eq "shift"} {
     set library $design_top
 }
 set_propagated_clock [all_clocks]
-read_spef [corner_spef $spef $corner $session_dir]
+set session_dir $build_dir/view_sessions/${mode}_$corner
+read_spef [corner_spef $build_dir/final.spef $corner $session_dir]
 
 # Write the timing model
 # The constraints' 5% on-chip-variation derates stay on. The model folds them into its setup and hold tables, as

@@ -391,14 +391,18 @@ def main():
                   + ", ".join(f"{tables[corner][0].split(',')[0]} ns {corner}" for corner in CORNERS))
             report.check(tables["slow"] != tables["fast"],
                          f"same {arguments.clock} to {arguments.output} rise table in the slow and the fast model")
+        compared = 0
         for clock_pin in sorted(models["slow"]):
             periods = {corner: minimum_period(models[corner].get(clock_pin, ({}, []))) for corner in CORNERS}
             if periods["slow"] is None and periods["fast"] is None:
                 continue
+            compared += 1
             report.check(periods["slow"] != periods["fast"],
                          f"same minimum period of {clock_pin} in the slow and the fast model: {periods['slow']}")
             print(f"views check: minimum period of {clock_pin}, "
                   + ", ".join(f"{periods[corner][0] if periods[corner] else 'none'} ns {corner}" for corner in CORNERS))
+        if not compared:
+            print("views check: not compared: neither model gives a clock pin a minimum period")
 
     # Check each corner's shift-mode model, which must time every scan input and output
     for corner in CORNERS:

@@ -2,6 +2,7 @@
 # Trial of the hand-off views on a small top
 
 import argparse
+import concurrent.futures
 import os
 import shlex
 import subprocess
@@ -34,25 +35,34 @@ def find_view(files, top, suffix):
     return named[0] if len(named) == 1 else None
 
 
-def run_session(report, command, environment, log, timeout):
-    name = os.path.basename(log)[:-4]
+def start_session(command, environment, log, timeout):
+    """Run one session to its end and give its exit code, or None on a time-out, and its time in seconds."""
     start = time.monotonic()
     try:
         with open(log, "w") as handle:
             result = subprocess.run(command + [SCRIPT], env=environment, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=timeout)
     except subprocess.TimeoutExpired:
-        report.check(False, f"{name} session timed out after {timeout} s, log in {log}")
+        return None, time.monotonic() - start
+    return result.returncode, time.monotonic() - start
+
+
+def check_run(report, outcome, log, timeout):
+    name = os.path.basename(log)[:-4]
+    code, seconds = outcome
+    if not report.check(code is not None, f"{name} session timed out after {timeout} s, log in {log}"):
         return False
-    seconds = time.monotonic() - start
-    if not report.check(result.returncode == 0,
-                        f"{name} session ended with exit code {result.returncode}, log in {log}"):
+    if not report.check(code == 0, f"{name} session ended with exit code {code}, log in {log}"):
         with open(log) as handle:
             for line in handle.readlines()[-5:]:
                 print(f"views trial:   {line.rstrip()}")
         return False
     print(f"views trial: {name} session took {seconds:.1f} s", flush=True)
     return True
+
+
+def run_session(report, command, environment, log, timeout):
+    return check_run(report, start_session(command, environment, log, timeout), log, timeout)
 
 
 def read_table(report, path):
@@ -104,7 +114,9 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the trial's top and results")
     parser.add_argument("--bound", type=float, required=True, help="largest model error in ns")
     parser.add_argument("--command", required=True, help="command that runs the router's Tcl script")
+    parser.add_argument("--timer", required=True, help="command that runs the timing sessions' Tcl script")
     parser.add_argument("--timeout", type=int, default=900, help="time limit of one session in seconds")
+    parser.add_argument("--jobs", type=int, default=4, help="timing sessions run side by side")
     arguments = parser.parse_args()
     report = Report()
     start = time.monotonic()
@@ -127,6 +139,7 @@ def main():
         return 1
 
     command = shlex.split(arguments.command)
+    timer = shlex.split(arguments.timer)
     base = dict(os.environ, TRIAL_DIR=arguments.out, TRIAL_LEF=views[".lef"])
 
     # Place and route the top on the abstract
@@ -136,8 +149,8 @@ def main():
         print(f"views trial: {report.passed} passed, {report.failed} failed")
         return 1
 
-    # Time the top with the model and with the netlist, one session a mode and corner
-    tables = {}
+    # Time the top with the model and with the netlist, one session a mode and corner, several side by side
+    sessions = []
     for mode, prefix in MODES.items():
         for corner in CORNERS:
             for view, extra in (("model", {"TRIAL_LIB": views[f"{prefix}_{corner}.lib"]}),
@@ -147,11 +160,17 @@ def main():
                     os.remove(table_path)
                 environment = dict(base, TRIAL_STEP=view, TRIAL_MODE=mode, TRIAL_CORNER=corner, **extra)
                 log = os.path.join(arguments.out, f"{mode}_{view}_{corner}.log")
-                if run_session(report, command, environment, log, arguments.timeout):
-                    table = read_table(report, table_path)
-                    if table is not None:
-                        check_session(report, table, view, f"{mode} {corner}")
-                        tables[(mode, view, corner)] = table
+                sessions.append((mode, view, corner, environment, log, table_path))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        outcomes = list(pool.map(lambda session: start_session(timer, session[3], session[4], arguments.timeout),
+                                 sessions))
+    tables = {}
+    for (mode, view, corner, environment, log, table_path), outcome in zip(sessions, outcomes):
+        if check_run(report, outcome, log, arguments.timeout):
+            table = read_table(report, table_path)
+            if table is not None:
+                check_session(report, table, view, f"{mode} {corner}")
+                tables[(mode, view, corner)] = table
 
     # Compare the slack of each port's checks between the model and the netlist
     print(f"views trial: {'mode':5} {'corner':6} {'port':15} {'check':5} {'model':>8} {'netlist':>8} "

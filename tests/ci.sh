@@ -85,7 +85,8 @@ check idle-power-cases make idle-power-cases
 check power-sources make check-power-sources
 check strap-crossings-cases bash tests/strap_crossings_cases.sh
 check grid-current-cases make grid-current-cases
-check views make THREADS="$threads" views check-views check-views-bad
+check views make -j4 THREADS=2 views
+check views-check make check-views check-views-bad
 check views-trial make THREADS="$threads" views-trial views-trial-bad
 check antenna-strict-cases make antenna-strict-bad
 

@@ -1,0 +1,852 @@
+#!/usr/bin/env python3
+# Power and slack by unit
+
+import argparse
+import collections
+import hashlib
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+LEVELS = {
+    "block": ("Release 1.0 block", "chios_ofdr", "chios_ofdr"),
+    "eco": ("Release 1.1 frame skip ECO", "chios_ofdr_eco", "chios_ofdr"),
+    "single": ("Release 1.2 single-engine derivative", "chios_ofdr_single", "chios_ofdr_single"),
+}
+CORNER = "slow_1p08V_125C"
+POWER_CORNER = "typ_1p20V_25C"
+# Largest difference in ns between this session's slack of an endpoint and the sign-off's
+SLACK_TOLERANCE = 0.001
+CLOCK_TREE = "Clock tree (no unit)"
+TOP_LEVEL = "Top level: port and repair buffers (no unit)"
+PHYSICAL = "Fill, decap and antenna cells"
+CLOCK_NAMES = ("clkbuf_", "sram_clock_tap", "aclk_delay")
+ENGINE_B_REGISTERS = re.compile(r"^u_window\.fold_(data|index|real|frame_pair|valid)_b\b")
+ENGINE_A_REGISTERS = re.compile(r"^u_window\.fold_(data|index|real|frame_pair|valid)_a\b")
+FOLD_REGISTER = re.compile(r"^u_window\.(lo|hi)_(real|imag)_shifted\[\d+\]")
+SELECT_REGISTER = re.compile(r"^u_window\.fold_data_a\[\d+\]")
+FOLD_RTL = [
+    "fold_data_a <= a_in_high ? hi_folded : lo_folded;",
+    "fold_data_b <= a_in_high ? lo_folded : hi_folded;",
+    "wire       coef_lo_enable = entry_valid |",
+    "wire       coef_hi_enable = entry_valid |",
+]
+
+
+class Failure(Exception):
+    pass
+
+
+def say(text):
+    print(f"power_slack: {text}", flush=True)
+
+
+def need(path):
+    if not os.path.isfile(path):
+        raise Failure(f"missing input {path}")
+    return path
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Paths in the run's own scripts, moved to where the run folder is now
+def script_list(folder, script, variable):
+    text = open(need(os.path.join(folder, script))).read()
+    here = re.search(r'^set ::so::here "([^"]*)"$', text, re.M)
+    found = re.search(r"^set ::so::%s \[list (.*)\]$" % re.escape(variable), text, re.M)
+    if not here or not found:
+        raise Failure(f"{folder}/{script}: no ::so::here or ::so::{variable}")
+    recorded = here.group(1)
+    for _ in range(script.count("/")):
+        recorded = os.path.dirname(recorded)
+    paths = []
+    for path in re.findall(r'"([^"]*)"', found.group(1)):
+        if path.startswith(recorded + "/"):
+            path = os.path.join(folder, path[len(recorded) + 1:])
+        paths.append(need(path))
+    return paths
+
+
+# Liberty: area, pin directions and the kind of each cell
+def read_liberty(paths):
+    cells = {}
+    token = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|(\})|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;')
+    for path in paths:
+        text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S)
+        stack = []
+        for match in token.finditer(text):
+            group, argument, close, attribute, value = match.groups()
+            if group:
+                name = argument.strip().strip('"')
+                stack.append((group, name))
+                if group == "cell" and len(stack) == 2:
+                    cells[name] = {"area": 0.0, "pins": {}, "clocks": set(), "kind": "logic"}
+                elif len(stack) >= 3 and stack[1][0] == "cell":
+                    cell = cells[stack[1][1]]
+                    if len(stack) == 3 and group in ("ff", "latch") and cell["kind"] == "logic":
+                        cell["kind"] = "register"
+                    elif len(stack) == 3 and group == "memory":
+                        cell["kind"] = "macro"
+                continue
+            if close:
+                if not stack:
+                    raise Failure(f"{path}: unbalanced braces")
+                stack.pop()
+                continue
+            if len(stack) < 2 or stack[1][0] != "cell":
+                continue
+            cell = cells[stack[1][1]]
+            value = value.strip().strip('"')
+            if len(stack) == 2 and attribute == "area":
+                cell["area"] = float(value)
+            elif len(stack) == 2 and attribute == "clock_gating_integrated_cell":
+                cell["kind"] = "clock_gate"
+            elif len(stack) == 3 and stack[2][0] in ("pin", "bus"):
+                pin = stack[2][1].split("[")[0]
+                if attribute == "direction":
+                    cell["pins"][pin] = value
+                elif attribute == "clock" and value == "true":
+                    cell["clocks"].add(pin)
+    return cells
+
+
+# Flat routed netlist: each instance's cell and pin nets
+def read_netlist(path, library):
+    text = open(need(path)).read()
+    tokens = re.findall(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[\w$]+(?:\[\d+\])?|[^\s\w]", text)
+    instances = {}
+    inputs, outputs = set(), set()
+    at = tokens.index("module")
+    at = tokens.index(";", at) + 1
+
+    def bits(start):
+        names, width, index = [], None, start + 1
+        if tokens[index] == "[":
+            width = (int(tokens[index + 1]), int(tokens[index + 3]))
+            index += 5
+        while tokens[index] != ";":
+            if tokens[index] != ",":
+                name = tokens[index].lstrip("\\")
+                if width:
+                    low, high = min(width), max(width)
+                    names += [f"{name}[{bit}]" for bit in range(low, high + 1)]
+                else:
+                    names.append(name)
+            index += 1
+        return names, index + 1
+
+    while True:
+        word = tokens[at]
+        if word == "endmodule":
+            break
+        if word in ("input", "output", "inout", "wire"):
+            names, at = bits(at)
+            if word == "input":
+                inputs.update(names)
+            elif word == "output":
+                outputs.update(names)
+            continue
+        if word == "assign":
+            raise Failure(f"{path}: assign statements are not read")
+        cell, name = word, tokens[at + 1].lstrip("\\")
+        if cell not in library:
+            raise Failure(f"{path}: cell {cell} of {name} is in no Liberty file of the run")
+        if tokens[at + 2] != "(":
+            raise Failure(f"{path}: cannot read instance {name}")
+        at += 3
+        pins = {}
+        while tokens[at] != ")":
+            if tokens[at] == ",":
+                at += 1
+                continue
+            if tokens[at] != "." or tokens[at + 2] != "(":
+                raise Failure(f"{path}: cannot read the pins of {name}")
+            pin, at = tokens[at + 1], at + 3
+            if tokens[at] == "{":
+                nets = []
+                at += 1
+                while tokens[at] != "}":
+                    if tokens[at] != ",":
+                        nets.append(tokens[at].lstrip("\\"))
+                    at += 1
+                for offset, net in enumerate(nets):
+                    pins[f"{pin}[{len(nets) - 1 - offset}]"] = net
+                at += 1
+            elif tokens[at] != ")":
+                pins[pin] = tokens[at].lstrip("\\")
+                at += 1
+            if tokens[at] != ")":
+                raise Failure(f"{path}: cannot read pin {pin} of {name}")
+            at += 1
+        if tokens[at + 1] != ";":
+            raise Failure(f"{path}: no ';' after instance {name}")
+        at += 2
+        instances[name] = (cell, pins)
+    return instances, inputs, outputs
+
+
+class Level:
+    def __init__(self, key, folder):
+        self.key = key
+        self.folder = folder.rstrip("/")
+        self.title, self.run_name, self.top = LEVELS[key]
+        self.units_of = {}
+
+    def path(self, *parts):
+        return os.path.join(self.folder, *parts)
+
+    # A unit is the top-level instance a flat name starts with, or the instance inside a top-level generate block.
+    # The ECO's load isolation buffers are named after their driver or scope, so a name that starts with a leaf
+    # cell's name, or stops at a generate block, has no unit.
+    def unit(self, name):
+        if name not in self.units_of:
+            parts = name.split(".")
+            if len(parts) == 1 or parts[0] in self.power or parts[0].startswith("g_") and len(parts) == 2:
+                self.units_of[name] = None
+            elif parts[0].startswith("g_"):
+                self.units_of[name] = f"{parts[0]}.{parts[1]}"
+            else:
+                self.units_of[name] = parts[0]
+        return self.units_of[name]
+
+    # Check and read every input of the level
+    def load(self):
+        say(f"{self.key}: reading {self.folder}")
+        if not os.path.isdir(self.folder):
+            raise Failure(f"missing run folder {self.folder}")
+        self.report = json.load(open(need(self.path("report.json"))))
+        if self.report.get("name") != self.run_name or self.report.get("top") != self.top:
+            raise Failure(f"{self.folder}: the run is {self.report.get('name')} of top {self.report.get('top')}, "
+                          f"expected {self.run_name} of top {self.top}")
+        figures = self.report["figures"]
+        for key in ("power_mw", f"setup_slack_func_{CORNER}_ns"):
+            if key not in figures:
+                raise Failure(f"{self.folder}/report.json has no figure {key}")
+        power = self.report["checks"].get("power", {})
+        total = [item["text"] for item in power.get("items", []) if item["name"] == "total"]
+        if power.get("status") != "pass" or not total or "test=sustained" not in total[0] \
+                or f"corner {POWER_CORNER}" not in total[0] or "mode func" not in total[0]:
+            raise Failure(f"{self.folder}: the power check did not pass on the sustained run at {POWER_CORNER}")
+        defs = [(name, digest) for name, digest in self.report.get("inputs", {}).items() if name.endswith("final.def")]
+        if len(defs) != 1:
+            raise Failure(f"{self.folder}/report.json names {len(defs)} final DEF inputs, expected one")
+        self.def_name, self.def_sha = defs[0]
+        log = open(need(self.path("power", "power.log"))).read()
+        if "SCRIPT FINISHED" not in log or not re.search(r"^PINS \d+$", log, re.M):
+            raise Failure(f"{self.folder}/power/power.log does not show a finished power session")
+        for part in ("setup.rpt", "effective.sdc"):
+            need(self.path("timing", "func", CORNER, part))
+        need(self.path("layout", "final.odb"))
+        self.def_file = need(self.path("layout", "final.def"))
+        self.spef = need(self.path("parasitics", f"{CORNER}.spef"))
+        self.lefs = script_list(self.folder, "layout/export.tcl", "lefs")
+        self.slow_libs = script_list(self.folder, f"timing/func/{CORNER}/sta.tcl", "libs")
+        self.library = read_liberty(script_list(self.folder, "power/power.tcl", "libs"))
+        self.read_power()
+        self.read_timing()
+        say(f"{self.key}: reading the routed netlist {self.path('layout', 'final.v')}")
+        self.instances, self.inputs, self.outputs = read_netlist(self.path("layout", "final.v"), self.library)
+        self.match_power()
+        self.connect()
+
+    def read_power(self):
+        path = need(self.path("power", "instances.tsv"))
+        self.power = {}
+        with open(path) as handle:
+            header = handle.readline()
+            if header.rstrip("\n").split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w",
+                                                   "total_w"]:
+                raise Failure(f"{path}: unexpected header")
+            for number, line in enumerate(handle, 2):
+                fields = line.rstrip("\n").split("\t")
+                if not line.endswith("\n") or len(fields) != 6:
+                    raise Failure(f"{path}:{number}: {len(fields)} fields, expected 6 on a whole line")
+                try:
+                    values = [float(field) for field in fields[2:]]
+                except ValueError:
+                    raise Failure(f"{path}:{number}: a power figure is not a number")
+                if abs(sum(values[:3]) - values[3]) > 1e-6 * abs(values[3]) + 1e-18:
+                    raise Failure(f"{path}:{number}: internal, switching and leakage do not add up to the total")
+                if fields[0] in self.power:
+                    raise Failure(f"{path}:{number}: {fields[0]} listed twice")
+                if fields[1] not in self.library:
+                    raise Failure(f"{path}:{number}: cell {fields[1]} is in no Liberty file of the run")
+                self.power[fields[0]] = (fields[1], values[0] * 1e3, values[1] * 1e3, values[2] * 1e3)
+        self.total = sum(sum(values[1:]) for values in self.power.values())
+        reported = self.report["figures"]["power_mw"]
+        if abs(self.total - reported) > 1e-6 * reported:
+            raise Failure(f"{path} adds up to {self.total:.4f} mW, and the run's report gives {reported:.4f} mW")
+
+    def read_timing(self):
+        path = need(self.path("timing", "func", CORNER, "sta.tsv"))
+        self.ends = {}
+        self.clock_ports = set()
+        worst = None
+        ended = False
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "slack":
+                    if len(fields) != 7 or fields[1] not in ("max", "min"):
+                        raise Failure(f"{path}:{number}: cannot read the slack line")
+                    try:
+                        slack = float(fields[4])
+                    except ValueError:
+                        raise Failure(f"{path}:{number}: slack {fields[4]} is not a number")
+                    if fields[1] == "max":
+                        self.ends[fields[5]] = (fields[2], slack, fields[6])
+                elif fields[0] == "worst" and len(fields) == 3 and fields[1] == "max":
+                    worst = float(fields[2])
+                elif fields[0] == "clock":
+                    if len(fields) < 5:
+                        raise Failure(f"{path}:{number}: cannot read the clock line")
+                    self.clock_ports.update(fields[4:])
+                elif fields[0] == "end":
+                    ended = True
+        if not ended or worst is None or not self.ends or not self.clock_ports:
+            raise Failure(f"{path} is cut short: no end, worst or clock line, or no slack lines")
+        self.worst_setup = min(slack for role, slack, _ in self.ends.values() if role == "setup")
+        reported = self.report["figures"][f"setup_slack_func_{CORNER}_ns"]
+        if abs(worst - reported) > SLACK_TOLERANCE:
+            raise Failure(f"{path}: worst slack {worst} ns, and the run's report gives {reported} ns")
+
+    # Every netlist instance must have its power, and only physical cells may be missing from the netlist
+    def match_power(self):
+        missing = [name for name in self.instances if name not in self.power]
+        if missing:
+            raise Failure(f"{len(missing)} instances of the netlist are missing from "
+                          f"{self.folder}/power/instances.tsv, such as {missing[0]}")
+        self.physical = set()
+        for name, (cell, internal, switching, leakage) in self.power.items():
+            if name in self.instances:
+                if self.instances[name][0] != cell:
+                    raise Failure(f"{name} is {cell} in instances.tsv and {self.instances[name][0]} in the netlist")
+                continue
+            if any(direction == "output" for direction in self.library[cell]["pins"].values()):
+                raise Failure(f"{name} ({cell}) is in instances.tsv but not in the netlist")
+            if internal or switching:
+                raise Failure(f"{name} ({cell}) is a physical cell with dynamic power")
+            self.physical.add(name)
+
+    def kind(self, name):
+        return self.library[self.instances[name][0]]["kind"]
+
+    def direction(self, name, pin):
+        pins = self.library[self.instances[name][0]]["pins"]
+        base = pin.split("[")[0]
+        if base not in pins:
+            raise Failure(f"pin {pin} of {name} ({self.instances[name][0]}) is not in its Liberty cell")
+        return pins[base]
+
+    def connect(self):
+        self.drivers = {}
+        self.sinks = collections.defaultdict(list)
+        self.fanout = collections.defaultdict(list)
+        self.fanin = collections.defaultdict(list)
+        for name, (cell, pins) in self.instances.items():
+            for pin, net in pins.items():
+                direction = self.direction(name, pin)
+                if direction == "output":
+                    self.drivers[net] = (name, pin)
+                    self.fanout[name].append(net)
+                elif direction == "input":
+                    self.sinks[net].append((name, pin))
+                    self.fanin[name].append((pin, net))
+        missing = self.clock_ports - self.inputs
+        if missing:
+            raise Failure(f"clock sources {sorted(missing)} are not input ports of the netlist")
+        self.trace_clocks()
+        self.attribute()
+
+    # Clock network: cells on a path from a clock port to a clock pin of a register, macro or clock gate
+    def trace_clocks(self):
+        forward = set()
+        nets = list(self.clock_ports)
+        seen = set(nets)
+        while nets:
+            net = nets.pop()
+            for name, pin in self.sinks.get(net, ()):
+                kind = self.kind(name)
+                if kind in ("register", "macro"):
+                    continue
+                if kind == "clock_gate" and pin not in self.library[self.instances[name][0]]["clocks"]:
+                    continue
+                forward.add(name)
+                for out in self.fanout[name]:
+                    if out not in seen:
+                        seen.add(out)
+                        nets.append(out)
+        backward = set()
+        nets = []
+        for name in self.instances:
+            clocks = self.library[self.instances[name][0]]["clocks"]
+            nets += [net for pin, net in self.fanin[name] if pin.split("[")[0] in clocks]
+        seen = set(nets)
+        while nets:
+            driver = self.drivers.get(nets.pop())
+            if not driver or driver[0] in backward:
+                continue
+            name = driver[0]
+            kind = self.kind(name)
+            if kind in ("register", "macro"):
+                continue
+            backward.add(name)
+            clocks = self.library[self.instances[name][0]]["clocks"]
+            for pin, net in self.fanin[name]:
+                if (kind != "clock_gate" or pin in clocks) and net not in seen:
+                    seen.add(net)
+                    nets.append(net)
+        self.clock_cells = forward & backward
+
+    # Cells without a unit name go to the units of the first named cells their outputs reach
+    def attribute(self):
+        self.shares = {}
+        for name in self.instances:
+            if self.unit(name) or name in self.clock_cells or self.kind(name) == "macro":
+                continue
+            reached = collections.Counter()
+            nets = list(self.fanout[name])
+            seen = {name}
+            while nets:
+                net = nets.pop()
+                if net in self.outputs:
+                    reached[TOP_LEVEL] += 1
+                for sink, _ in self.sinks.get(net, ()):
+                    if sink in seen:
+                        continue
+                    seen.add(sink)
+                    if self.unit(sink):
+                        reached[self.unit(sink)] += 1
+                    elif sink in self.clock_cells:
+                        reached[CLOCK_TREE] += 1
+                    else:
+                        nets += self.fanout[sink]
+            if not reached:
+                reached[TOP_LEVEL] = 1
+            count = sum(reached.values())
+            self.shares[name] = {target: number / count for target, number in reached.items()}
+
+    # Power by unit, macro and the lines that belong to no unit
+    def unit_table(self):
+        rows = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+
+        def add(row, values, share=1.0):
+            rows[row][0] += share
+            for index in range(3):
+                rows[row][index + 1] += values[index] * share
+
+        self.attributed = [0, 0.0]
+        macros = set()
+        for name, (cell, *values) in self.power.items():
+            if name in self.physical:
+                add(PHYSICAL, values)
+            elif self.kind(name) == "macro":
+                macros.add(f"``{name}`` ({cell})")
+                add(f"``{name}`` ({cell})", values)
+            elif self.unit(name):
+                add(f"``{self.unit(name)}``", values)
+            elif name in self.clock_cells:
+                add(CLOCK_TREE, values)
+            else:
+                for target, share in self.shares[name].items():
+                    add(target if target in (TOP_LEVEL, CLOCK_TREE) else f"``{target}``", values, share)
+                    if target not in (TOP_LEVEL, CLOCK_TREE):
+                        self.attributed[0] += share
+                        self.attributed[1] += sum(values) * share
+        self.unattributed = sum(1 for shares in self.shares.values() if TOP_LEVEL in shares)
+        others = [row for row in (CLOCK_TREE, TOP_LEVEL, PHYSICAL) if row in rows]
+        units = sorted((row for row in rows if row not in others and row not in macros),
+                       key=lambda row: -sum(rows[row][1:]))
+        return [(row, *rows[row]) for row in units + sorted(macros) + others]
+
+    # Power by class; the dynamic classes and the leakage of every cell add up to the total
+    def class_table(self):
+        classes = collections.OrderedDict((label, [0, 0.0, 0.0]) for label in (
+            "Clock network and clock gates", "Registers", "Combinational logic", "SRAM macros"))
+        leakage = [0, 0.0]
+        for name, (cell, internal, switching, leak) in self.power.items():
+            leakage[0] += 1
+            leakage[1] += leak
+            if name in self.physical:
+                continue
+            kind = self.kind(name)
+            if name in self.clock_cells:
+                label = "Clock network and clock gates"
+            elif kind == "macro":
+                label = "SRAM macros"
+            elif kind in ("register", "clock_gate"):
+                label = "Registers"
+            else:
+                label = "Combinational logic"
+            classes[label][0] += 1
+            classes[label][1] += internal
+            classes[label][2] += switching
+        self.stray_gates = [name for name in self.instances
+                            if self.kind(name) == "clock_gate" and name not in self.clock_cells]
+        return classes, leakage
+
+    def run_sta(self, command, work):
+        folder = os.path.join(work, self.key)
+        os.makedirs(folder, exist_ok=True)
+        self.units = sorted({self.unit(end.split("/")[0]) for end, (role, _, _) in self.ends.items()
+                             if role == "setup" and self.unit(end.split("/")[0])})
+        result = os.path.join(folder, "slack.tsv")
+        if os.path.exists(result):
+            os.remove(result)
+        environment = dict(os.environ, POWER_SLACK_LIBS=" ".join(self.slow_libs),
+                           POWER_SLACK_LEFS=" ".join(self.lefs), POWER_SLACK_DEF=self.def_file,
+                           POWER_SLACK_SDC=self.path("timing", "func", CORNER, "effective.sdc"),
+                           POWER_SLACK_SPEF=self.spef, POWER_SLACK_UNITS=" ".join(self.units),
+                           POWER_SLACK_OUT=result)
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_slack.tcl")
+        log = os.path.join(folder, "sta.log")
+        say(f"{self.key}: timing session at {CORNER}, log in {log}")
+        start = time.time()
+        with open(log, "w") as handle:
+            status = subprocess.run(shlex.split(command) + [script], env=environment, stdout=handle,
+                                    stderr=subprocess.STDOUT).returncode
+        self.sta_seconds = time.time() - start
+        lines = open(result).read().splitlines() if os.path.exists(result) else []
+        if status != 0 or not lines or lines[-1] != "done":
+            raise Failure(f"{self.key}: the timing session failed (exit {status}); see {log}")
+        mine, self.internal = {}, {}
+        for line in lines[:-1]:
+            fields = line.split("\t")
+            if fields[0] == "end" and len(fields) == 6:
+                mine[fields[4]] = (fields[2], float(fields[3]), fields[5])
+            elif fields[0] == "internal" and len(fields) == 3 and fields[2] == "none":
+                self.internal[fields[1]] = None
+            elif fields[0] == "internal" and len(fields) == 6:
+                self.internal[fields[1]] = (float(fields[3]), fields[4], fields[5])
+            else:
+                raise Failure(f"{result}: cannot read '{line}'")
+
+        # The session must time every endpoint as the sign-off did
+        if set(mine) != set(self.ends):
+            raise Failure(f"{self.key}: the timing session has {len(mine)} endpoints, the sign-off {len(self.ends)}")
+        self.sta_difference = max(abs(mine[end][1] - self.ends[end][1]) for end in self.ends)
+        if self.sta_difference > SLACK_TOLERANCE or any(mine[end][0] != self.ends[end][0] for end in self.ends):
+            raise Failure(f"{self.key}: the timing session differs from the sign-off's sta.tsv by "
+                          f"{self.sta_difference:.6f} ns")
+        if set(self.internal) != set(self.units):
+            raise Failure(f"{self.key}: the timing session gave internal paths of {len(self.internal)} units, "
+                          f"expected {len(self.units)}")
+        say(f"{self.key}: timing session took {self.sta_seconds:.0f} s, largest difference to sta.tsv "
+            f"{self.sta_difference * 1000:.3f} ps")
+
+    def slack_table(self):
+        rows = {}
+        for end, (role, slack, start) in self.ends.items():
+            if role != "setup":
+                continue
+            unit = self.unit(end.split("/")[0]) or "(no unit)"
+            row = rows.setdefault(unit, [0, None, None])
+            row[0] += 1
+            if row[1] is None or slack < row[1]:
+                row[1] = slack
+                instance = start.split("/")[0]
+                row[2] = f"port ``{start}``" if "/" not in start else (self.unit(instance) or "(no unit)")
+        table = []
+        for unit in sorted(rows, key=lambda unit: rows[unit][1]):
+            count, worst, start = rows[unit]
+            internal = self.internal.get(unit)
+            if internal is not None and internal[0] < worst - SLACK_TOLERANCE:
+                raise Failure(f"{self.key}: {unit} has an internal path at {internal[0]} ns, below its worst "
+                              f"endpoint in sta.tsv ({worst} ns)")
+            table.append((unit, count, worst, start, internal))
+        return table
+
+
+# The fold that the derivative forms for the engine it does not have
+def fold_analysis(level, levels):
+    rtl = [name for name in level.report["inputs"] if name.endswith("rtl/window/window_unit.v")]
+    if len(rtl) != 1:
+        raise Failure(f"{level.folder}/report.json names no window unit source")
+    source = need(rtl[0])
+    if sha256(source) != level.report["inputs"][rtl[0]]:
+        raise Failure(f"{source} has changed since the run {level.folder}")
+    text = open(source).read()
+    for statement in FOLD_RTL:
+        if statement not in text:
+            raise Failure(f"{source} no longer has '{statement}'; the fold analysis must be reviewed")
+
+    def cone(seeds, pin_name):
+        found = set()
+        nets = [net for name in seeds for pin, net in level.fanin[name] if pin == pin_name]
+        seen = set(nets)
+        while nets:
+            driver = level.drivers.get(nets.pop())
+            if not driver or driver[0] in found:
+                continue
+            name = driver[0]
+            if level.kind(name) in ("register", "macro", "clock_gate") or name in level.clock_cells:
+                continue
+            found.add(name)
+            for _, net in level.fanin[name]:
+                if net not in seen:
+                    seen.add(net)
+                    nets.append(net)
+        return found
+
+    registers = {name for name in level.instances if level.kind(name) == "register"}
+    fold = {side: {name for name in registers if FOLD_REGISTER.match(name) and f".{side}_" in name}
+            for side in ("lo", "hi")}
+    if not fold["lo"] or not fold["hi"]:
+        raise Failure(f"{level.key}: no registers u_window.lo_*_shifted or hi_*_shifted in the netlist")
+    lo, hi = cone(fold["lo"], "D"), cone(fold["hi"], "D")
+    select = cone({name for name in registers if SELECT_REGISTER.match(name)}, "D")
+    memories = {side: {name for name in level.instances if name.startswith(f"u_window.u_coef_{side}.")}
+                for side in ("lo", "hi")}
+    outside = {name for name in lo | hi if level.unit(name) not in ("u_window", None)}
+    if outside:
+        raise Failure(f"{level.key}: the fold cones reach {len(outside)} cells outside the window unit")
+
+    def measure(names):
+        area = sum(level.library[level.instances[name][0]]["area"] for name in names)
+        power = sum(sum(level.power[name][1:]) for name in names)
+        return len(names), area, power
+
+    rows = [
+        ("Lo fold: multiply-add, rounding, ``lo_*_shifted`` registers", measure((lo - hi) | fold["lo"]), 0.5),
+        ("Hi fold: multiply-add, rounding, ``hi_*_shifted`` registers", measure((hi - lo) | fold["hi"]), 0.5),
+        ("Logic shared by both folds (old-sample gating, input buffers)", measure(lo & hi), 0.5),
+        ("Saturation of both folds and engine A's select (inputs of ``fold_data_a``)", measure(select - lo - hi),
+         None),
+        ("Coefficient memory ``u_coef_lo`` (macro, read registers, gates)", measure(memories["lo"]), 0.5),
+        ("Coefficient memory ``u_coef_hi`` (macro, read registers, gates)", measure(memories["hi"]), 0.5),
+    ]
+    removed = sum(1 for name in registers if ENGINE_B_REGISTERS.match(name))
+    kept_a = sum(1 for name in registers if ENGINE_A_REGISTERS.match(name))
+    others = [(other.title, sum(1 for name in other.instances
+                                if ENGINE_B_REGISTERS.match(name) and other.kind(name) == "register"))
+              for other in levels if other is not level]
+    unnamed = sum(1 for name in lo | hi if level.unit(name) is None)
+    return {"rows": rows, "removed": removed, "kept_a": kept_a, "others": others, "source": source,
+            "unnamed": unnamed}
+
+
+def table(header, rows):
+    columns = list(zip(*([header] + rows)))
+    widths = [max(len(cell) for cell in column) for column in columns]
+    numeric = [all(re.fullmatch(r"[-+]?[\d,.]+", cell) for cell in column[1:] if cell) for column in columns]
+
+    def line(row):
+        return "  ".join(cell.rjust(width) if number else cell.ljust(width)
+                         for cell, width, number in zip(row, widths, numeric)).rstrip()
+
+    rule = "  ".join("=" * width for width in widths)
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
+
+
+def mw(value):
+    return f"{value:.3f}"
+
+
+def write_record(path, levels, folds):
+    runs = ", ".join(f"{level.folder} (final DEF {level.def_sha[:12]})" for level in levels)
+    lines = [f".. Generated by scripts/power_slack.py via make power-slack from {runs}. Do not edit.", "",
+             "Power and slack by unit", "=======================", ""]
+    lines.append(
+        "This record shows where the power and the setup slack of each level go, unit by unit, as input to the "
+        "next design change. Power is the sign-off's per-instance power of the sustained bench run at the typical "
+        f"corner ({POWER_CORNER}, mode func), from ``power/instances.tsv`` of each run, with the switching activity "
+        "that the sign-off counted in its simulation of the routed netlist without cell delays. Slack is at the slow "
+        f"corner ({CORNER}) in mode func.")
+    lines.append("")
+    lines += table(["Level", "Run folder", "Final DEF (sha256)", "Total power (mW)", "Worst setup slack (ns)"],
+                   [[level.title, f"``{level.folder}``", f"``{level.def_sha[:16]}``", mw(level.total),
+                     f"{level.worst_setup:+.3f}"] for level in levels])
+    absent = [LEVELS[key][0] for key in LEVELS if key not in {level.key for level in levels}]
+    if absent:
+        lines += [f"Not in this record: {', '.join(absent)} (no run folder was given).", ""]
+
+    lines += ["Method", "------", ""]
+    lines.append(
+        "A cell belongs to the top-level instance that its flat name starts with (``u_fft_a`` for "
+        "``u_fft_a.u_stage3.write_pointer[3]$_DFFE_PP0P_``), or to the instance inside a top-level generate "
+        "block (``g_engine_b.u_fft_b``), and each SRAM macro has a line of its own. Cells without a unit name "
+        "(``_1094_``, ``rebuffer123``, ``load_slew45``, and the ECO's buffers named after an unnamed driver or a "
+        "generate block, such as ``fs__1385_.fs_iso_121``) are attributed by "
+        "connectivity in the routed netlist that the run exported from its own DEF (``layout/final.v``), because "
+        "the flow's build folder may already hold a later layout. The outputs are followed through other unnamed "
+        "cells to the first cells that carry a unit name, and the cell's power is shared among those units in "
+        "proportion to the number of such cells reached. What reaches only output ports stays on the top-level "
+        "line.")
+    lines.append("")
+    lines.append(
+        "The clock network is found by connectivity, not by name: it holds every cell on a path from the clk or "
+        "aclk port to a clock pin of a register, macro or clock gate, passing clock gates (``sg13g2_slgcp_1``) "
+        "from CLK to GCLK only. Clock tree buffers, SRAM clock taps and clock gates are therefore counted with it "
+        "whatever their names. Registers are the flip-flops and latches of the Liberty, and fill, decap and "
+        "antenna cells, which are not in the netlist, carry leakage only.")
+    lines.append("")
+    lines.append(
+        "``sta.tsv`` of the sign-off gives only the worst path of each endpoint, which hides a unit's internal "
+        "paths wherever a path from another unit is worse. The internal figure therefore comes from a timing "
+        "session of this script (``scripts/power_slack.tcl``) on the run's own DEF, slow-corner Liberty, SPEF and "
+        "effective constraints, which asks for the worst setup path from the unit's cells to the unit's cells. "
+        "The same session lists every endpoint's worst path and must agree with ``sta.tsv`` to within "
+        f"{SLACK_TOLERANCE * 1000:.0f} ps at every endpoint, or the script fails.")
+    lines.append("")
+
+    for level in levels:
+        heading = f"{level.title} ({level.top})"
+        lines += [heading, "-" * len(heading), ""]
+        rows = level.unit_table()
+        total = level.total
+        lines += [f"Power by unit, in mW, of {total:.3f} mW in all.", ""]
+        body = [[label, mw(internal), mw(switching), mw(leakage), mw(internal + switching + leakage),
+                 f"{100 * (internal + switching + leakage) / total:.1f}"]
+                for label, _, internal, switching, leakage in rows]
+        sums = [sum(row[index] for row in rows) for index in (2, 3, 4)]
+        body.append(["Total", mw(sums[0]), mw(sums[1]), mw(sums[2]), mw(sum(sums)), "100.0"])
+        lines += table(["Unit or macro", "Internal", "Switching", "Leakage", "Total", "Share (%)"], body)
+        lines.append(
+            f"Of the {len(level.shares):,} cells without a unit name outside the clock network, the units took a "
+            f"share worth {level.attributed[0]:,.0f} cells and {level.attributed[1]:.3f} mW. {level.unattributed} "
+            "of them reach output ports, and that share stays on the top-level line.")
+        lines.append("")
+
+        classes, leakage = level.class_table()
+        body = []
+        for label, (count, internal, switching) in classes.items():
+            body.append([label, f"{count:,}", mw(internal), mw(switching), mw(internal + switching),
+                         f"{100 * (internal + switching) / total:.1f}"])
+        body.append(["Leakage of every cell", f"{leakage[0]:,}", "", "", mw(leakage[1]),
+                     f"{100 * leakage[1] / total:.1f}"])
+        added = sum(internal + switching for _, internal, switching in classes.values()) + leakage[1]
+        body.append(["Sum of the classes", "", "", "", mw(added), f"{100 * added / total:.1f}"])
+        lines += ["Power by class, in mW. The first four rows are internal and switching power only.", ""]
+        lines += table(["Class", "Cells", "Internal", "Switching", "Power", "Share (%)"], body)
+        figures = level.report["figures"]
+        gates = sum(1 for name in level.clock_cells if level.kind(name) == "clock_gate")
+        named = sum(1 for name in level.clock_cells if name.startswith(CLOCK_NAMES))
+        other = len(level.clock_cells) - gates - named
+        misnamed = sum(1 for name in level.instances if name.startswith(CLOCK_NAMES) and name not in level.clock_cells)
+        outside = f"{misnamed} cells of those names are outside it." if misnamed else \
+            "Every cell of those names is in it."
+        lines.append(
+            f"The classes add up to {added:.3f} mW against {total:.3f} mW in ``power/instances.tsv`` and "
+            f"{figures['power_mw']:.3f} mW in the run's report, whose own groups, leakage included, are clock "
+            f"{figures['clock_power_mw']:.3f}, sequential {figures['sequential_power_mw']:.3f}, combinational "
+            f"{figures['combinational_power_mw']:.3f} and macro {figures['macro_power_mw']:.3f} mW. The clock "
+            f"network holds {len(level.clock_cells):,} cells: {gates} clock gates" + (", " if other else " and ")
+            + f"{named:,} buffers named ``clkbuf_*``, ``sram_clock_tap*`` or ``aclk_delay*``"
+            + (f", and {other} other cells" if other else "") + f". {outside}")
+        if level.stray_gates:
+            lines.append(f"{len(level.stray_gates)} clock gates drive no clock pin and count as registers.")
+        lines.append("")
+
+        lines += [f"Worst setup slack at {CORNER}, mode func, in ns. An internal path starts and ends in the unit. "
+                  "The endpoints are those of the sign-off, the scan data pins of the flip-flops included.", ""]
+        body = []
+        for unit, count, worst, start, internal in level.slack_table():
+            internal_text = "none" if internal is None else f"{internal[0]:+.3f}"
+            if unit == "(no unit)":
+                internal_text = ""
+            name = unit if unit == "(no unit)" else f"``{unit}``"
+            start_text = start if start == "(no unit)" or start.startswith("port") else f"``{start}``"
+            body.append([name, f"{count:,}", f"{worst:+.3f}", start_text, internal_text])
+        lines += table(["Unit", "Setup endpoints", "Worst, all paths", "Worst path starts in", "Worst internal"], body)
+        lines.append(
+            f"The timing session matched ``sta.tsv`` to {level.sta_difference * 1000:.3f} ps at every endpoint. "
+            "The row without a unit is the top level's own logic.")
+        lines.append("")
+
+        if level.key in folds:
+            fold = folds[level.key]
+            lines += ["Engine B's fold in the window unit", "~" * 34, ""]
+            others = "; ".join(f"{count} in the {title}" for title, count in fold["others"])
+            others = f" ({others})" if others else ""
+            lines.append(
+                "The window unit forms two folds on every strobe, one with the lo and one with the hi coefficient "
+                "memory, and reads both memories to do so. Engine A takes the hi fold in the upper half of each "
+                "segment and the lo fold in the lower half (``fold_data_a <= a_in_high ? hi_folded : lo_folded``), "
+                "and the two-engine levels give engine B the other. "
+                + ("Synthesis removed engine B's output registers, whose outputs nothing reads in this top"
+                   if not fold["removed"] else "Synthesis kept some of engine B's output registers")
+                + f": the routed netlist has {fold['removed']} registers named ``u_window.fold_*_b``{others} and "
+                f"{fold['kept_a']} named ``u_window.fold_*_a``. It kept both fold datapaths and both memory reads, "
+                "because engine A's select needs each of them in one half of the segment, so engine B's fold is "
+                "still formed and then dropped.")
+            lines.append("")
+            lines.append(
+                "The datapath cells below are the input cones of the ``lo_*_shifted`` and ``hi_*_shifted`` "
+                f"registers back to registers and macros, {fold['unnamed']:,} of them repair cells without a unit "
+                "name (``rebuffer*``, ``remap*``, ``fanout*``). Each datapath and each memory "
+                "serves engine B on half of the strobes, so half of their power is attributable to engine B. Area "
+                "is the Liberty area.")
+            lines.append("")
+            body = []
+            attributable = 0.0
+            for label, (count, area, power), share in fold["rows"]:
+                body.append([label, f"{count:,}", f"{area:,.0f}", mw(power), "not split" if share is None
+                             else mw(power * share)])
+                attributable += power * (share or 0.0)
+            body.append(["Attributable to engine B", "", "", "", mw(attributable)])
+            lines += table(["Part", "Cells", "Area (um2)", "Power (mW)", "Engine B's share (mW)"], body)
+            lines.append(
+                f"That is {100 * attributable / level.total:.1f} % of the level's power. The saturation and select "
+                "stage is left out of it, because engine A's select needs its own half in any case. The RTL read "
+                f"is ``{fold['source']}``, the one the run was made from.")
+            lines.append("")
+
+    lines += ["Not measured", "------------", ""]
+    lines.append(
+        "Power is that of one workload (the sustained run) at the typical corner, from activity without cell "
+        "delays, so glitch power is left out, as the sign-off's power check notes. Hold slack, the shift mode and "
+        "the other corners are not in this record. The share of a datapath or memory that engine B takes assumes "
+        "that both halves of a segment toggle alike, and the clock power of the fold registers' clock gates is "
+        "left in the clock network. Attribution of unnamed cells by connectivity is a convention, not a "
+        "measurement.")
+    lines.append("")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power and setup slack by unit from whole sign-off runs")
+    parser.add_argument("levels", nargs="+", help="LEVEL=FOLDER, LEVEL one of " + ", ".join(LEVELS))
+    parser.add_argument("--command", required=True, help="command that runs the timing session's Tcl script")
+    parser.add_argument("--work", required=True, help="folder for the timing sessions")
+    parser.add_argument("--out", required=True, help="record to write")
+    arguments = parser.parse_args()
+    start = time.time()
+    try:
+        levels = []
+        for word in arguments.levels:
+            key, _, folder = word.partition("=")
+            if key not in LEVELS or not folder or key in {level.key for level in levels}:
+                raise Failure(f"cannot read level argument '{word}'")
+            levels.append(Level(key, folder))
+        levels.sort(key=lambda level: list(LEVELS).index(level.key))
+
+        # Read every input before the timing sessions, so that a bad input stops the run at once
+        for level in levels:
+            level.load()
+        folds = {level.key: fold_analysis(level, levels) for level in levels if level.key == "single"}
+        for level in levels:
+            level.run_sta(arguments.command, arguments.work)
+        write_record(arguments.out, levels, folds)
+    except Failure as failure:
+        say(f"FAIL {failure}")
+        return 1
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        say(f"FAIL cannot read an input: {type(error).__name__} {error}")
+        return 1
+    say(f"wrote {arguments.out} in {time.time() - start:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
