@@ -19,31 +19,110 @@ Views
    * - ``chios_ofdr.lef``
      - Abstract: outline, pins, obstructions up to TopMetal1
    * - ``chios_ofdr_slow.lib``, ``chios_ofdr_fast.lib``
-     - Timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, each written with only its own corner loaded
+     - Functional timing models at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, each written with only its own corner loaded
+   * - ``chios_ofdr_shift_slow.lib``, ``chios_ofdr_shift_fast.lib``
+     - Shift-mode timing models (library ``chios_ofdr_shift``, cell ``chios_ofdr``) at the same corners
    * - ``chios_ofdr.v``
      - Routed netlist, with scan chains and clock tree
    * - ``chios_ofdr.spef``
-     - Parasitics extracted from the routed layout
+     - Parasitics extracted from the routed layout, at nominal capacitance
    * - ``chios_ofdr_func.sdc``, ``chios_ofdr_shift.sdc``
      - Constraints of the functional and the shift mode
 
-``make check-views`` compares the views with the routed layout (outline, every pin, both models and both modes' clocks). The views of Release 1.0 were built from commit 5421d1f, whose layout is the same, byte for byte, as that of commit 589ff5f.
+``make check-views`` compares the views with the routed layout (outline, every pin, the models of both modes and both modes' clocks, and an arc for every scan port in each shift model).
 
-The models time the ports against the clock pins with the block's own clock tree and extracted wires included, so the SoC needs no latency of its own for the block's registers. For its clock tree, treat each clock pin as a sink whose registers sit behind the block's insertion delay: the mean arrival at the block's registers is 1.80 ns for ``clk`` and 1.85 ns for ``aclk`` at the slow corner, 1.16 and 1.17 ns at the typical corner, and 0.79 ns for both at the fast corner (release run at commit 5421d1f). The models carry no on-chip-variation derate, so apply the SoC's own. The scan ports, the two low address bits and bit 0 of each AXI4-Lite response have no arcs, because the functional constraints hold or cut them, so shift timing must come from the netlist and SPEF with the shift constraints. Both SDC files count the port budgets from a register clock pin inside the block, so they serve only with the netlist and SPEF.
+Timing models
+~~~~~~~~~~~~~
+
+The models are written on sign-off's basis. They read sign-off's standard-cell Liberty and the final report's extraction, which is made as sign-off makes it (each via cut at the resistance of the technology LEF) and came out the same as sign-off's byte for byte, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. The SPEF is that extraction at nominal capacitance, so scale it in the same way when you time the block flat. The models themselves are written by the router's timer, whose differences from sign-off's on the same paths are given below. The models time the ports against the clock pins with the block's own clock tree and wires included, so the SoC needs no latency of its own for the block's registers. For its clock tree, treat each clock pin as a sink whose registers sit behind the block's insertion delay: the mean arrival at the block's registers is 1.80 ns for ``clk`` and 1.85 ns for ``aclk`` at the slow corner, 1.16 and 1.17 ns at the typical corner, and 0.79 ns for both at the fast corner (release run at commit 5421d1f).
+
+The block's 5% on-chip-variation derate is folded into the setup and hold tables of the inputs, late on the data paths and early on the clock paths inside the block, as sign-off times them. The clock-to-output arcs cannot carry it, because the model writer leaves them underated, so derate them yourself, on cell delays and not on checks:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_chios_ofdr]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_chios_ofdr]
+
+A global derate of 5% on cell and net delays does the same. Never derate the model's checks (``-cell_check``), which already carry the derate. Left underated, the slow ``clk`` to ``dma_valid`` arc of 3.12 ns would read about 0.16 ns optimistic.
+
+The slow functional model gives ``clk`` a minimum period of 7.529 ns and ``aclk`` one of 6.570 ns, inside the periods of 7.8125 and 15.625 ns. The two low address bits and bit 0 of each AXI4-Lite response have no arcs, because the functional constraints hold or cut them. The shift models time each scan input and output against its chain's clock under the shift constraints (both clocks at 25 MHz), and the functional ports have no arcs there. Both SDC files count the port budgets from a register clock pin inside the block, so they serve only with the netlist and SPEF.
 
 Trial of the views
 ~~~~~~~~~~~~~~~~~~
 
-``make views-trial`` places the block from its abstract in a top of 3,716 by 2,746 um, routes 14 port nets to top pins and times ten ports (``adc_x[0]``, ``adc_q[13]``, ``sweep_sync``, ``dma_ready``, ``dma_valid``, ``dma_data[63]``, ``s_axi_awvalid``, ``s_axi_wdata[31]``, ``s_axi_awready``, ``s_axi_rdata[31]``) with each corner's model, one session a corner. It then times the same paths on the block's netlist and SPEF and fails when a setup or hold slack differs by more than 0.025 ns. That bound is half the hold uncertainty, the only skew allowance between ``clk`` and ``aclk``. On the final layout the largest difference was 0.015 ns (setup of ``s_axi_wdata[31]`` at the slow corner), and every output arc agreed within 0.002 ns (``make views-trial`` at commit 589ff5f, 5 s). Input hold reads about -0.9 ns at the slow corner in both timings of the trial, because it counts the input delays from the top pins with no clock tree ahead of the block. That is the insertion delay that your tree must give the block's clock pins in advance, as described above. ``make views-trial-bad`` shows the trial failing on swapped corners and on a model with the arcs of ``sweep_sync`` left out.
+``make views-trial`` places the block from its abstract in a top of 3,716 by 2,746 um and routes 18 port nets to top pins. It times ten functional ports (``adc_x[0]``, ``adc_q[13]``, ``sweep_sync``, ``dma_ready``, ``dma_valid``, ``dma_data[63]``, ``s_axi_awvalid``, ``s_axi_wdata[31]``, ``s_axi_awready``, ``s_axi_rdata[31]``) and four scan ports (``scan_in[0]``, ``scan_out[0]``, ``scan_in[7]``, ``scan_out[7]``) with each corner's model of each mode, one session a mode and corner, and with the derate above on every cell and net. It then times the same paths on the block's netlist and SPEF, extracted and scaled as for the models and read with sign-off's Liberty, and fails when a setup or hold slack differs by more than 0.025 ns. That bound is half the hold uncertainty, the only skew allowance between ``clk`` and ``aclk``. Input hold reads -0.6 to -1.3 ns at the slow corner in both timings of the trial, because it counts the input delays from the top pins with no clock tree ahead of the block. That is the insertion delay that your tree must give the block's clock pins in advance, as described above. ``make views-trial-bad`` shows the trial failing on swapped corners and on a model with the arcs of ``sweep_sync`` left out.
 
-The trial did not cover OCV, crosstalk, the scan ports and the shift constraints, ``rst_n`` and ``aresetn``, the other bits of each bus, or paths between ``clk`` and ``aclk`` through the block.
+The table gives one input and one output of each clock from the trial on the final layout (``make views-trial`` at commit b000545, 120 checks passed). The difference is the model's slack less the netlist's, so a positive difference is optimistic.
+
+.. list-table:: Model against the routed netlist, slack in ns
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - Port and check
+     - Corner
+     - Model
+     - Netlist
+     - Difference
+     - Largest difference of the corner
+   * - ``adc_x[0]`` setup, hold
+     - slow
+     - 5.204, -1.131
+     - 5.202, -1.130
+     - +0.001, -0.002
+     - -0.018 (``s_axi_wdata[31]`` setup)
+   * - ``dma_valid`` setup, hold
+     - slow
+     - -0.039, 3.149
+     - -0.036, 3.149
+     - -0.003, 0.000
+     -
+   * - ``s_axi_awvalid`` setup, hold
+     - slow
+     - 6.964, -1.266
+     - 6.974, -1.275
+     - -0.010, +0.009
+     -
+   * - ``s_axi_rdata[31]`` setup, hold
+     - slow
+     - 4.161, 3.414
+     - 4.161, 3.415
+     - 0.000, -0.001
+     -
+   * - ``adc_x[0]`` setup, hold
+     - fast
+     - 4.864, -0.579
+     - 4.862, -0.578
+     - +0.001, -0.001
+     - -0.008 (``s_axi_wdata[31]`` setup)
+   * - ``dma_valid`` setup, hold
+     - fast
+     - 2.233, 1.204
+     - 2.235, 1.203
+     - -0.002, +0.001
+     -
+   * - ``s_axi_awvalid`` setup, hold
+     - fast
+     - 7.687, -0.573
+     - 7.692, -0.578
+     - -0.005, +0.005
+     -
+   * - ``s_axi_rdata[31]`` setup, hold
+     - fast
+     - 6.574, 1.329
+     - 6.574, 1.330
+     - 0.000, 0.000
+     -
+
+The outputs agree within 0.004 ns. The inputs' hold is where the model can be optimistic: up to +0.016 ns for ``s_axi_wdata[31]`` at the slow corner and +0.009 ns for ``s_axi_awvalid``. The model lumps each input's wire inside the block into one pin capacitance, so the top's driver sees more load than through the wire's resistance and its data arrives later, which helps hold and hurts setup by the same amount. Keep at least 0.025 ns of your hold margin at the block's inputs when you time with the models, or time those paths on the netlist and SPEF. The scan ports agree within 0.006 ns in both modes' checks.
+
+The trial did not cover crosstalk, ``rst_n`` and ``aresetn``, the other bits of each bus, or paths between ``clk`` and ``aclk`` through the block.
 
 Release 1.1
 -----------
 
 Release 1.1 adds the ``FRAME_SKIP`` register (offset 0x028), made as a functional ECO on the Release 1.0 layout. For the SoC:
 
-* **Views.** ``make frame-skip-views`` writes the same eight views from the ECO's database to ``build/frame_skip/views/``, and they replace those of Release 1.0. The outline, every pin, the pin order and the supply pins are unchanged, so a floorplan and a top-level route made for 1.0 still fit; take the new models, netlist and SPEF for timing. ``make frame-skip-views`` also runs the views check on them, and ``make frame-skip-views-trial`` the trial in the small top (73 checks passed, largest difference 0.015 ns, commit daeb126).
+* **Views.** ``make frame-skip-views`` writes the same ten views from the ECO's database to ``build/frame_skip/views/``, by the same method, and they replace those of Release 1.0. The outline, every pin, the pin order and the supply pins are unchanged, so a floorplan and a top-level route made for 1.0 still fit. Take the new models, netlist and SPEF for timing, with the derate as for the block. ``make frame-skip-views`` also runs the views check on them (3,064 passed), and ``make frame-skip-views-trial`` the trial in the small top (120 checks passed, largest difference -0.018 ns for the setup of ``s_axi_wdata[31]`` at the slow corner, commit b000545). The slow model gives ``clk`` a minimum period of 7.539 ns.
 * **Software.** ``FRAME_SKIP`` resets to 0, so software that never writes it sees Release 1.0's behaviour, except in a sweep of more than 4,096 frames with a non-zero ``FRAME_LIMIT``: Release 1.0 delivered frames 4,096 and up again under the numbers 0 to ``FRAME_LIMIT`` - 1, and Release 1.1 delivers none of them. With a skip K, the first frame on the DMA port carries ``dma_frame`` = K, and with K odd it is engine B's frame. Write ``FRAME_SKIP`` before the sweep starts; a write after the sync pulse applies to the next sweep.
 * **Scan.** The 26 new flip-flops are on the chains: chain 7 (``aclk``) now has 316 flip-flops, chains 0 to 5 have 2,229 and chain 6 has 2,228. Regenerate the test patterns from the 1.1 netlist.
 * **Timing, power and supply.** Figures of the ECO's layout are in the README's targets table with the run that made each. The new logic lies between registers and changes no port's own path.
@@ -51,9 +130,9 @@ Release 1.1 adds the ``FRAME_SKIP`` register (offset 0x028), made as a functiona
 Single-engine derivative
 ------------------------
 
-``chios_ofdr_single`` is the lower-cost product with one FFT engine and the function of Release 1.1. It is a hardened, flat block of its own with the ports and register map of ``chios_ofdr``, and everything that this section does not mention is as for the block: port budgets, routing layers, supply pins, modes, clocks, resets and test. It has not been signed off yet. Its first full pass and the items still open are in ``runs/single_first_pass.rst`` and ``signoff/pending``.
+``chios_ofdr_single`` is the lower-cost product with one FFT engine and the function of Release 1.1. It is a hardened, flat block of its own with the ports and register map of ``chios_ofdr``, and everything that this section does not mention is as for the block: port budgets, routing layers, supply pins, modes, clocks, resets and test. It is signed off as Release 1.2 on the layout of commit fa02301 (``runs/single_closure.rst``).
 
-The figures of the derivative's layout are gathered in one table below. They come from the layout that the flow builds since commit fa02301 (window memories at 30% of the core width, a delay cell after each scan input), and its timing figures are those that the flow reports since commit be940e7, on the extraction with its capacitance scaled by corner as sign-off scales it. That layout is not yet signed off, so take the figures again from the closed layout when it exists.
+The figures of the derivative's layout are gathered in one table below. They come from that layout (window memories at 30% of the core width, a delay cell after each scan input), and its timing figures are those that the flow reports since commit 6965c1c, in the open timer with sign-off's Liberty and extraction, scaled by corner as sign-off scales it. They equal sign-off's.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -62,7 +141,7 @@ The die is 2,373 by 1,582 um, with its origin at the lower left corner and the c
 
 The table gives each pin group's span. On the west and east edges the span is in y from the lower edge of the die, and on the north and south edges in x from its left edge. Six pins have no arcs, because the functional constraints hold or cut them (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_rresp[0]``, ``s_axi_bresp[0]``), and the placer put them away from their buses, so the table lists them apart.
 
-.. list-table:: Figures of the derivative's layout (commit fa02301, timing reported at commit be940e7)
+.. list-table:: Figures of the derivative's layout (commit fa02301, timing reported at commit 6965c1c)
    :header-rows: 1
    :widths: 40 60
 
@@ -95,7 +174,7 @@ The table gives each pin group's span. On the west and east edges the span is in
    * - Clock insertion and skew over the registers of both clocks, slow corner
      - 1.99 ns, 0.42 ns; SRAM clock pins 0.201 to 0.289 ns ahead of their registers
    * - Slack in the flow, extracted, functional mode
-     - setup +0.137 ns (slow corner), hold +0.079 ns (fast corner)
+     - setup +0.487 ns (slow corner), hold +0.096 ns (fast corner)
    * - Scan chains
      - 1,407 flip-flops in chains 0 to 3, 1,406 in chains 4 to 6, 316 in chain 7 (``aclk``)
    * - Views check
@@ -133,11 +212,11 @@ Clocks and resets
 Views
 ~~~~~
 
-``make single-views`` writes the eight hand-off views of the derivative to ``build/chios_ofdr_single/views/`` (``chios_ofdr_single.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``, ``.v``, ``.spef``, ``_func.sdc`` and ``_shift.sdc``), all from its final database, by the block's rules. Each timing model and the shift constraints are written in a session that reads one corner's libraries alone. The same target then runs the views check against the derivative's DEF and the check's bad case, whose copies it leaves in ``views/bad``. That folder is not part of the hand-off.
+``make single-views`` writes the ten hand-off views of the derivative to ``build/chios_ofdr_single/views/`` (``chios_ofdr_single.gds``, ``.lef``, ``_slow.lib``, ``_fast.lib``, ``_shift_slow.lib``, ``_shift_fast.lib``, ``.v``, ``.spef``, ``_func.sdc`` and ``_shift.sdc``), all from its final database, by the block's method: sign-off's Liberty, each via cut at its own resistance, capacitance scaled by corner, and the 5% derate in the models' checks but not in their clock-to-output arcs, which you derate as for the block. Each model is written in a session that reads one corner's libraries alone. The same target then runs the views check against the derivative's DEF and the check's bad case, whose copies it leaves in ``views/bad``. That folder is not part of the hand-off.
 
-The check found the abstract 2,373 by 1,582 um with 267 pins on Metal2, Metal3, Metal4 and TopMetal1 and every pin shape of the layout, 265 signal pins and 291 arcs related to ``clk`` in each model, and a ``clk`` to ``dma_valid`` rise of 2.515 ns in the slow model against 1.075 ns in the fast one (first table entry). The models carry no on-chip-variation derate and no arcs for the scan ports, as for the block. They are also written on the extraction at its nominal capacitance, whereas the derivative's sign-off and flow reports scale it to 1.12 at the slow corner and 0.88 at the fast corner. A session outside make that wrote the models from the scaled extraction moved the clock-to-output arcs by up to +0.20 ns at the slow corner and -0.08 ns at the fast corner, and the setup and hold constraints by at most 0.09 ns, so allow for that margin until the views take the scaled extraction.
+The check found the abstract 2,373 by 1,582 um with 267 pins on Metal2, Metal3, Metal4 and TopMetal1 and every pin shape of the layout, 265 signal pins and 291 arcs related to ``clk`` in each functional model, an arc for each of the 16 scan ports in each shift model, and a ``clk`` to ``dma_valid`` rise of 2.681 ns in the slow model against 1.105 ns in the fast one (first table entry, 3,050 checks passed). Written from the nominal extraction with the router's own cut resistance, the same arc was 2.515 ns. The slow model gives ``clk`` a minimum period of 7.327 ns and ``aclk`` one of 5.955 ns.
 
-``make single-views-trial`` does not run on the derivative yet. The trial's top instantiates the block by its cell name, ``chios_ofdr``, so its layout session finds no such cell in the derivative's abstract and stops, and the trial's bad case fails for the same reason rather than on its faults. Until the trial takes the cell name from make, the derivative's models have been compared with its netlist only by a copy of the trial with the name changed, which passed 73 checks with a largest difference of 0.003 ns (setup of ``dma_data[63]`` at the slow corner), outside make.
+``make single-views-trial`` runs the block's trial on the derivative's views (120 checks passed, largest difference -0.005 ns for the setup of ``dma_data[63]`` at the slow corner, commit b000545).
 
 Differences that software and test see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -219,8 +219,19 @@ CI
 
 ``.ci/run`` on a clean clone of commit e56fbba, with ``HOME`` unset and ``build/`` linked to an empty folder, passed 46 checks with 0 failed in about 23 minutes. The derivative's nine checks passed, the unit bench of its result control and its bad inputs among them, and its flow through the post-route ECO passed the flow gate. The clone's 1.0 final DEF and 1.1 ECO DEF were the same byte for byte as before (sha256 13adb12b... and 7877edb0...).
 
+Areas without logic below the result buffer
+--------------------------------------------
+
+The routed picture shows areas without cells below the result buffer, at about x 1,600 to 2,100 um and y 600 to 700 um, which the first pass shows too, fewer of them. The picture hides fill cells, and the final DEF fills these areas with decaps. Read in 12.5 um bins of the final DEF, 386 bins hold less than 5% logic and more than 80% decap or fill, about 60,000 um2 in all, or 1.7% of the core. The largest area is 6,100 um2 at x 1,638 to 1,800 um and y 625 to 738 um, the next 4,700 um2 at x 1,225 to 1,388 um and y 650 to 775 um. The holes are already in the detailed placement (``detail_place.def``), with the same bins empty, so neither the clock tree, the repair nor the ECO made them.
+
+They are the global placer's own filler cells. The placer spreads the cells to a target density of 0.68 while the movable cells fill 60.6% of the free area (``global_place.log``), so it adds fillers for the difference, 7.4 points of the free area, and these gather where the logic pulls least, here between the stage 3 buffer's logic and the readout. When the fillers are taken out, the holes stay. The first pass had the same cell area and target (its floorplan rebuilt to placement gives the same 60.6%), so it had as many fillers, and they lay elsewhere.
+
+They cost little. None of the 20 worst ``clk`` paths of the flow's final report has a cell inside x 1,500 to 2,250 um and y 500 to 850 um, except one at +0.472 ns with 6 of its 54 cells there, against the worst +0.381 ns. Global routing leaves 13 tracks over capacity in the 250 um bins around them (x 1,500 to 2,250 um, y 500 to 750 um), which detailed routing clears with no violation, and the decaps placed in them add to the supply's capacitance where the logic sits densest beside them. A lower target density would spread the logic over the holes, at the cost of a new layout, and is left for the next layout change.
+
 Not run or open
 ---------------
+
+Settled after this record (release run record, ``runs/release_runs.rst``): the release runs of the block and of Release 1.1, the held-back count (specification corrected, checker passing), the views at the scaled extraction.
 
 * The release run of the block (Release 1.0) and of the frame skip ECO (Release 1.1) from a fresh clone was not made in this session, so ``make signoff`` has not run end to end for every level.
 * The held-back count of the readout reaches 9 against the specification's eight in both backpressure runs of the project's bench (8 queued and 1 waiting on the port); it stays as a listed miss in the verification notes until the specification's wording or the derived readout is settled.
