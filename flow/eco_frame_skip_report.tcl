@@ -5,11 +5,6 @@ set mode $::env(FLOW_MODE)
 puts "flow: $mode mode, reading the frame skip ECO's final database"
 open_report_stage final
 
-# Read the mode's constraints as sign-off does, with the scan enable held as the mode sets it
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
 # Extract the wires again as the final report does, since the ECO's own extraction serves its repair, and keep it as
 # the final extraction that the views take
 # The functional mode's session runs first and extracts; the shift mode's reads its file.
@@ -17,6 +12,11 @@ if {$mode eq "func"} {
     extract_cut_parasitics $build_dir/final.spef
 }
 read_corner_parasitics $build_dir/final.spef
+
+# Read the mode's constraints after the parasitics as sign-off does, with the scan enable held as the mode sets it
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 
 set report [open $report_dir/eco_frame_skip_$mode.rpt w]
 puts $report "mode $mode"

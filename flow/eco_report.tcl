@@ -5,11 +5,6 @@ set mode $::env(FLOW_MODE)
 puts "flow: $mode mode"
 open_report_stage eco
 
-# Read the mode's constraints as sign-off does, with the scan enable held as the mode sets it
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
 # Extract the wires again as the final report does, since the ECO's own extraction serves its repair
 # The functional mode's session runs first and extracts; the shift mode's reads its file.
 set spef $build_dir/eco_report.spef
@@ -17,6 +12,11 @@ if {$mode eq "func"} {
     extract_cut_parasitics $spef
 }
 read_corner_parasitics $spef
+
+# Read the mode's constraints after the parasitics as sign-off does, with the scan enable held as the mode sets it
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold slack at each corner
 set report [open $report_dir/eco_$mode.rpt w]

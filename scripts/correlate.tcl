@@ -18,11 +18,6 @@ foreach lef $macro_lefs {
 }
 read_def $::env(CORR_DEF)
 
-# Read the mode's constraints as sign-off does
-set ::clock_tree_built 1
-read_sdc $::env(CORR_SDC)
-set_propagated_clock [all_clocks]
-
 # Extract with the flow's cut resistance or the technology LEF's, or read a given extraction, at nominal or scaled
 # capacitance
 if {[info exists ::env(CORR_SPEF)]} {
@@ -43,6 +38,12 @@ if {$::env(CORR_SCALE) eq "scaled"} {
 } else {
     read_spef $spef
 }
+
+# Read the mode's constraints after the parasitics, as sign-off does, since the port budgets count from the register
+# at the clock's mean arrival, which the extracted wires decide
+set ::clock_tree_built 1
+read_sdc $::env(CORR_SDC)
+set_propagated_clock [all_clocks]
 
 # Write the worst slack and each listed endpoint's slack
 set table [open $out.tsv w]
