@@ -237,9 +237,13 @@ class Level:
         if power.get("status") != "pass" or not total or "test=sustained" not in total[0] \
                 or f"corner {POWER_CORNER}" not in total[0] or "mode func" not in total[0]:
             raise Failure(f"{self.folder}: the power check did not pass on the sustained run at {POWER_CORNER}")
+        # An ECO's run also names the frozen start's DEF; keep the one that the run exported as its layout
         defs = [(name, digest) for name, digest in self.report.get("inputs", {}).items() if name.endswith("final.def")]
+        if len(defs) > 1:
+            exported = hashlib.sha256(open(need(self.path("layout", "final.def")), "rb").read()).hexdigest()
+            defs = [(name, digest) for name, digest in defs if digest == exported]
         if len(defs) != 1:
-            raise Failure(f"{self.folder}/report.json names {len(defs)} final DEF inputs, expected one")
+            raise Failure(f"{self.folder}/report.json names {len(defs)} final DEF inputs that fit the run, expected one")
         self.def_name, self.def_sha = defs[0]
         log = open(need(self.path("power", "power.log"))).read()
         if "SCRIPT FINISHED" not in log or not re.search(r"^PINS \d+$", log, re.M):
