@@ -227,3 +227,33 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 DRC
      - 1.61
      - ``single_closure.rst``
+   * - Release run of every level from one fresh clone: block
+     - b000545 (layout of 589ff5f)
+     - whole sign-off under the release bars, SIGNOFF PASS, record 20 of 20
+     - +0.284 (sign-off)
+     - 0.000
+     - +0.089 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 2.37
+     - ``release_runs.rst``
+   * - the same run: Release 1.1 ECO
+     - b000545 (layout of 45f0037)
+     - whole sign-off under the release bars, SIGNOFF PASS, record 20 of 20
+     - +0.274 (sign-off)
+     - 0.000
+     - +0.095 (sign-off, fast)
+     - 0
+     - 0 DRC
+     -
+     - ``release_runs.rst``
+   * - the same run: single-engine derivative
+     - b000545 (layout of fa02301)
+     - whole sign-off under the release bars, SIGNOFF PASS, record 20 of 20
+     - +0.487 (sign-off)
+     - 0.000
+     - +0.096 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 1.61
+     - ``release_runs.rst``
