@@ -230,7 +230,7 @@ In the same clone each level's views were made and checked, and tried in the sma
 CI
 --
 
-``.ci/run`` on a clean clone of commit b000545, and again of commit 18a2d3d, with ``HOME`` unset, ``THREADS`` at 4 and the release run beside it on the same machine, passed 48 checks with 0 failed in 41 minutes each time. The reports and views in the open timer add about 10 minutes to the flow's part (the ECO and final reports took 4 to 6 minutes a level, against under one before). The run time was not measured on an idle machine with the default 8 threads.
+``.ci/run`` on a clean clone of commit b000545, and again of commit 18a2d3d, with ``HOME`` unset, ``THREADS`` at 4 and the release run beside it on the same machine, passed 48 checks with 0 failed in 41 minutes each time. The reports and views in the open timer add about 10 minutes to the flow's part (the ECO and final reports took 4 to 6 minutes a level, against under one before). On an otherwise idle machine with the default 8 threads, ``.ci/run`` on a clean clone of commit 98496a0 passed the same 48 checks in 36 minutes (2,178 s), above the 30 minutes that CI aims at.
 
 Not run or open
 ---------------
