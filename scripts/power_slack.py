@@ -29,6 +29,100 @@ ENGINE_B_REGISTERS = re.compile(r"^u_window\.fold_(data|index|real|frame_pair|va
 ENGINE_A_REGISTERS = re.compile(r"^u_window\.fold_(data|index|real|frame_pair|valid)_a\b")
 FOLD_REGISTER = re.compile(r"^u_window\.(lo|hi)_(real|imag)_shifted\[\d+\]")
 SELECT_REGISTER = re.compile(r"^u_window\.fold_data_a\[\d+\]")
+ENGINES = ("u_fft_a", "g_engine_b.u_fft_b")
+SUBDIVIDED = ENGINES + ("u_window", "u_beat_delay")
+OTHER_UNITS = "Other units and the top level"
+FOLD_DATA_REGISTER = re.compile(r"^u_window\.fold_data_[ab]\[\d+\]")
+
+# Sub-units of an FFT engine, matched in this order against the name inside the engine
+def engine_parts():
+    parts = []
+    for stage in (1, 2, 3):
+        parts += [(f"stage{stage}", rf"u_stage{stage}\."), (f"fb{stage} macro", rf"u_fb{stage}\.u_macro$"),
+                  (f"fb{stage}", rf"u_fb{stage}\."), (f"twiddle{stage}", rf"u_twiddle{stage}\.")]
+    for index in range(6):
+        twiddle = {0: "multiply\\.u_twiddle", 1: "multiply\\.u_twiddle", 2: "multiply\\.u_twiddle",
+                   3: "diagonal\\.u_twiddle", 4: "rotate"}.get(index)
+        if twiddle:
+            parts.append((f"twiddle{index + 4}", rf"u_flop_stages\.stage\[{index}\]\.{twiddle}\."))
+        parts.append((f"flop{index + 4}", rf"u_flop_stages\.stage\[{index}\]\."))
+    parts += [("result control", r"u_result_control\."), ("result macro", r"u_result\.u_macro$"),
+              ("result", r"u_result\.")]
+    return [(part, re.compile(pattern)) for part, pattern in parts]
+
+
+ENGINE_PARTS = engine_parts()
+WINDOW_PARTS = [(part, re.compile(pattern)) for part, pattern in (
+    ("delay macro", r"u_delay\.u_macro$"), ("delay", r"u_delay\."), ("coef_lo macro", r"u_coef_lo\.u_macro$"),
+    ("coef_hi macro", r"u_coef_hi\.u_macro$"), ("coef", r"u_coef_(lo|hi)\."))]
+BEAT_PARTS = [(part, re.compile(pattern)) for part, pattern in (
+    ("positions", r"delay_[xy]\[([0-9]|1[0-9]|20)\]\["), ("taps", r"delay_[xy]\[2[1-4]\]\["))]
+FLOP_TWIDDLE = {4: "multiply.u_twiddle", 5: "multiply.u_twiddle", 6: "multiply.u_twiddle",
+                7: "diagonal.u_twiddle"}
+
+
+# Row of a cell in its unit's sub-unit table
+def part_row(unit, part, kind, name):
+    clocked = kind in ("register", "clock_gate")
+    if unit in ENGINES:
+        if part.startswith("flop"):
+            stage = int(part[4:])
+            where = f"Stage {stage} ``u_flop_stages.stage[{stage - 4}]``"
+            if not clocked:
+                return f"{where} combinational logic"
+            return f"{where} feedback line registers" if ".line[" in name else f"{where} other registers"
+        if part.startswith("twiddle"):
+            stage = int(part[7:])
+            if stage <= 3:
+                return f"Stage {stage} twiddle ``u_twiddle{stage}``"
+            if stage == 8:
+                return "Stage 8 rotation by -j ``u_flop_stages.stage[4].rotate``"
+            return f"Stage {stage} twiddle ``u_flop_stages.stage[{stage - 4}].{FLOP_TWIDDLE[stage]}``"
+        if part.startswith("stage"):
+            return f"Stage {part[5]} logic ``u_{part}``"
+        if part.startswith("fb"):
+            if part.endswith("macro"):
+                return f"Stage {part[2]} feedback memory ``u_fb{part[2]}.u_macro``"
+            return f"Stage {part[2]} feedback memory wrapper ``u_{part}``"
+        return {"result control": "Result control ``u_result_control``",
+                "result macro": "Result buffer ``u_result.u_macro``",
+                "result": "Result buffer wrapper ``u_result``", "rest": "Rest of the engine"}[part]
+    if unit == "u_window":
+        if part == "other":
+            return "Other registers" if clocked else "Other logic"
+        return {"delay macro": "Delay memory ``u_delay.u_macro``", "delay": "Delay memory wrapper ``u_delay``",
+                "coef_lo macro": "Coefficient memory ``u_coef_lo.u_macro``",
+                "coef_hi macro": "Coefficient memory ``u_coef_hi.u_macro``",
+                "coef": "Coefficient memory wrappers ``u_coef_lo``, ``u_coef_hi``",
+                "fold": "Fold datapath: multiply-add, rounding, ``*_shifted`` registers",
+                "select": "Saturation and engine select (inputs of ``fold_data_*``)"}[part]
+    if part == "other" or not clocked:
+        return "Other cells"
+    return {"positions": "Registers of positions 0 to 20 of ``delay_x``, ``delay_y``",
+            "taps": "Registers of positions 21 to 24 (the taps)"}[part]
+
+
+# Rows of each sub-unit table, in the order they are printed
+def part_rows(unit):
+    if unit in ENGINES:
+        rows = []
+        for stage in (1, 2, 3):
+            rows += [part_row(unit, part, "logic", "")
+                     for part in (f"stage{stage}", f"fb{stage} macro", f"fb{stage}", f"twiddle{stage}")]
+        for stage in range(4, 10):
+            rows += [part_row(unit, f"flop{stage}", "register", ".line["),
+                     part_row(unit, f"flop{stage}", "register", ""), part_row(unit, f"flop{stage}", "logic", "")]
+            if stage < 9:
+                rows.append(part_row(unit, f"twiddle{stage}", "logic", ""))
+        return rows + [part_row(unit, part, "logic", "")
+                       for part in ("result control", "result macro", "result", "rest")]
+    if unit == "u_window":
+        return [part_row(unit, part, "logic", "") for part in
+                ("delay macro", "delay", "coef_lo macro", "coef_hi macro", "coef", "fold", "select")] + \
+            ["Other registers", "Other logic"]
+    return [part_row(unit, "positions", "register", ""), part_row(unit, "taps", "register", ""), "Other cells"]
+
+
 FOLD_RTL = [
     "fold_data_a <= a_in_high ? hi_folded : lo_folded;",
     "fold_data_b <= a_in_high ? lo_folded : hi_folded;",
@@ -201,6 +295,7 @@ class Level:
         self.folder = folder.rstrip("/")
         self.title, self.run_name, self.top = LEVELS[key]
         self.units_of = {}
+        self.parts_of = {}
 
     def path(self, *parts):
         return os.path.join(self.folder, *parts)
@@ -370,6 +465,8 @@ class Level:
         if missing:
             raise Failure(f"clock sources {sorted(missing)} are not input ports of the netlist")
         self.trace_clocks()
+        self.find_folds()
+        self.attribute_parts()
         self.attribute()
 
     # Clock network: cells on a path from a clock port to a clock pin of a register, macro or clock gate
@@ -412,9 +509,88 @@ class Level:
                     nets.append(net)
         self.clock_cells = forward & backward
 
+    # Input cone of a pin of the seeds, back to registers, macros and the clock network
+    def cone(self, seeds, pin_name):
+        found = set()
+        nets = [net for name in seeds for pin, net in self.fanin[name] if pin == pin_name]
+        seen = set(nets)
+        while nets:
+            driver = self.drivers.get(nets.pop())
+            if not driver or driver[0] in found:
+                continue
+            name = driver[0]
+            if self.kind(name) in ("register", "macro", "clock_gate") or name in self.clock_cells:
+                continue
+            found.add(name)
+            for _, net in self.fanin[name]:
+                if net not in seen:
+                    seen.add(net)
+                    nets.append(net)
+        return found
+
+    # Window cells of the fold datapath and of the saturation and select stage
+    def find_folds(self):
+        registers = {name for name in self.instances if self.kind(name) == "register"}
+        self.fold_registers = {name for name in registers if FOLD_REGISTER.match(name)}
+        self.fold_cells = self.cone(self.fold_registers, "D") | self.fold_registers
+        data = {name for name in registers if FOLD_DATA_REGISTER.match(name)}
+        self.select_cells = self.cone(data, "D") - self.fold_cells
+
+    # Sub-unit of a cell of a subdivided unit, None where its name gives none and connectivity decides
+    def part(self, name):
+        if name in self.parts_of:
+            return self.parts_of[name]
+        unit = self.unit(name)
+        found = None
+        if unit in SUBDIVIDED:
+            inner = name[len(unit) + 1:]
+            patterns = ENGINE_PARTS if unit in ENGINES else WINDOW_PARTS if unit == "u_window" else BEAT_PARTS
+            found = next((part for part, pattern in patterns if pattern.match(inner)), None)
+            if found is None and unit in ENGINES and self.kind(name) in ("register", "clock_gate"):
+                found = "rest"
+            elif found is None and unit == "u_window":
+                found = "fold" if name in self.fold_cells else "select" if name in self.select_cells else "other"
+            elif found is None and unit == "u_beat_delay":
+                found = "other"
+        self.parts_of[name] = found
+        return found
+
+    # Synthesis named the gates of the flop stages' generate blocks, and the engine's own gates, after the module
+    # that holds them, so these go to the engine's sub-units that their outputs reach.
+    def attribute_parts(self):
+        self.part_shares = {}
+        for name in self.instances:
+            unit = self.unit(name)
+            if unit not in ENGINES or self.part(name) is not None:
+                continue
+            reached = collections.Counter()
+            nets = list(self.fanout[name])
+            seen = {name}
+            while nets:
+                net = nets.pop()
+                for sink, _ in self.sinks.get(net, ()):
+                    if sink in seen:
+                        continue
+                    seen.add(sink)
+                    sink_unit = self.unit(sink)
+                    if sink_unit == unit and self.part(sink) is not None:
+                        reached[self.part(sink)] += 1
+                    elif sink_unit == unit or sink_unit is None and sink not in self.clock_cells:
+                        nets += self.fanout[sink]
+            if not reached:
+                reached["rest"] = 1
+            count = sum(reached.values())
+            self.part_shares[name] = {part: number / count for part, number in reached.items()}
+
+    # Sub-unit shares of a named cell
+    def parts_of_cell(self, name):
+        part = self.part(name)
+        return {part: 1.0} if part is not None else self.part_shares[name]
+
     # Cells without a unit name go to the units of the first named cells their outputs reach
     def attribute(self):
         self.shares = {}
+        self.unnamed_parts = {}
         for name in self.instances:
             if self.unit(name) or name in self.clock_cells or self.kind(name) == "macro":
                 continue
@@ -429,7 +605,10 @@ class Level:
                     if sink in seen:
                         continue
                     seen.add(sink)
-                    if self.unit(sink):
+                    if self.unit(sink) in SUBDIVIDED:
+                        for part, share in self.parts_of_cell(sink).items():
+                            reached[(self.unit(sink), part)] += share
+                    elif self.unit(sink):
                         reached[self.unit(sink)] += 1
                     elif sink in self.clock_cells:
                         reached[CLOCK_TREE] += 1
@@ -438,7 +617,12 @@ class Level:
             if not reached:
                 reached[TOP_LEVEL] = 1
             count = sum(reached.values())
-            self.shares[name] = {target: number / count for target, number in reached.items()}
+            shares = collections.Counter()
+            for target, number in reached.items():
+                shares[target[0] if isinstance(target, tuple) else target] += number / count
+            self.shares[name] = dict(shares)
+            self.unnamed_parts[name] = {target: number / count for target, number in reached.items()
+                                        if isinstance(target, tuple)}
 
     # Power by unit, macro and the lines that belong to no unit
     def unit_table(self):
@@ -498,6 +682,81 @@ class Level:
         self.stray_gates = [name for name in self.instances
                             if self.kind(name) == "clock_gate" and name not in self.clock_cells]
         return classes, leakage
+
+    # Power by sub-unit of one unit; the rows must add up to the unit's line and its macros' lines
+    def part_table(self, unit):
+        rows = collections.OrderedDict((label, [0.0, 0.0, 0.0, 0.0, 0.0]) for label in part_rows(unit))
+        for name, (cell, *values) in self.power.items():
+            if name in self.physical:
+                continue
+            if self.unit(name) == unit:
+                shares = self.parts_of_cell(name)
+            elif name in self.unnamed_parts:
+                shares = {part: share for (target, part), share in self.unnamed_parts[name].items() if target == unit}
+            else:
+                continue
+            kind = self.kind(name)
+            for part, share in shares.items():
+                label = part_row(unit, part, kind, name)
+                if label not in rows:
+                    raise Failure(f"{self.key}: {name} falls in row '{label}', which {unit} does not have")
+                row = rows[label]
+                row[0] += share
+                row[1] += share if kind == "register" else 0.0
+                for index in range(3):
+                    row[index + 2] += values[index] * share
+
+        # Every pattern and every row must hold cells, so that a name that no longer matches stops the run
+        found = collections.Counter(self.part(name) for name in self.instances if self.unit(name) == unit)
+        for part, pattern in ENGINE_PARTS if unit in ENGINES else WINDOW_PARTS if unit == "u_window" else BEAT_PARTS:
+            if not found[part]:
+                raise Failure(f"{self.key}: the sub-unit pattern {pattern.pattern} matches no cell of {unit}")
+        empty = [label for label, row in rows.items() if row[0] < 0.5]
+        if empty:
+            raise Failure(f"{self.key}: no cell of {unit} falls in the sub-unit row '{empty[0]}'")
+        expected = sum(sum(row[1:]) for label, *row in self.unit_table()
+                       if label == f"``{unit}``" or label.startswith(f"``{unit}.") and label.endswith(")"))
+        total = sum(sum(row[2:]) for row in rows.values())
+        if abs(total - expected) > 0.001:
+            raise Failure(f"{self.key}: the sub-units of {unit} add up to {total:.4f} mW, the unit and its macros "
+                          f"to {expected:.4f} mW")
+        return rows, expected
+
+    # Leaf clock cells: clock network cells that drive clock pins of registers and macros
+    def clock_leaves(self):
+        leaves = {}
+        for name in self.clock_cells:
+            pins = []
+            for net in self.fanout[name]:
+                for sink, pin in self.sinks.get(net, ()):
+                    if sink in self.clock_cells or self.kind(sink) not in ("register", "macro"):
+                        continue
+                    if pin.split("[")[0] in self.library[self.instances[sink][0]]["clocks"]:
+                        pins.append(sink)
+            if pins:
+                leaves[name] = pins
+        return leaves
+
+    # Leaf clock power shared among the sub-units of the clock pins each leaf cell drives
+    def clock_part_table(self):
+        rows = collections.defaultdict(lambda: [0, 0.0])
+        leaves = self.clock_leaves()
+        for name, sinks in leaves.items():
+            power = sum(self.power[name][1:])
+            for sink in sinks:
+                unit = self.unit(sink)
+                if unit in SUBDIVIDED:
+                    part = self.part(sink)
+                    key = (unit, part_row(unit, part, self.kind(sink), sink))
+                else:
+                    key = (OTHER_UNITS, "")
+                rows[key][0] += 1
+                rows[key][1] += power / len(sinks)
+        total = sum(sum(self.power[name][1:]) for name in leaves)
+        if abs(sum(row[1] for row in rows.values()) - total) > 0.001:
+            raise Failure(f"{self.key}: the leaf clock power does not add up over the sub-units")
+        named = [name for name in leaves if self.unit(name)]
+        return rows, leaves, total, named
 
     def run_sta(self, command, work):
         folder = os.path.join(work, self.key)
@@ -584,31 +843,13 @@ def fold_analysis(level, levels):
         if statement not in text:
             raise Failure(f"{source} no longer has '{statement}'; the fold analysis must be reviewed")
 
-    def cone(seeds, pin_name):
-        found = set()
-        nets = [net for name in seeds for pin, net in level.fanin[name] if pin == pin_name]
-        seen = set(nets)
-        while nets:
-            driver = level.drivers.get(nets.pop())
-            if not driver or driver[0] in found:
-                continue
-            name = driver[0]
-            if level.kind(name) in ("register", "macro", "clock_gate") or name in level.clock_cells:
-                continue
-            found.add(name)
-            for _, net in level.fanin[name]:
-                if net not in seen:
-                    seen.add(net)
-                    nets.append(net)
-        return found
-
     registers = {name for name in level.instances if level.kind(name) == "register"}
     fold = {side: {name for name in registers if FOLD_REGISTER.match(name) and f".{side}_" in name}
             for side in ("lo", "hi")}
     if not fold["lo"] or not fold["hi"]:
         raise Failure(f"{level.key}: no registers u_window.lo_*_shifted or hi_*_shifted in the netlist")
-    lo, hi = cone(fold["lo"], "D"), cone(fold["hi"], "D")
-    select = cone({name for name in registers if SELECT_REGISTER.match(name)}, "D")
+    lo, hi = level.cone(fold["lo"], "D"), level.cone(fold["hi"], "D")
+    select = level.cone({name for name in registers if SELECT_REGISTER.match(name)}, "D")
     memories = {side: {name for name in level.instances if name.startswith(f"u_window.u_coef_{side}.")}
                 for side in ("lo", "hi")}
     outside = {name for name in lo | hi if level.unit(name) not in ("u_window", None)}
@@ -656,6 +897,60 @@ def mw(value):
     return f"{value:.3f}"
 
 
+# Power and leaf clock power by sub-unit of the engines, the window unit and the beat delay
+def sub_unit_section(level):
+    total = level.total
+    units = [unit for unit in SUBDIVIDED if any(level.unit(name) == unit for name in level.instances)]
+    lines = ["Power by sub-unit", "~" * 17, ""]
+    lines.append(
+        "Each table below splits one unit of the table above together with its macros, so its total is the "
+        "unit's line plus the lines of its macros. A macro's row also holds the share of cells without a unit "
+        "name that drive its pins. Power is in mW, and the share is of the level's "
+        f"{total:.3f} mW. Cell counts include those shares, rounded.")
+    lines.append("")
+    for unit in units:
+        rows, expected = level.part_table(unit)
+        body = []
+        for label, (cells, flops, internal, switching, leakage) in rows.items():
+            power = internal + switching + leakage
+            body.append([label, f"{cells:,.0f}", f"{flops:,.0f}", mw(internal), mw(switching), mw(leakage), mw(power),
+                         f"{100 * power / total:.1f}"])
+        sums = [sum(row[index] for row in rows.values()) for index in range(5)]
+        body.append(["Total", f"{sums[0]:,.0f}", f"{sums[1]:,.0f}", mw(sums[2]), mw(sums[3]), mw(sums[4]),
+                     mw(sum(sums[2:])), f"{100 * sum(sums[2:]) / total:.1f}"])
+        lines += [f"``{unit}``, {expected:.3f} mW with its macros.", ""]
+        lines += table(["Sub-unit", "Cells", "Flip-flops", "Internal", "Switching", "Leakage", "Total", "Share (%)"],
+                       body)
+
+    rows, leaves, leaf_total, named = level.clock_part_table()
+    clock_total = sum(sum(level.power[name][1:]) for name in level.clock_cells)
+    named_power = sum(sum(level.power[name][1:]) for name in named)
+    if named:
+        overlap = (f"{len(named)} of the leaf cells are clock gates named in a unit ({named_power:.3f} mW), which "
+                   "the tables above already count in their sub-units' rows.")
+    else:
+        overlap = ("No clock gate drives a clock pin directly, so every leaf cell is on the clock tree line of the "
+                   "unit table, and this power comes on top of the tables above.")
+    lines.append(
+        f"Clock power by sub-unit follows. {len(leaves):,} cells of the clock network drive clock pins of "
+        f"registers and macros directly (leaf buffers and SRAM clock taps), and they draw {leaf_total:.3f} mW of "
+        f"the network's {clock_total:.3f} mW. The power of each leaf cell is shared among the sub-units of the "
+        "clock pins it drives, in proportion to the number of pins. Only the leaf level is split, and the rest of "
+        "the tree is not, so the figures are an estimate of what a sub-unit's clock costs. " + overlap)
+    lines.append("")
+    body = []
+    for unit in units:
+        for label in part_rows(unit):
+            if (unit, label) in rows:
+                sinks, power = rows[(unit, label)]
+                body.append([f"``{unit}``", label, f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
+    sinks, power = rows.get((OTHER_UNITS, ""), (0, 0.0))
+    body.append([OTHER_UNITS, "", f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
+    body.append(["Total", "", f"{sum(row[0] for row in rows.values()):,}", mw(leaf_total), "100.0"])
+    lines += table(["Unit", "Sub-unit", "Clock sinks", "Leaf clock power (mW)", "Share of leaf power (%)"], body)
+    return lines
+
+
 def write_record(path, levels, folds):
     runs = ", ".join(f"{level.folder} (final DEF {level.def_sha[:12]})" for level in levels)
     lines = [f".. Generated by scripts/power_slack.py via make power-slack from {runs}. Do not edit.", "",
@@ -693,6 +988,24 @@ def write_record(path, levels, folds):
         "from CLK to GCLK only. Clock tree buffers, SRAM clock taps and clock gates are therefore counted with it "
         "whatever their names. Registers are the flip-flops and latches of the Liberty, and fill, decap and "
         "antenna cells, which are not in the netlist, carry leakage only.")
+    lines.append("")
+    lines.append(
+        "The FFT engines, the window unit and the beat delay are split one level further by the flat name: into "
+        "the instances of their RTL (``u_stage1``, ``u_fb1``, ``u_twiddle1``, ``u_result_control``) and, in the "
+        "flop stages, into the generate blocks ``u_flop_stages.stage[0]`` to ``stage[5]``, which are stages 4 to "
+        "9. Within a flop stage the ``line`` flip-flops, the other flip-flops and the combinational cells each "
+        "have a row, and the twiddle multiplier (``multiply.u_twiddle``, ``diagonal.u_twiddle`` or ``rotate``) "
+        "has one more. Synthesis named the gates of the flop stages and the engine's own gates after the module "
+        "that holds them (``u_fft_a.u_flop_stages._08421_``), so these gates go to the sub-units of their engine "
+        "that their outputs reach, by the rule above. What reaches none stays on the rest of the engine, with the "
+        "engine's input registers. Cells without a unit name are shared as before, and each named cell reached "
+        "counts for its sub-unit. The window unit's gates carry the unit's name only, so its fold datapath is "
+        "the input cone of the ``lo_*_shifted`` and ``hi_*_shifted`` registers back to registers and macros, and "
+        "its saturation and select stage is the rest of the input cone of ``fold_data_a`` and ``fold_data_b``. "
+        "Each memory's wrapper (read registers, clock gates, tie cells) has a row apart from its macro. The beat "
+        "delay is split by the position in ``delay_x`` and ``delay_y``. The script stops if a sub-unit pattern "
+        "matches no cell of a unit that the level has, if a row holds no cell, or if the rows of a unit add up to "
+        "more than 0.001 mW away from the unit's line and its macros' lines.")
     lines.append("")
     lines.append(
         "``sta.tsv`` of the sign-off gives only the worst path of each endpoint, which hides a unit's internal "
@@ -767,6 +1080,8 @@ def write_record(path, levels, folds):
             "The row without a unit is the top level's own logic.")
         lines.append("")
 
+        lines += level.sub_units
+
         if level.key in folds:
             fold = folds[level.key]
             lines += ["Engine B's fold in the window unit", "~" * 34, ""]
@@ -812,7 +1127,8 @@ def write_record(path, levels, folds):
         "the other corners are not in this record. The share of a datapath or memory that engine B takes assumes "
         "that both halves of a segment toggle alike, and the clock power of the fold registers' clock gates is "
         "left in the clock network. Attribution of unnamed cells by connectivity is a convention, not a "
-        "measurement.")
+        "measurement, and so is the split of the leaf clock cells among sub-units, which leaves the upper clock "
+        "tree unsplit.")
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -839,6 +1155,9 @@ def main():
         for level in levels:
             level.load()
         folds = {level.key: fold_analysis(level, levels) for level in levels if level.key == "single"}
+        for level in levels:
+            say(f"{level.key}: power by sub-unit and leaf clock power")
+            level.sub_units = sub_unit_section(level)
         for level in levels:
             level.run_sta(arguments.command, arguments.work)
         write_record(arguments.out, levels, folds)
