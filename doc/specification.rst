@@ -211,7 +211,7 @@ in units of 1/4096 sample. inc[n] is never zero at a strobe, and acc[n] < inc[n]
 Beat delay and resamplers
 -------------------------
 
-The beat delay holds ``adc_x`` and ``adc_y`` (times 4, as 16-bit samples) until the strobe of their sample arrives, so that each strobe of sample n meets x[n-2], x[n-1], x[n] and x[n+1]. It is a plain shift register of 14-bit samples.
+The beat delay holds ``adc_x`` and ``adc_y`` (times 4, as 16-bit samples) until the strobe of their sample arrives, so that each strobe of sample n meets x[n-2], x[n-1], x[n] and x[n+1]. It is a plain shift register of 14-bit samples. Release 1.3 keeps positions 1 to 21 of it in place (see Release 1.3 power recovery).
 
 Each resampler is a cubic Lagrange interpolator in Farrow form, evaluated in Horner form in the fraction t = mu[n] (0 to 4095, as t/4096 of a sample behind x[n]). With xm = x[n+1], x0 = x[n], x1 = x[n-1], x2 = x[n-2]:
 
@@ -264,7 +264,7 @@ Each engine computes the 512-point DFT of the folded frame, Z[k] = sum over n of
    top    = ((a + b + 1) >> 1)                       (real and imaginary parts alike)
    bottom = sat16((a - b + 1) >> 1) * W^(i * 2^(m-1))
 
-top takes the place of sample i and bottom that of sample i + L/2 in the block passed to the next stage. The feedback buffer of stage m holds L/2 samples: 256 for stage 1 (``u_fb1``, a two-port 256x32 SRAM), 128 for stage 2 (``u_fb2``, a single-port 64x64 SRAM with two samples a word, read and written on alternate samples), 64 for stage 3 (``u_fb3``, a two-port 256x32 SRAM of which 64 words are used) and 32, 16, 8, 4, 2 and 1 in flip-flops for stages 4 to 9.
+top takes the place of sample i and bottom that of sample i + L/2 in the block passed to the next stage. The feedback buffer of stage m holds L/2 samples: 256 for stage 1 (``u_fb1``, a two-port 256x32 SRAM), 128 for stage 2 (``u_fb2``, a single-port 64x64 SRAM with two samples a word, read and written on alternate samples), 64 for stage 3 (``u_fb3``, a two-port 256x32 SRAM of which 64 words are used) and 32, 16, 8, 4, 2 and 1 in flip-flops for stages 4 to 9. In Release 1.3 the lines of stages 4 to 7 stay in place behind a clock gate per word (see Release 1.3 power recovery).
 
 **Twiddles.** The multiplication by W^k, k from 0 to 255, uses c[k] = floor(32768 cos(2 pi k / 512) + 0.5) and s[k] = floor(32768 sin(2 pi k / 512) + 0.5), with W^k = (c - j s) / 32768. For a bottom value d = dr + j di:
 
@@ -360,7 +360,7 @@ The block idles between sweeps, and its standard-cell power with the clocks runn
    * - AXI4-Lite register file
      - an access is in progress, or a status flag is being set
 
-The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the mean arrival of their clock's registers, which eases hold on their inputs and gives the read data more of the cycle. The skew limit covers that lead, so the registers of both clocks may spread over at most about 0.3 ns around their mean. The single-engine derivative has no gate for engine B, and fewer SRAM clock pins (see Single-engine derivative).
+The sequencer, the reset synchronizers, the gate enables and the cycle parity stay clocked. Enabled registers inside the units also get clock gates inferred by synthesis. Insertion delay must stay at most 3.0 ns and skew at most 0.6 ns at the slow corner over every register and SRAM clock pin of both clocks. The SRAM clock pins are taken from the tree 0.2 to 0.3 ns ahead of the mean arrival of their clock's registers, which eases hold on their inputs and gives the read data more of the cycle. The skew limit covers that lead, so the registers of both clocks may spread over at most about 0.3 ns around their mean. The single-engine derivative has no gate for engine B, and fewer SRAM clock pins (see Single-engine derivative). Release 1.3 adds a second level of gates, one per word of the FFT feedback lines of stages 4 to 7 and of the beat delay (see Release 1.3 power recovery).
 
 Floorplan
 ---------
@@ -585,3 +585,19 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 The pin groups keep the block's edges and their places along them: the ADC streams on the west edge, the sweep pins at the west end of the north edge, ``clk`` and ``rst_n`` near the centre of the north edge, the DMA port, the AXI4-Lite port, ``aclk`` and ``aresetn`` on the east edge, and the scan pins at the west end of the south edge. Within each group's span the placer orders the bits by the cells they reach, so single pins move along their edge from one layout to the next.
 
 **Outline.** The outline is derived as the block's is, from the cell area after the clock tree and repair on a trial outline. On the trial die of 2,500 by 1,667 um (core 2,459.5 by 1,617.8 um, commit ffe35fa) the derivative had 1.604 mm2 of standard cells after the clock tree and repair, so its core is (1.604 + 0.643) / 0.62 = 3.62 mm2. A 3:2 core of that area is 2,332 by 1,555 um. With the 20 um margin on each side for the grid, and the die kept at 3:2 as for the block, the die is 2,373 by 1,582 um (3.754 mm2, under the 7 mm2 limit). Its core, snapped to the sites and to 406 rows, is 2,332.3 by 1,534.7 um (3.579 mm2). That core still holds the north row (250 + 702.8 + 60 + 784.5 = 1,797 um from its west edge), the stage 3 buffer on the south edge (1,300 to 2,003 um) and the result buffer 200 um from the east edge, with 166 um between the delay line and the result buffer. On the trial outline the routed derivative filled 56.5% of its core, and on the derived outline it fills 62.8% once routed. Keeping the die at 3:2 with the 20 um margins and whole rows leaves a core of 3.579 mm2 rather than 3.62 mm2, so the derivative sits 0.8 points above the 62% target, as the block sits 0.7 points above it. The placed design stays under the 70% that the floorplan rules allow.
+
+Release 1.3 power recovery
+--------------------------
+
+Release 1.3 is the block with the function of Release 1.1, frame skip included, the same ports, pin positions, outline, macros, clocks, constraints and targets, and a lower full-load power: at most 240 mW in the sustained run at the typical corner, against 268.8 mW for Release 1.1. It changes two structures that moved every word on every strobe or cycle, and nothing that the ports, the registers or the testbench can see. make builds it (``make release-1-3-source``) in a copy under ``build/release_1_3/src``: the Release 1.1 copy as the ECO makes it, a patch that takes ``scan_en`` to the new clock gates (``release_1_3/rtl.patch``), and the new units from ``release_1_3/rtl``, which take the place of the copy's files of the same path. The block's ``rtl/`` and Releases 1.0 to 1.2 stay as they were.
+
+**Lines kept in place.** A delay line of D shifts (``gated_delay_line``) keeps its oldest word in a head register and the other D - 1 words where they were written. A write pointer counts 0 to D - 2 and wraps. On a shift the head register loads the word under the pointer, that word loads the new input, and the pointer advances, so the head holds the input of D shifts before, as the last word of a shift register did. Each of the D - 1 words has its own clock gate (``clock_gate``, an sg13g2_slgcp_1 cell) enabled on a shift whose pointer names that word, with ``scan_en`` as its test enable, so that a shift clocks the head, one word and the pointer instead of the whole line. The output comes from the head register, so the path from the line into the butterfly or the resampler taps is as before; the new path is the read multiplexer of D - 1 words into the head register, which lies between two registers.
+
+Neither the pointer nor the words are reset, as the shift registers' words were not. A reset therefore leaves every line's order as it was, and the outputs equal those of Release 1.1 on every cycle after any reset. Any start value of the pointer, unused codes included, reaches the range within one pass. The start content of a line, as before, reaches no delivered frame.
+
+* **FFT stages 4 to 7** (feedback lines of 32, 16, 8 and 4 words) use it with D = 32, 16, 8 and 4, shifted on the stage's valid input. Stages 8 and 9, with 2 and 1 words, stay as they were, since a line of two words clocks as many registers either way.
+* **Beat delay.** Position 0 of each channel stays a register that takes the ports on every cycle of the unit's clock, so that the port registers and their clock are as in Release 1.1. Positions 1 to 20 of both channels form one line of D = 21 over 28 bits (``adc_y`` over ``adc_x``), shifted on every cycle of the unit's clock, whose head is position 21. Positions 22 to 24 stay a shift register. The four taps are positions 21 to 24, as before.
+
+**Clock gates.** The block's convention that a unit never gates its own clock holds for the unit gates of the section Clock structure and power. The word gates are a second level below them: each sits inside its unit, below the unit's gated clock, and each gated branch holds one word (32 registers in the FFT engines, 28 in the beat delay). There are 31 + 15 + 7 + 3 = 56 word gates in each engine and 20 in the beat delay, 132 in all. A word gate's enable comes from the pointer register and the stage's valid register through a compare and an AND, inside the same unit clock. In scan shift every word gate is open, so the word registers shift with the chains.
+
+**Clock tree.** Insertion delay, skew and the SRAM clock lead keep the targets of the section Clock structure and power, over every register and SRAM clock pin, the gated words included. The leaf clustering of the tree is chosen from a measured trade of buffer count, clock power, skew and insertion delay on the Release 1.3 placement (runs, Release 1.3 clock tree trade); the fanout limit of 8 of the kit's Liberty binds every clock net, the word gates' included.

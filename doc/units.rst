@@ -8,7 +8,7 @@ Conventions
 
 * A pipeline between units moves every cycle and carries a valid bit. Registers of a stage load only when their valid bit is set, so that synthesis can gate them. State that advances per sample (delay lines, FFT feedback buffers, counters) advances only on valid samples.
 * ``core_reset_n`` is the core's synchronized reset and ``axi_reset_n`` the ``aclk`` domain's. Control state is reset. Data registers need no reset, because a valid bit always qualifies them.
-* Each unit receives its own gated clock from the top. A unit never gates its own clock.
+* Each unit receives its own gated clock from the top. A unit never gates its own clock. From Release 1.3, the lines kept in place of the FFT engines (stages 4 to 7) and of the beat delay gate each word's clock below the unit's clock, with ``scan_en`` as test enable, which reaches ``fft_engine``, ``fft_flop_stages`` and ``beat_delay`` as the input ``test_enable`` (see the specification, section Release 1.3 power recovery).
 
 Sequencer to tracking and timing
 --------------------------------
@@ -163,3 +163,34 @@ AXI4-Lite slave to the core
 ---------------------------
 
 ``u_axi`` holds the configuration registers (``cfg_*``, on ``aclk``, read by the core as synchronous signals) and passes accesses that need the core by a four-phase handshake: ``core_request``, ``core_write``, ``core_address[9:0]`` (word address within 0x800 to 0xFFC, or a counter), ``core_write_data``, ``core_write_strobe`` on ``aclk``; ``core_acknowledge``, ``core_error``, ``core_read_data`` on ``clk``. The sequencer answers it. ``core_in_reset`` from the core tells the slave to answer SLVERR itself. Status events from the core are stretched to two ``clk`` cycles, so that they always meet an ``aclk`` edge.
+
+Delay line kept in place (Release 1.3)
+--------------------------------------
+
+``gated_delay_line`` (parameters ``WIDTH`` and ``DEPTH``, with ``DEPTH`` at least 3) delays ``in_data`` by ``DEPTH`` shifts. Its clock is the unit's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Timing
+     - Meaning
+   * - ``test_enable``
+     - 1
+     - input
+     - ``scan_en``: opens every word gate
+   * - ``shift``
+     - 1
+     - input, sampled at the edge
+     - Shift the line at this edge (the stage's valid input in the FFT engines, 1 in the beat delay)
+   * - ``in_data``
+     - ``WIDTH``
+     - input, sampled at the edge
+     - Word entering the line
+   * - ``out_data``
+     - ``WIDTH``
+     - registered
+     - The word that entered ``DEPTH`` shifts before; after the n-th shift it holds the input of shift n - ``DEPTH`` + 1
+
+Inside, ``DEPTH - 1`` words stay in place behind a clock gate each and a head register drives ``out_data``. Neither the words, the head nor the pointer is reset. In ``fft_flop_stages`` the line of stage g (g = 0 for stage 4) is ``stage[g].in_place.u_line`` for g from 0 to 3; stages 8 and 9 keep ``stage[g].shift.line`` and ``stage[g].hold.line``. In ``beat_delay`` the line is ``u_line`` and holds positions 1 to 21, with position 0 in ``position_0_x`` and ``position_0_y`` and positions 22 to 24 in ``tap_x`` and ``tap_y``.
