@@ -110,14 +110,21 @@ $(BUILD)/final.odb: $(BUILD)/final.sum | $(BUILD)/eco.odb
 	echo "make: final took $$(( $$(date +%s) - start )) s"
 	@test -f $@
 
-# Post-route ECO on extracted wires, then its timing in each mode, one session a mode
-$(BUILD)/eco.sum: flow/eco.tcl flow/eco_report.tcl constraints/shift.sdc $(FLOW_COMMON) $(BUILD)/detail_route.sum
+# Post-route ECO on extracted wires, then its timing in each mode, one session a mode. A level that repairs on
+# sign-off's basis (eco_basis signoff in its settings) has the open timer extract the routed design first.
+$(BUILD)/eco.sum: flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl constraints/shift.sdc $(FLOW_COMMON) \
+    $(BUILD)/detail_route.sum
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sum | $(BUILD)/detail_route.odb
 	@mkdir -p $(BUILD)/logs
-	@rm -f $@
+	@rm -f $@ $(BUILD)/eco_basis.spef
 	@echo "make: eco, log in $(BUILD)/logs/eco.log"
 	@start=$$(date +%s); \
+	if [ -n "$(LEVEL_SETTINGS)" ] && grep -q '^set eco_basis signoff$$' $(LEVEL_SETTINGS); then \
+	    $(VIEW_COMMAND) flow/eco_extract.tcl > $(BUILD)/logs/eco_extract.log 2>&1 \
+	        || { tail -30 $(BUILD)/logs/eco_extract.log; exit 1; }; \
+	    grep -h '^flow:' $(BUILD)/logs/eco_extract.log; \
+	fi; \
 	$(PNR_ROUTE_COMMAND) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -30 $(BUILD)/logs/eco.log; exit 1; }; \
 	for mode in func shift; do \
 	    FLOW_MODE=$$mode $(VIEW_COMMAND) flow/eco_report.tcl > $(BUILD)/logs/eco_$$mode.log 2>&1 \
@@ -695,6 +702,120 @@ single-views-trial: $(SG)/files.f
 single-antenna-strict: $(SG)/files.f
 	$(SG_MAKE) antenna-strict antenna-strict-bad ANTENNA_CASES=$(SG_BUILD)/antenna_strict/cases
 
+# Release 1.3, power recovery: the Release 1.1 copy with the feedback lines of FFT stages 4 to 7 and the beat delay
+# kept in place behind a clock gate per word, built from synthesis by the block's stage scripts under the level's
+# settings, with the block's floorplan, outline and pins
+R13 := build/release_1_3
+R13_SRC := $(R13)/src
+R13_BUILD := build/chios_ofdr_1_3
+R13_SETTINGS := flow/release_1_3.tcl
+R13_SIGNOFF_RUN = build/signoff/chios_ofdr_1_3
+R13_UNITS := build/release_1_3_units
+R13_SOURCES := release_1_3/rtl.patch $(shell find release_1_3/rtl -type f 2>/dev/null | sort)
+R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) FILE_LIST=$(R13)/files.f LEVEL_SETTINGS=$(R13_SETTINGS) \
+    CHECKS=$(R13_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_1_3.toml SIGNOFF_RUN=$(R13_SIGNOFF_RUN) \
+    POWER_IDLE=build/signoff/r13_power_idle POWER_SUSTAINED=build/signoff/r13_power_sustained \
+    IDLE_INPUTS="$(R13_BUILD)/final.def constraints/func.sdc $(R13_SRC)/tb/tb_chios_ofdr.sv"
+
+.PHONY: release-1-3-source release-1-3-synth release-1-3-floorplan release-1-3-place release-1-3-cts release-1-3-route \
+    release-1-3-final release-1-3 release-1-3-bench release-1-3-units release-1-3-units-bad release-1-3-gate \
+    release-1-3-checks release-1-3-signoff release-1-3-views release-1-3-views-trial release-1-3-pins \
+    release-1-3-pins-bad release-1-3-picture release-1-3-floorplan-rules
+
+ifeq ($(ECO_BUILD),)
+$(R13)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) $(R13_SOURCES) scripts/eco_design.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the Release 1.3 copy changed"; fi
+
+# The frame skip copy as the ECO makes it, then the plumbing patch and the new units over it
+$(R13)/files.f: $(R13)/src.sum
+	@rm -rf $(R13_SRC) && mkdir -p $(R13_SRC) $(R13)/logs
+	@mkdir -p $(R13_SRC)/tests && cp -a rtl tb model design.json $(R13_SRC)/ && cp -a tests/cases tests/units tests/gen_cases.py tests/run_bench.sh $(R13_SRC)/tests/
+	@find $(R13_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(FS_PATCHES) release_1_3/rtl.patch; do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(R13_SRC) < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
+	done
+	@cp -a release_1_3/rtl/. $(R13_SRC)/rtl/
+	@cd $(R13_SRC) && python3 tests/gen_cases.py > ../logs/cases.log 2>&1 || { tail -20 ../logs/cases.log; exit 1; }
+	@grep -c 'written' $(R13)/logs/cases.log | sed 's/^/make: Release 1.3 cases written: /'
+	@python3 scripts/eco_design.py $(R13_SRC) $(R13)/design.json $(R13)/files.f
+	@echo "make: Release 1.3 copy in $(R13_SRC)"
+
+release-1-3-source: $(R13)/files.f
+
+release-1-3-synth: $(R13)/files.f
+	@$(R13_MAKE) synth
+
+release-1-3-floorplan release-1-3-place release-1-3-cts release-1-3-route release-1-3-final: release-1-3-%: $(R13)/files.f
+	@$(R13_MAKE) $*
+
+release-1-3: $(R13)/files.f
+	@$(R13_MAKE) gds
+
+# The Release 1.1 bench on the copy, from the copy's root
+release-1-3-bench: $(R13)/files.f
+	cd $(R13_SRC) && BENCH_BUILD=../bench bash tests/run_bench.sh
+
+# The changed units against their Release 1.1 versions, cycle by cycle, and the planted faults that they must fail
+release-1-3-units:
+	@mkdir -p $(R13_UNITS)/logs; failed=0; for unit in release_1_3/units/*/run.sh; do \
+	    name=$$(basename $$(dirname $$unit)); log=$(R13_UNITS)/logs/unit_$$name.log; \
+	    echo "make: Release 1.3 unit $$name"; \
+	    sh $$unit > $$log 2>&1 && grep -E "^$$name: (PASS|FAIL)" $$log | tail -1 || { tail -5 $$log; failed=1; }; \
+	done; test $$failed -eq 0
+
+release-1-3-units-bad:
+	@bash release_1_3/units/bad_inputs.sh
+endif
+
+# The level's layout gate, checks and pictures by the block's rules under its settings
+release-1-3-gate: $(R13)/files.f
+	@$(R13_MAKE) final
+	python3 tests/flow_gate.py $(R13_BUILD) chios_ofdr
+
+release-1-3-floorplan-rules: $(R13)/files.f
+	@$(R13_MAKE) check-floorplan check-floorplan-bad
+
+release-1-3-checks: $(R13)/files.f
+	@failed=0; \
+	$(R13_MAKE) equivalence || failed=1; \
+	$(R13_MAKE) reset-check || failed=1; \
+	$(R13_MAKE) scan-flush || failed=1; \
+	$(R13_MAKE) clock-report || failed=1; \
+	test $$failed -eq 0
+
+release-1-3-picture: $(R13)/files.f
+	@$(R13_MAKE) pictures
+
+# Whole sign-off of Release 1.3, then the idle-power ratio and the grid current from its run
+release-1-3-signoff: signoff-home $(R13)/files.f
+	@$(R13_MAKE) gds
+	@echo "make: whole sign-off of Release 1.3, log in $(R13_BUILD)/logs/signoff.log"
+	@signoff run signoff/chios_ofdr_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF_RUN) \
+	    > $(R13_BUILD)/logs/signoff.log 2>&1; status=$$?; grep -v '^ *note:' $(R13_BUILD)/logs/signoff.log; exit $$status
+	$(R13_MAKE) idle-power SUSTAINED_REPORT=$(R13_SIGNOFF_RUN)/report.json
+	$(R13_MAKE) grid-current IR_RUN=$(R13_SIGNOFF_RUN)/ir
+
+# Hand-off views with their check and trial
+release-1-3-views: $(R13)/files.f
+	$(R13_MAKE) views check-views check-views-bad VIEWS_BAD=$(R13_BUILD)/views/bad
+
+release-1-3-views-trial: $(R13)/files.f
+	$(R13_MAKE) views-trial views-trial-bad TRIAL=build/views_trial_1_3
+
+# The abstract's pins and outline against Release 1.1's (release_1_3/pins_1_1.txt, written by scripts/lef_pins.py
+# table from the Release 1.1 abstract), and a moved and a renamed pin that the comparison must fail
+R13_PINS := release_1_3/pins_1_1.txt
+
+release-1-3-pins: $(R13)/files.f
+	@$(R13_MAKE) $(R13_BUILD)/views/chios_ofdr.lef
+	python3 scripts/lef_pins.py compare $(R13_BUILD)/views/chios_ofdr.lef $(R13_PINS)
+
+release-1-3-pins-bad: $(R13)/files.f
+	@$(R13_MAKE) $(R13_BUILD)/views/chios_ofdr.lef
+	python3 scripts/lef_pins.py bad-cases $(R13_BUILD)/views/chios_ofdr.lef $(R13_PINS) --work $(R13_BUILD)/pins_bad
+
 # Power and setup slack by unit of each level, from its whole sign-off run. The timing session runs in the open timer
 # that the sign-off runs, because the router's timer put endpoint slacks up to 0.14 ns away from the sign-off's.
 POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN)
@@ -723,7 +844,7 @@ power-slack-bad: scripts/power_slack.py scripts/power_slack.tcl
 	@echo "make: power-slack failed the cut instances.tsv, as it must"
 
 clean:
-	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD)
+	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD)
 
 # Continuous integration: the test command of the README
 ci:

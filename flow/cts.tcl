@@ -42,7 +42,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set cts_args [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {$cts_cluster_diameter ne ""} {
+    lappend cts_args -sink_clustering_max_diameter $cts_cluster_diameter
+}
+if {$cts_buffers ne ""} {
+    lappend cts_args -buf_list $cts_buffers
+}
+clock_tree_synthesis {*}$cts_args
 estimate_parasitics -placement
 
 # List the tree's nets below a clock net, through buffers alone, with the pin that drives each

@@ -2,10 +2,47 @@
 
 source [file dirname [info script]]/session.tcl
 set ::clock_tree_built 1
-open_stage detail_route
+if {$eco_basis eq "signoff"} {
+    # Sign-off's standard-cell Liberty, as the reports read it
+    puts "flow: eco repairs on sign-off's basis"
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $report_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $build_dir/detail_route.odb
+    read_constraints
+} elseif {$eco_basis eq "router"} {
+    open_stage detail_route
+} else {
+    error "flow: unknown eco_basis $eco_basis"
+}
 
-# Time both corners on extracted wires
+# Time both corners on extracted wires. On sign-off's basis the repair reads the open timer's extraction of the routed
+# design (each cut at its resistance), scaled per corner; the figures after it come from the router's extraction with
+# the same cut resistances and scale, and the open timer's report of the stage follows.
 proc read_extracted {name} {
+    if {$::eco_basis eq "signoff"} {
+        set spef $::build_dir/$name.spef
+        if {$name eq "eco_before"} {
+            set spef $::build_dir/eco_basis.spef
+            if {![file exists $spef]} {
+                error "flow: $spef is missing; the open timer writes it before the stage"
+            }
+        } else {
+            set tech [ord::get_db_tech]
+            dict for {layer ohms} $::cut_resistance {
+                set kept($layer) [[$tech findLayer $layer] getResistance]
+            }
+            extract_cut_parasitics $spef
+            dict for {layer ohms} $::cut_resistance {
+                [$tech findLayer $layer] setResistance $kept($layer)
+            }
+        }
+        read_corner_parasitics $spef
+        return
+    }
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::build_dir/$name.spef
     foreach corner $::corners {

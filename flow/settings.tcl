@@ -143,6 +143,9 @@ set scan_enable_fanout 8
 # Clock tree: leaf clusters within the fanout limit, and SRAM clock pins taken from the tree ahead of the registers
 set cts_cluster_size 8
 set cts_max_skew 0.25
+# Largest leaf cluster in um and the tree's buffer cells, where a level sets them; the tree builder's own otherwise
+set cts_cluster_diameter ""
+set cts_buffers ""
 set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.25
 set sram_clock_lead_min 0.20
@@ -209,8 +212,10 @@ set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Reports and views: time the slow corner at 1.12 and the fast corner at 0.88 of the extracted capacitance, as
-# sign-off does. The ECO's repair still reads the nominal extraction at both corners, as every release was built.
+# sign-off does. The ECO's repair reads the router's nominal extraction at both corners (router), as Releases 1.0 to
+# 1.2 were built, or the open timer's extraction with sign-off's Liberty, cuts and scale (signoff).
 set corner_cap_scale {slow 1.12 fast 0.88}
+set eco_basis router
 
 # Checks on the placed design
 set utilization_max 70.0
