@@ -816,6 +816,31 @@ release-1-3-pins-bad: $(R13)/files.f
 	@$(R13_MAKE) $(R13_BUILD)/views/chios_ofdr.lef
 	python3 scripts/lef_pins.py bad-cases $(R13_BUILD)/views/chios_ofdr.lef $(R13_PINS) --work $(R13_BUILD)/pins_bad
 
+# Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO) and 1.2 (single-engine derivative) rebuilt from this
+# checkout, each final DEF equal byte for byte to the release run's (tests/cases/released/final_defs.sha256, the
+# sha256 of the release run of commit b000545). The block's rtl/ and the Release 1.1 patches are those of the releases,
+# and the stage scripts keep the released layouts at their settings' defaults. The thread counts are make's defaults,
+# with which the released layouts were built.
+RELEASED_DEFS := tests/cases/released/final_defs.sha256
+
+.PHONY: released-check released-check-bad
+
+released-check:
+	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory $(FS)/final.odb
+	@$(MAKE) --no-print-directory single-final
+	@sha256sum --check $(RELEASED_DEFS)
+
+# The comparison must fail on a list with one digest changed
+released-check-bad:
+	@mkdir -p build/released_bad
+	@sed '1 s/^./0/; 1 s/^00/10/' $(RELEASED_DEFS) > build/released_bad/final_defs.sha256
+	@if sha256sum --check --quiet build/released_bad/final_defs.sha256 > build/released_bad/check.log 2>&1; then \
+	    echo "make: the released layouts passed a changed digest"; exit 1; fi
+	@grep -q 'build/chios_ofdr/final.def: FAILED' build/released_bad/check.log \
+	    || { cat build/released_bad/check.log; echo "make: the changed digest failed for another reason"; exit 1; }
+	@echo "make: the changed digest of Release 1.0 failed the comparison, as it must"
+
 # Power and setup slack by unit of each level, from its whole sign-off run. The timing session runs in the open timer
 # that the sign-off runs, because the router's timer put endpoint slacks up to 0.14 ns away from the sign-off's.
 POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN)
