@@ -22,3 +22,6 @@ VIEW_COMMAND = openroad -threads $(THREADS) -no_splash -exit
 VIEW_IMAGE_COMMAND = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
 TOOL_FILES = tools/tools.mk $(SYNTH_SCRIPT)
+
+# Four-state simulation of the Release 1.3 unit check from an unknown start
+SIM_FOUR_STATE = poppy sim
