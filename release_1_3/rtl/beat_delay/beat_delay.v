@@ -2,6 +2,7 @@
 
 module beat_delay (
     input  wire        clk,
+    input  wire        core_reset_n,
     input  wire        test_enable,
     input  wire [13:0] adc_x,
     input  wire [13:0] adc_y,
@@ -26,6 +27,7 @@ module beat_delay (
         .DEPTH (21)
     ) u_line (
         .clk         (clk),
+        .reset_n     (core_reset_n),
         .test_enable (test_enable),
         .shift       (1'b1),
         .in_data     ({position_0_y, position_0_x}),

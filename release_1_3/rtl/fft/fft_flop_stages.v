@@ -47,6 +47,7 @@ module fft_flop_stages (
                     .DEPTH (DEPTH)
                 ) u_line (
                     .clk         (clk),
+                    .reset_n     (core_reset_n),
                     .test_enable (test_enable),
                     .shift       (link_valid[g]),
                     .in_data     (feedback),

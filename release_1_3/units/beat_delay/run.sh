@@ -22,6 +22,7 @@ ${BENCH_VERILATE:-verilator} --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-st
     || { tail -30 $build/build.log; echo "$name: FAIL (build)"; exit 1; }
 
 # Default start on three seeds, random start on two
+# The line's count starts on an unused code in seed 5, which the reset at time zero must clear.
 reasons=""
 for run in "1" "2" "3" "4 +verilator+rand+reset+2 +random_state" "5 +verilator+rand+reset+2 +random_state"; do
     set -- $run
@@ -34,12 +35,20 @@ for run in "1" "2" "3" "4 +verilator+rand+reset+2 +random_state" "5 +verilator+r
         continue
     elif grep -q "^FAIL: mismatch" $log; then
         reason=mismatch
+    elif grep -q "^FAIL: too " $log || grep -q "^FAIL: data compared on too few" $log; then
+        reason=coverage
     else
         reason="no result"
     fi
     echo "seed $seed: FAIL ($reason)"
     case " $reasons " in *" $reason,"*) ;; *) reasons="$reasons $reason,";; esac
 done
+
+# Require a random start on an unused code
+if ! grep -q "^line count starts at .*, an unused code$" $build/run_4.log $build/run_5.log; then
+    echo "no random start on an unused code of the count"
+    reasons="$reasons no unused start,"
+fi
 if [ -z "$reasons" ]; then
     echo "$name: PASS"
     exit 0

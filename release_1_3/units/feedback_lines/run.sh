@@ -35,6 +35,8 @@ for run in "1" "2" "3" "4 +verilator+rand+reset+2 +random_state" "5 +verilator+r
         continue
     elif grep -q "^FAIL: mismatch" $log; then
         reason=mismatch
+    elif grep -q "^FAIL: too " $log || grep -q "^FAIL: data compared on too few" $log; then
+        reason=coverage
     else
         reason="no result"
     fi

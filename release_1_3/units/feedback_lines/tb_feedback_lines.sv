@@ -4,10 +4,13 @@
 
 module tb_feedback_lines;
 
-    // After a random start a word of unknown value can go back into a line through the butterfly, so it takes up to
-    // 2 DEPTH + 1 strobes in order to leave a stage, 130 for stages 4 to 9. Data is compared from output strobe 201 on.
-    localparam int FLUSH_STROBES = 200;
-    localparam int SEGMENTS = 40;
+    // The counts of the new lines are reset and their words are not, so after a reset the words written before it come
+    // out in another order than the reference's. Such a word can go back into a line through the butterfly and takes
+    // up to 2 DEPTH + 1 strobes of a stage to leave it, about 130 input strobes for stages 4 to 9, more with frame
+    // restarts. Data is compared once 512 input strobes have passed since the start and since the last release.
+    localparam int SETTLE_STROBES = 512;
+    localparam real COMPARED_MINIMUM = 0.75;
+    localparam int SEGMENTS = 60;
     localparam int REPORT_LIMIT = 10;
 
     reg        clk = 1'b0;
@@ -50,16 +53,19 @@ module tb_feedback_lines;
 
     int unsigned seed;
     bit          random_state;
-    longint      cycles;
-    longint      strobes;
-    longint      output_strobes;
-    longint      data_checks;
-    longint      resets;
-    longint      restarts;
-    longint      mismatches;
-    longint      last_start_mismatch;
+    longint      cycles = 0;
+    longint      strobes = 0;
+    longint      settle_strobes = 0;
+    longint      output_strobes = 0;
+    longint      compared_strobes = 0;
+    longint      data_checks = 0;
+    longint      resets = 0;
+    longint      restarts = 0;
+    longint      mismatches = 0;
+    longint      latest_settle = 0;
+    longint      next_reset = 0;
     string       start_name;
-    bit          in_order;
+    bit          in_order = 1'b0;
 
     // Output tags are unknown after a random start until the first strobe loads them
     bit          tag_due;
@@ -89,6 +95,7 @@ module tb_feedback_lines;
                 in_tag = in_tag + 9'd1;
             end
             strobes++;
+            settle_strobes++;
         end
 
         // Assert or release the reset between the edges
@@ -99,6 +106,8 @@ module tb_feedback_lines;
             resets++;
         end else if (reset_action == 2) begin
             core_reset_n = 1'b1;
+            settle_strobes = 0;
+            schedule_reset();
         end
         #(8 - offset);
         compare();
@@ -110,22 +119,34 @@ module tb_feedback_lines;
         bit differs;
 
         cycles++;
-        if (reference_valid) output_strobes++;
-        data_due = !random_state || output_strobes > FLUSH_STROBES;
+        data_due = core_reset_n && settle_strobes >= SETTLE_STROBES;
         if (data_due) data_checks++;
+        if (reference_valid) output_strobes++;
+        if (reference_valid && data_due) compared_strobes++;
+
+        // Note how soon after a release the data agrees
+        if (core_reset_n && !data_due && new_data !== reference_data && settle_strobes + 1 > latest_settle) begin
+            latest_settle = settle_strobes + 1;
+        end
 
         if (reference_valid) tag_due = 1'b1;
         differs = (new_valid !== reference_valid) || (tag_due && new_tag !== reference_tag)
             || (data_due && new_data !== reference_data);
-        if (random_state && !data_due && new_data !== reference_data) last_start_mismatch = cycles;
         if (differs) begin
             mismatches++;
             if (mismatches <= REPORT_LIMIT) begin
-                $display("mismatch: seed %0d cycle %0d input strobe %0d output strobe %0d reset_n %b: valid %b/%b tag %0d/%0d data %h/%h (reference/new)",
-                    seed, cycles, strobes, output_strobes, core_reset_n, reference_valid, new_valid, reference_tag, new_tag,
-                    reference_data, new_data);
+                $display("mismatch: seed %0d cycle %0d input strobe %0d, %0d after the release, output strobe %0d reset_n %b: valid %b/%b tag %0d/%0d data %h/%h (reference/new)",
+                    seed, cycles, strobes, settle_strobes, output_strobes, core_reset_n, reference_valid, new_valid,
+                    reference_tag, new_tag, reference_data, new_data);
             end
         end
+    endtask
+
+    // Allow the next reset after a number of input strobes
+    // One reset in eight comes early, within the settling time, and the others leave most strobes compared.
+    task automatic schedule_reset();
+        if ($urandom_range(1, 8) == 1) next_reset = $urandom_range(0, SETTLE_STROBES);
+        else next_reset = $urandom_range(4 * SETTLE_STROBES, 8 * SETTLE_STROBES);
     endtask
 
     // Run a segment of one strobe pattern with resets at random times
@@ -147,7 +168,7 @@ module tb_feedback_lines;
             if (reset_cycles > 0) begin
                 reset_cycles--;
                 if (reset_cycles == 0) reset_action = 2;
-            end else if ($urandom_range(1, 700) == 1) begin
+            end else if (settle_strobes >= next_reset && $urandom_range(1, 100) == 1) begin
                 reset_action = 1;
                 reset_cycles = $urandom_range(1, 5);
             end
@@ -176,12 +197,14 @@ module tb_feedback_lines;
         if (!$value$plusargs("verilator+seed+%d", seed)) seed = 0;
         random_state = $test$plusargs("random_state");
         tag_due = !random_state;
+        schedule_reset();
         start_name = random_state ? "random" : "default";
         $display("run: seed %0d, %s start", seed, start_name);
 
         // Start from reset when the valid flags are random
         if (random_state) begin
             core_reset_n = 1'b0;
+            resets++;
             #1;
             if (u_reference.stage[0].line == '0 && u_new.stage[0].in_place.u_line.head == '0) begin
                 $display("FAIL: random start requested, but the lines start at zero");
@@ -205,13 +228,17 @@ module tb_feedback_lines;
         end
         repeat (200) run_cycle(1'b0, 0);
 
-        if (random_state) $display("- data agreed from cycle %0d on", last_start_mismatch + 1);
-        $display("compared %0d cycles, %0d input strobes, %0d output strobes, data on %0d cycles, %0d resets, %0d frame restarts",
-            cycles, strobes, output_strobes, data_checks, resets, restarts);
+        $display("- data agreed from input strobe %0d after a release on, at the latest", latest_settle);
+        $display("compared %0d cycles, %0d input strobes, %0d output strobes, %0d resets, %0d frame restarts",
+            cycles, strobes, output_strobes, resets, restarts);
+        $display("data compared on %0d cycles and %0d output strobes, a fraction of %.3f of the output strobes",
+            data_checks, compared_strobes, real'(compared_strobes) / real'(output_strobes));
         if (mismatches > 0) begin
             $display("FAIL: mismatch on %0d cycles", mismatches);
         end else if (output_strobes < 10000 || resets < 10) begin
             $display("FAIL: too little traffic");
+        end else if (real'(compared_strobes) < COMPARED_MINIMUM * real'(output_strobes)) begin
+            $display("FAIL: data compared on too few output strobes");
         end else begin
             $display("PASS");
         end
