@@ -207,3 +207,68 @@ The derivative's plan (the specification's section Single-engine derivative with
      - Both ``backpressure`` runs held back 9 beats with ``dma_ready`` low, 8 in the readout's queue and 1 offered on the port, where the specification allowed at most eight.
      - The specification's sentence was the inexact part. It now says that at most eight beats are queued behind the one offered on the port, so at most nine leave in consecutive cycles after a stall. The readout (eight credits and an output register) is unchanged in Releases 1.0, 1.1 and 1.2. The DMA paces the port with ``dma_ready``, so the count asks nothing of the SoC's design, and the interface document states none.
      - The held-back checker of ``make single-bench``, which limits the queue to 8 and the queue with the port to 9, and its bad inputs in ``make single-units-bad`` (queue and credits of 16, and nine credits).
+
+Release 1.3 power recovery
+--------------------------
+
+The change's plan (the specification's section Release 1.3 power recovery and the estimate record, runs, Release 1.3 estimated saving of each change) was reviewed by a reviewer who had no part in it and saw only the requirements, the specification and the plan, not the RTL. The cases were then checked against the design. Rows P1 to P10 keep each fault that the review showed, with its case, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The plan left the shift count without a reset. The review took a count that steps through its unused codes, so that the beat delay's line of 20 words, starting at 20, would drop 12 samples at the first sweep after power-up. In the RTL the count returns to 0 from any unused code on the first shift, so only one write is lost, once; but that rests on the wrap's form, which the plan did not state.
+     - The shift count of every line is reset by the core reset (asynchronous, as the block's control state); the words and the head are not. The beat delay takes the core reset for it. After a core reset the words written before it are read back in another order than a shift register gives, until overwritten; the beat delay's taps hold only samples after the reset from the 25th edge on, as before, and the FFT lines' stale words reach only the folds that every sweep discards (strobes 0 to 511 for engine A and 0 to 767 for engine B).
+     - Unit benches: the beat delay against Release 1.1 from the 25th edge after each reset and against a model of the line with a reset count on every cycle, with random starts on unused codes; the planted fault ``count_no_reset`` fails it. The testbench's ``resets`` runs (one from a random start) and ``restarts`` on the Release 1.3 copy.
+   * - P2
+     - medium
+     - An unreset count is unknown in four-state simulation and stays unknown, so every word clock, the head and all FFT data stay unknown; the project's reset check, which watches the outputs for 400 cycles without a sweep, would not show it, while a shift register flushes unknown content in D shifts.
+     - The count's reset of P1.
+     - The four-state unit run (``make release-1-3-units``, ``four_state``): both line lengths from an unknown start give known outputs after the reset and D shifts; the planted fault ``count_no_reset`` fails it.
+   * - P3
+     - medium
+     - Each word gate with its buffers (fanout 8 on 28 or 32 registers) puts the word registers about one cell stage later than the rest of the tree; unbalanced, 0.3 ns of SRAM lead and 0.3 ns of lateness reach the 0.6 ns skew limit, and balanced, every sink's insertion delay grows.
+     - The tree builder balances the word branches with the others; insertion delay, skew and the SRAM lead are reported over every register clock pin, the word registers included, and the leaf clustering was chosen on the Release 1.3 placement with these figures (runs, Release 1.3 clock tree trade).
+     - The flow's clock report and sign-off's clocks check on the Release 1.3 layout (see the release record).
+   * - P4
+     - low
+     - Full-load power falls by about 30 mW and idle power does not, so the idle ratio rises; the plan did not recheck it against the 15% limit.
+     - None needed in the design: Release 1.1's idle ratio was 2.13%, so the ratio stays far under the limit; it is measured again on the Release 1.3 run.
+     - ``make idle-power`` after the Release 1.3 sign-off (the release record).
+   * - P5
+     - medium
+     - The plan's change a (31 mW) does not follow from its own per-stage figures (14.6 mW an engine, 29.3 mW), and its margin of about 10 mW rested on the two rows marked rough.
+     - The first Release 1.3 layout drew 240.01 mW in sign-off's power check, 28.8 mW below Release 1.1, on the target's edge. The breakdown of that layout found the causes in P7, and the second version of the lines removes them.
+     - Sign-off's ``power_mw`` and the goal of 240 mW in the Release 1.3 configuration; the closure record (runs, Release 1.3 closure).
+   * - P6
+     - low
+     - The specification says that synthesis infers clock gates for enabled registers, so the keep-or-shift multiplexers that the plan counted as saved (4.4 mW) might not exist.
+     - Checked on the Release 1.1 netlist: the line registers were mapped as enabled flip-flops with a multiplexer each, not gated, so the multiplexers existed and are removed.
+     - The sub-unit breakdown of Release 1.1 (Power and slack by unit).
+   * - P7
+     - high
+     - The plan left out three costs: an idle word register's data input follows the shared write data (assumed 0.5 uW, measured 2.2 uW a register on the first layout: a gated clock rests low, so the master latch is open), the read multiplexer's select nets toggle on every shift (bit 0 of a binary count drives about 480 select pins in stage 4), and the write data reaches every word of the line.
+     - The words are visited in the Gray order of the count, so the read select changes one bit a shift, and the write data reaches each group of eight words through an AND with the group's select, which changes once every eight shifts, so idle words outside the active group see no data toggles.
+     - Sign-off's power check on the second layout (closure record); the planted fault ``group_select_off`` in the unit benches checks the groups' order.
+   * - P8
+     - low
+     - About 4,400 sinks were counted as leaving the always-running tree, where only the gated words leave: 2 x 1,664 + 560 = 3,888 registers; the head registers, counts and 132 gate clock pins stay.
+     - The closure record takes the measured clock network power, not the estimate.
+     - Sign-off's power by class on the Release 1.3 layout.
+   * - P9
+     - medium
+     - The new units take the place of the copy's files of the same path; had a Release 1.1 patch changed one of them, its change would be lost without a word, and frame skip could quietly return to Release 1.0 behaviour.
+     - make stops building the copy if a patch of the copy changed a file that ``release_1_3/rtl`` replaces. The Release 1.1 patches change none of them.
+     - ``make release-1-3-source``; the testbench's ``skip`` run on the Release 1.3 copy (odd and even skip, skip at or above the limit).
+   * - P10
+     - low
+     - Small errors of the plan: the read multiplexer count is in two-input equivalents (1,792 inputs), 21.86 mW over 15,934 sinks is 1.37 uW, the pooled line register figure is 8.5 uW, and the words-to-head path is 3 to 4 ns with the select fanout, not 1 ns.
+     - The closure record uses measured figures; the path is timed in the layout's reports.
+     - The Release 1.3 flow and sign-off timing.
