@@ -10,6 +10,7 @@ include tools/checks.mk
 
 # Simulator command of the benches in tests/
 export BENCH_VERILATE := $(SIM_VERILATE)
+export SIM_FOUR_STATE
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -736,6 +737,10 @@ $(R13)/files.f: $(R13)/src.sum
 	@for patch in $(FS_PATCHES) release_1_3/rtl.patch; do \
 	    patch -p1 -s --no-backup-if-mismatch -d $(R13_SRC) < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
 	done
+	@cd release_1_3/rtl && for file in $$(find . -type f | sort); do \
+	    if [ -f ../../rtl/$$file ] && ! cmp -s ../../rtl/$$file ../../$(R13_SRC)/rtl/$$file; then \
+	        echo "make: a patch of the copy changed rtl/$$file, which release_1_3/rtl replaces"; exit 1; fi; \
+	done
 	@cp -a release_1_3/rtl/. $(R13_SRC)/rtl/
 	@cd $(R13_SRC) && python3 tests/gen_cases.py > ../logs/cases.log 2>&1 || { tail -20 ../logs/cases.log; exit 1; }
 	@grep -c 'written' $(R13)/logs/cases.log | sed 's/^/make: Release 1.3 cases written: /'
@@ -843,7 +848,7 @@ released-check-bad:
 
 # Power and setup slack by unit of each level, from its whole sign-off run. The timing session runs in the open timer
 # that the sign-off runs, because the router's timer put endpoint slacks up to 0.14 ns away from the sign-off's.
-POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN)
+POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN) r13=$(R13_SIGNOFF_RUN)
 POWER_SLACK = python3 scripts/power_slack.py --command "$(VIEW_COMMAND)"
 POWER_SLACK_BAD := build/power_slack/bad
 

@@ -52,9 +52,13 @@ fi
 
 mkdir -p build/ci
 
-# Run the single-engine derivative's checks beside the block's, at their own thread count
-THREADS=${SINGLE_THREADS:-6} bash tests/ci_single.sh > build/ci/single.log 2>&1 &
+# Run the single-engine derivative's and Release 1.3's checks beside the block's. The layouts of Releases 1.0, 1.1
+# and 1.2 are built at make's thread counts, with which they were released, so that their final DEFs can be compared
+# byte for byte.
+THREADS=${SINGLE_THREADS:-4} bash tests/ci_single.sh > build/ci/single.log 2>&1 &
 single_pid=$!
+THREADS=${RELEASE_1_3_THREADS:-4} bash tests/ci_release_1_3.sh > build/ci/release_1_3.log 2>&1 &
+release_1_3_pid=$!
 
 # Reference model and unit benches
 check model python3 model/check_model.py
@@ -71,7 +75,7 @@ rm -rf build/signoff/ci_function build/signoff/ci_early
 check signoff-function signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Flow at full size through detailed routing, and the checks on its result
-check flow make THREADS="$threads" final
+check flow make final
 check flow-gate python3 tests/flow_gate.py build/chios_ofdr
 check flow-gate-cases bash tests/flow_gate_cases.sh
 check floorplan-rules make check-floorplan
@@ -94,7 +98,7 @@ check antenna-strict-cases make antenna-strict-bad
 check frame-skip-source make frame-skip-source
 check frame-skip-bench make frame-skip-bench
 check frame-skip-units make frame-skip-units
-check frame-skip-eco make THREADS="$threads" frame-skip
+check frame-skip-eco make frame-skip
 check frame-skip-gate make frame-skip-gate
 check frame-skip-gate-cases bash tests/eco_gate_cases.sh
 check frame-skip-bad make frame-skip-bad
@@ -102,25 +106,35 @@ check frame-skip-checks make THREADS="$threads" frame-skip-checks
 rm -rf build/signoff/ci_eco
 check signoff-eco-frozen signoff_eco_verdict build/ci/eco.log --only lock,design,bench,frozen --out build/signoff/ci_eco
 
-# Take the derivative's results
-wait "$single_pid"
-single_status=$?
-grep '^ci single:' build/ci/single.log
-single_passed=$(sed -n 's/^ci single: \([0-9]*\) passed, \([0-9]*\) failed$/\1/p' build/ci/single.log)
-single_failed=$(sed -n 's/^ci single: \([0-9]*\) passed, \([0-9]*\) failed$/\2/p' build/ci/single.log)
-if [ -z "$single_passed" ] || [ -z "$single_failed" ]; then
-    echo "ci: the single-engine checks left no summary"
-    failed=$((failed + 1))
-    failures+=("single-engine")
-else
-    passed=$((passed + single_passed))
-    failed=$((failed + single_failed))
-    [ "$single_failed" -eq 0 ] || failures+=("single-engine")
-    if [ "$single_status" -ne 0 ] && [ "$single_failed" -eq 0 ]; then
+# Take the results of the checks that ran beside these
+take_results() {
+    local pid=$1 log=$2 prefix=$3 name=$4
+    wait "$pid"
+    local status=$?
+    grep "^$prefix:" "$log"
+    local sub_passed sub_failed
+    sub_passed=$(sed -n "s/^$prefix: \([0-9]*\) passed, \([0-9]*\) failed\$/\1/p" "$log")
+    sub_failed=$(sed -n "s/^$prefix: \([0-9]*\) passed, \([0-9]*\) failed\$/\2/p" "$log")
+    if [ -z "$sub_passed" ] || [ -z "$sub_failed" ]; then
+        echo "ci: the $name checks left no summary"
         failed=$((failed + 1))
-        failures+=("single-engine exit $single_status")
+        failures+=("$name")
+    else
+        passed=$((passed + sub_passed))
+        failed=$((failed + sub_failed))
+        [ "$sub_failed" -eq 0 ] || failures+=("$name")
+        if [ "$status" -ne 0 ] && [ "$sub_failed" -eq 0 ]; then
+            failed=$((failed + 1))
+            failures+=("$name exit $status")
+        fi
     fi
-fi
+}
+take_results "$single_pid" build/ci/single.log "ci single" single-engine
+take_results "$release_1_3_pid" build/ci/release_1_3.log "ci 1.3" "Release 1.3"
+
+# The released layouts, byte for byte: Release 1.0 and 1.1 from this script, 1.2 from the derivative's
+check released-layouts sha256sum --check tests/cases/released/final_defs.sha256
+check released-layouts-bad make released-check-bad
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
