@@ -39,25 +39,40 @@ Assumptions
 Estimate table
 --------------
 
-================================================  ==============  =============================  =============================  ==============================================
-Change                                             Saving (mW)     Cells                          Area                           Timing
-================================================  ==============  =============================  =============================  ==============================================
-a. FFT lines of stages 4 to 7 kept in place,       2 x 15.5 = 31   per engine: +56 clock gates,   about neutral: the same 60     butterfly input still from a register (the
-   one clock gate a word (56 an engine)                            +1,664 read-multiplexer        words of registers, gates of   head); new path: words to head through a
-                                                                   inputs, -1,920 keep-or-shift   about 20 um2 against the       multiplexer of up to 31 words (about 1 ns at
-                                                                   multiplexers, +14 pointer      removed multiplexers           slow of 7.81); gate enables from the pointer
-                                                                   registers                                                     and valid registers; each word's clock 0.15 to
-                                                                                                                                 0.3 ns later than before (skew, hold repair)
-b. Beat delay positions 1 to 21 kept in place,     4.5             +20 gates, about +540          about +6,000 um2               port registers unchanged (position 0 stays on
-   position 0 and the taps as before                               multiplexer cells, +5 pointer                                 the unit's clock); new path: 20 words to the
-                                                                   registers                                                     head register
-Upper clock tree: about 4,400 always-clocked       2.5             fewer clock buffers            smaller                        none expected
-sinks leave it for 132 gates                       (rough)
-c. Leaf clustering chosen from a measured trade    1 to 3          fewer leaf buffers             smaller                        longer leaf wires: clock slew, skew
-                                                   (rough)
-Sum                                                39 to 41        about neutral in the engines,  about +6,000 um2
-                                                                   +560 in the beat delay
-================================================  ==============  =============================  =============================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 18 28
+
+   * - Change
+     - Saving (mW)
+     - Cells
+     - Area
+     - Timing
+   * - a. FFT lines of stages 4 to 7 kept in place, one clock gate a word (56 an engine)
+     - 2 x 15.5 = 31
+     - per engine: +56 clock gates, +1,664 read-multiplexer inputs, -1,920 keep-or-shift multiplexers, +14 pointer registers
+     - about neutral: the same 60 words of registers, gates of about 20 um2 against the removed multiplexers
+     - butterfly input still from a register (the head); new path: words to head through a multiplexer of up to 31 words (about 1 ns at slow of 7.81); gate enables from the pointer and valid registers; each word's clock 0.15 to 0.3 ns later than before (skew, hold repair)
+   * - b. Beat delay positions 1 to 21 kept in place, position 0 and the taps as before
+     - 4.5
+     - +20 gates, about +540 multiplexer cells, +5 pointer registers
+     - about +6,000 um2
+     - port registers unchanged (position 0 stays on the unit's clock); new path: 20 words to the head register
+   * - Upper clock tree: about 4,400 always-clocked sinks leave it for 132 gates
+     - 2.5 (rough)
+     - fewer clock buffers
+     - smaller
+     - none expected
+   * - c. Leaf clustering chosen from a measured trade
+     - 1 to 3 (rough)
+     - fewer leaf buffers
+     - smaller
+     - longer leaf wires: clock slew, skew
+   * - Sum
+     - 39 to 41
+     - about neutral in the engines, +560 in the beat delay
+     - about +6,000 um2
+     - 
 
 The sum reaches the target with about 10 mW to spare, which covers an error of a quarter in the estimate of change a.
 Per stage, change a saves 8.4, 4.0, 1.7 and 0.5 mW an engine for stages 4, 5, 6 and 7 (clocked registers: the head,
