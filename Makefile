@@ -24,7 +24,7 @@ SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 MACRO_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
 
 RTL_FILES := $(shell sed -e 's/\#.*//' $(FILE_LIST) 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) flow/session.tcl flow/parasitics.tcl $(SDC) $(TOOL_FILES)
+FLOW_COMMON := flow/settings.tcl $(LEVEL_SETTINGS) $(LEVEL_INPUTS) flow/session.tcl flow/parasitics.tcl $(SDC) $(TOOL_FILES)
 
 export DESIGN_TOP := $(DESIGN)
 export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
@@ -714,6 +714,7 @@ R13_SIGNOFF_RUN = build/signoff/chios_ofdr_1_3
 R13_UNITS := build/release_1_3_units
 R13_SOURCES := release_1_3/rtl.patch $(shell find release_1_3/rtl -type f 2>/dev/null | sort)
 R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) FILE_LIST=$(R13)/files.f LEVEL_SETTINGS=$(R13_SETTINGS) \
+    LEVEL_INPUTS=release_1_3/pins_1_1.txt \
     CHECKS=$(R13_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_1_3.toml SIGNOFF_RUN=$(R13_SIGNOFF_RUN) \
     POWER_IDLE=build/signoff/r13_power_idle POWER_SUSTAINED=build/signoff/r13_power_sustained \
     IDLE_INPUTS="$(R13_BUILD)/final.def constraints/func.sdc $(R13_SRC)/tb/tb_chios_ofdr.sv"

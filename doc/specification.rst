@@ -600,4 +600,6 @@ Neither the pointer nor the words are reset, as the shift registers' words were 
 
 **Clock gates.** The block's convention that a unit never gates its own clock holds for the unit gates of the section Clock structure and power. The word gates are a second level below them: each sits inside its unit, below the unit's gated clock, and each gated branch holds one word (32 registers in the FFT engines, 28 in the beat delay). There are 31 + 15 + 7 + 3 = 56 word gates in each engine and 20 in the beat delay, 132 in all. A word gate's enable comes from the pointer register and the stage's valid register through a compare and an AND, inside the same unit clock. In scan shift every word gate is open, so the word registers shift with the chains.
 
-**Clock tree.** Insertion delay, skew and the SRAM clock lead keep the targets of the section Clock structure and power, over every register and SRAM clock pin, the gated words included. The leaf clustering of the tree is chosen from a measured trade of buffer count, clock power, skew and insertion delay on the Release 1.3 placement (runs, Release 1.3 clock tree trade); the fanout limit of 8 of the kit's Liberty binds every clock net, the word gates' included.
+**Pins.** The block's pin step places the pins by edge region, and the placer then orders the bits by the cells they reach, so a new synthesis would move them. Release 1.3 places every signal pin at its Release 1.1 place instead, from the table of Release 1.1's abstract (``release_1_3/pins_1_1.txt``, written by ``scripts/lef_pins.py``), and ``make release-1-3-pins`` compares Release 1.3's abstract with that table: outline, names, directions, layers and shapes of all 267 pins.
+
+**Clock tree.** Insertion delay, skew and the SRAM clock lead keep the targets of the section Clock structure and power, over every register and SRAM clock pin, the gated words included. The leaf clustering of the tree was chosen from a measured trade of buffer count, clock power, skew and insertion delay on the Release 1.3 placement and, for the two best settings, on routed layouts (runs, Release 1.3 clock tree trade): the block's clusters of at most eight sinks with the tree builder's own diameter, which with the gated words put 7.3 sinks on a leaf buffer; the fanout limit of 8 of the kit's Liberty binds every clock net, the word gates' included.

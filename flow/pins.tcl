@@ -90,7 +90,29 @@ foreach port [get_ports *] {
     }
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
+if {$pin_table eq ""} {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -corner_avoidance $pin_corner_avoidance -min_distance 2 -min_distance_in_tracks
+} else {
+    # Every signal pin where a released abstract has it (scripts/lef_pins.py table)
+    set input [open $pin_table]
+    set placed 0
+    foreach line [split [read $input] \n] {
+        set words [regexp -all -inline {[^ ;]+} $line]
+        if {[lindex $words 0] ne "pin" || [lindex $words 3] in {POWER GROUND}} continue
+        if {[llength $words] != 9} {
+            error "flow: $pin_table: pin [lindex $words 1] has not exactly one shape"
+        }
+        lassign [lrange $words 4 end] layer x1 y1 x2 y2
+        place_pin -pin_name [lindex $words 1] -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] \
+            [expr {($y1 + $y2) / 2.0}]] -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        incr placed
+    }
+    close $input
+    if {$placed != [llength [get_ports *]]} {
+        error "flow: $pin_table places $placed pins of [llength [get_ports *]] ports"
+    }
+    puts "flow: placed $placed pins from $pin_table"
+}
 
 save_stage pins

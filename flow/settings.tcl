@@ -97,6 +97,9 @@ set pin_regions {
     aresetn   east  whole
     scan_*    south west_end
 }
+# A level that keeps a released abstract's pins names its table here (scripts/lef_pins.py table); else the pins are
+# placed by region
+set pin_table ""
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
 set pin_corner_avoidance 30.0
@@ -157,6 +160,13 @@ set sram_tap_reaches {400.0 800.0 1600.0}
 set sram_tap_tries 8
 set sram_trim_buffer sg13g2_buf_1
 set sram_trim_limit 4
+# A strict level keeps each SRAM's tap off the trim buffers of the taps before it and stops the stage if a lead ends
+# outside its window once the tree stands; Releases 1.0 to 1.2 were built without
+set sram_tap_strict 0
+set sram_clock_lead_tolerance 0.05
+# Routing made the 1.45 mm wire from a tap at engine A's clock gate to its SRAM 0.28 ns faster than the placement
+# estimate (Release 1.3, closure record): a strict level credits a tap at its gate with that much per um
+set sram_tap_gate_wire_credit 0.00019
 
 # Clock tree: trees delayed at their root to the first clock's mean arrival by buffers, while the gap passes half the
 # delay of one. Delay cells would match at the slow corner only, since they scale unlike the tree's buffers.

@@ -45,13 +45,11 @@ rm -rf build/signoff/ci_1_3_function
 check release-1-3-signoff-function signoff_verdict build/ci/function_1_3.log \
     --only lock,design,bench --out build/signoff/ci_1_3_function
 
-# Flow at full size through detailed routing at make's thread counts, its gate, equivalence and scan flush
+# Flow at full size through detailed routing at make's thread counts, its gate, and the project's checks on it
+# (equivalence, four-state reset, scan flush, clock report)
 check release-1-3-flow make release-1-3-final
 check release-1-3-flow-gate python3 tests/flow_gate.py build/chios_ofdr_1_3 chios_ofdr
-check release-1-3-equivalence make --no-print-directory BUILD=build/chios_ofdr_1_3 FILE_LIST=build/release_1_3/files.f \
-    LEVEL_SETTINGS=flow/release_1_3.tcl CHECKS=build/chios_ofdr_1_3/checks equivalence
-check release-1-3-scan-flush make --no-print-directory BUILD=build/chios_ofdr_1_3 FILE_LIST=build/release_1_3/files.f \
-    LEVEL_SETTINGS=flow/release_1_3.tcl CHECKS=build/chios_ofdr_1_3/checks scan-flush
+check release-1-3-checks make release-1-3-checks
 
 # The abstract's pins against Release 1.1's, and the moved and renamed pins that the comparison must fail
 check release-1-3-pins make release-1-3-pins release-1-3-pins-bad
