@@ -16,7 +16,10 @@ LEVELS = {
     "block": ("Release 1.0 block", "chios_ofdr", "chios_ofdr"),
     "eco": ("Release 1.1 frame skip ECO", "chios_ofdr_eco", "chios_ofdr"),
     "single": ("Release 1.2 single-engine derivative", "chios_ofdr_single", "chios_ofdr_single"),
+    "r13": ("Release 1.3 power recovery", "chios_ofdr_1_3", "chios_ofdr"),
 }
+# Levels whose lines of FFT stages 4 to 7 and of the beat delay are kept in place behind a clock gate per word
+LINES_IN_PLACE = ("r13",)
 CORNER = "slow_1p08V_125C"
 POWER_CORNER = "typ_1p20V_25C"
 # Largest difference in ns between this session's slack of an endpoint and the sign-off's
@@ -35,7 +38,7 @@ OTHER_UNITS = "Other units and the top level"
 FOLD_DATA_REGISTER = re.compile(r"^u_window\.fold_data_[ab]\[\d+\]")
 
 # Sub-units of an FFT engine, matched in this order against the name inside the engine
-def engine_parts():
+def engine_parts(in_place):
     parts = []
     for stage in (1, 2, 3):
         parts += [(f"stage{stage}", rf"u_stage{stage}\."), (f"fb{stage} macro", rf"u_fb{stage}\.u_macro$"),
@@ -45,26 +48,44 @@ def engine_parts():
                    3: "diagonal\\.u_twiddle", 4: "rotate"}.get(index)
         if twiddle:
             parts.append((f"twiddle{index + 4}", rf"u_flop_stages\.stage\[{index}\]\.{twiddle}\."))
+        if in_place and index < 4:
+            parts.append((f"line{index + 4}", rf"u_flop_stages\.stage\[{index}\]\.in_place\.u_line\."))
         parts.append((f"flop{index + 4}", rf"u_flop_stages\.stage\[{index}\]\."))
     parts += [("result control", r"u_result_control\."), ("result macro", r"u_result\.u_macro$"),
               ("result", r"u_result\.")]
     return [(part, re.compile(pattern)) for part, pattern in parts]
 
 
-ENGINE_PARTS = engine_parts()
+ENGINE_PARTS = engine_parts(False)
+ENGINE_PARTS_IN_PLACE = engine_parts(True)
 WINDOW_PARTS = [(part, re.compile(pattern)) for part, pattern in (
     ("delay macro", r"u_delay\.u_macro$"), ("delay", r"u_delay\."), ("coef_lo macro", r"u_coef_lo\.u_macro$"),
     ("coef_hi macro", r"u_coef_hi\.u_macro$"), ("coef", r"u_coef_(lo|hi)\."))]
 BEAT_PARTS = [(part, re.compile(pattern)) for part, pattern in (
     ("positions", r"delay_[xy]\[([0-9]|1[0-9]|20)\]\["), ("taps", r"delay_[xy]\[2[1-4]\]\["))]
+BEAT_PARTS_IN_PLACE = [(part, re.compile(pattern)) for part, pattern in (
+    ("position 0", r"position_0_[xy]\["), ("line", r"u_line\."), ("taps 22 to 24", r"tap_[xy]\[2[2-4]\]\["))]
+LINE_REGISTERS = (("words", ".word.data["), ("head", ".u_line.head["), ("shift count", ".u_line.count["))
 FLOP_TWIDDLE = {4: "multiply.u_twiddle", 5: "multiply.u_twiddle", 6: "multiply.u_twiddle",
                 7: "diagonal.u_twiddle"}
+
+
+# Row of a cell of a line kept in place; a register of another name gets a row that no table has
+def line_row(where, kind, name):
+    if kind == "clock_gate":
+        return f"{where} word clock gates"
+    if kind != "register":
+        return f"{where} logic (read multiplexer, group gating, write decode)"
+    return next((f"{where} {label}" for label, marker in LINE_REGISTERS if marker in name), f"{where} other registers")
 
 
 # Row of a cell in its unit's sub-unit table
 def part_row(unit, part, kind, name):
     clocked = kind in ("register", "clock_gate")
     if unit in ENGINES:
+        if part.startswith("line"):
+            stage = int(part[4:])
+            return line_row(f"Stage {stage} ``u_flop_stages.stage[{stage - 4}]`` line", kind, name)
         if part.startswith("flop"):
             stage = int(part[4:])
             where = f"Stage {stage} ``u_flop_stages.stage[{stage - 4}]``"
@@ -96,22 +117,35 @@ def part_row(unit, part, kind, name):
                 "coef": "Coefficient memory wrappers ``u_coef_lo``, ``u_coef_hi``",
                 "fold": "Fold datapath: multiply-add, rounding, ``*_shifted`` registers",
                 "select": "Saturation and engine select (inputs of ``fold_data_*``)"}[part]
+    if part == "line":
+        return line_row("Line ``u_line``", kind, name)
     if part == "other" or not clocked:
         return "Other cells"
     return {"positions": "Registers of positions 0 to 20 of ``delay_x``, ``delay_y``",
-            "taps": "Registers of positions 21 to 24 (the taps)"}[part]
+            "taps": "Registers of positions 21 to 24 (the taps)",
+            "position 0": "Position 0 registers ``position_0_x``, ``position_0_y``",
+            "taps 22 to 24": "Registers of positions 22 to 24 ``tap_x``, ``tap_y``"}[part]
+
+
+# Rows of a line kept in place, in the order they are printed
+def line_rows(unit, part):
+    return [part_row(unit, part, "register", marker) for _, marker in LINE_REGISTERS] + \
+        [part_row(unit, part, "clock_gate", ""), part_row(unit, part, "logic", "")]
 
 
 # Rows of each sub-unit table, in the order they are printed
-def part_rows(unit):
+def part_rows(unit, in_place):
     if unit in ENGINES:
         rows = []
         for stage in (1, 2, 3):
             rows += [part_row(unit, part, "logic", "")
                      for part in (f"stage{stage}", f"fb{stage} macro", f"fb{stage}", f"twiddle{stage}")]
         for stage in range(4, 10):
-            rows += [part_row(unit, f"flop{stage}", "register", ".line["),
-                     part_row(unit, f"flop{stage}", "register", ""), part_row(unit, f"flop{stage}", "logic", "")]
+            if in_place and stage < 8:
+                rows += line_rows(unit, f"line{stage}")
+            else:
+                rows.append(part_row(unit, f"flop{stage}", "register", ".line["))
+            rows += [part_row(unit, f"flop{stage}", "register", ""), part_row(unit, f"flop{stage}", "logic", "")]
             if stage < 9:
                 rows.append(part_row(unit, f"twiddle{stage}", "logic", ""))
         return rows + [part_row(unit, part, "logic", "")
@@ -120,6 +154,9 @@ def part_rows(unit):
         return [part_row(unit, part, "logic", "") for part in
                 ("delay macro", "delay", "coef_lo macro", "coef_hi macro", "coef", "fold", "select")] + \
             ["Other registers", "Other logic"]
+    if in_place:
+        return [part_row(unit, "position 0", "register", "")] + line_rows(unit, "line") + \
+            [part_row(unit, "taps 22 to 24", "register", ""), "Other cells"]
     return [part_row(unit, "positions", "register", ""), part_row(unit, "taps", "register", ""), "Other cells"]
 
 
@@ -294,11 +331,21 @@ class Level:
         self.key = key
         self.folder = folder.rstrip("/")
         self.title, self.run_name, self.top = LEVELS[key]
+        self.in_place = key in LINES_IN_PLACE
+        self.part_tables = {}
         self.units_of = {}
         self.parts_of = {}
 
     def path(self, *parts):
         return os.path.join(self.folder, *parts)
+
+    # Sub-unit patterns of a subdivided unit at this level
+    def patterns(self, unit):
+        if unit in ENGINES:
+            return ENGINE_PARTS_IN_PLACE if self.in_place else ENGINE_PARTS
+        if unit == "u_window":
+            return WINDOW_PARTS
+        return BEAT_PARTS_IN_PLACE if self.in_place else BEAT_PARTS
 
     # A unit is the top-level instance a flat name starts with, or the instance inside a top-level generate block.
     # The ECO's load isolation buffers are named after their driver or scope, so a name that starts with a leaf
@@ -544,8 +591,7 @@ class Level:
         found = None
         if unit in SUBDIVIDED:
             inner = name[len(unit) + 1:]
-            patterns = ENGINE_PARTS if unit in ENGINES else WINDOW_PARTS if unit == "u_window" else BEAT_PARTS
-            found = next((part for part, pattern in patterns if pattern.match(inner)), None)
+            found = next((part for part, pattern in self.patterns(unit) if pattern.match(inner)), None)
             if found is None and unit in ENGINES and self.kind(name) in ("register", "clock_gate"):
                 found = "rest"
             elif found is None and unit == "u_window":
@@ -685,7 +731,8 @@ class Level:
 
     # Power by sub-unit of one unit; the rows must add up to the unit's line and its macros' lines
     def part_table(self, unit):
-        rows = collections.OrderedDict((label, [0.0, 0.0, 0.0, 0.0, 0.0]) for label in part_rows(unit))
+        rows = collections.OrderedDict((label, [0.0, 0.0, 0.0, 0.0, 0.0])
+                                       for label in part_rows(unit, self.in_place))
         for name, (cell, *values) in self.power.items():
             if name in self.physical:
                 continue
@@ -708,7 +755,7 @@ class Level:
 
         # Every pattern and every row must hold cells, so that a name that no longer matches stops the run
         found = collections.Counter(self.part(name) for name in self.instances if self.unit(name) == unit)
-        for part, pattern in ENGINE_PARTS if unit in ENGINES else WINDOW_PARTS if unit == "u_window" else BEAT_PARTS:
+        for part, pattern in self.patterns(unit):
             if not found[part]:
                 raise Failure(f"{self.key}: the sub-unit pattern {pattern.pattern} matches no cell of {unit}")
         empty = [label for label, row in rows.items() if row[0] < 0.5]
@@ -722,27 +769,58 @@ class Level:
                           f"to {expected:.4f} mW")
         return rows, expected
 
-    # Leaf clock cells: clock network cells that drive clock pins of registers and macros
-    def clock_leaves(self):
-        leaves = {}
-        for name in self.clock_cells:
-            pins = []
-            for net in self.fanout[name]:
-                for sink, pin in self.sinks.get(net, ()):
-                    if sink in self.clock_cells or self.kind(sink) not in ("register", "macro"):
-                        continue
-                    if pin.split("[")[0] in self.library[self.instances[sink][0]]["clocks"]:
-                        pins.append(sink)
-            if pins:
-                leaves[name] = pins
-        return leaves
+    # Registers and macros whose clock pins a cell drives
+    def clock_pins(self, name):
+        pins = []
+        for net in self.fanout[name]:
+            for sink, pin in self.sinks.get(net, ()):
+                if sink in self.clock_cells or self.kind(sink) not in ("register", "macro"):
+                    continue
+                if pin.split("[")[0] in self.library[self.instances[sink][0]]["clocks"]:
+                    pins.append(sink)
+        return pins
 
-    # Leaf clock power shared among the sub-units of the clock pins each leaf cell drives
+    # Gated branch of each word clock gate of a line kept in place: the clock buffers below its GCLK pin
+    def word_branches(self):
+        branches = {}
+        for gate in self.clock_cells:
+            if self.kind(gate) != "clock_gate" or self.unit(gate) not in SUBDIVIDED \
+                    or not str(self.part(gate)).startswith("line"):
+                continue
+            cells, nets = set(), list(self.fanout[gate])
+            while nets:
+                for sink, _ in self.sinks.get(nets.pop(), ()):
+                    if sink in self.clock_cells and self.kind(sink) != "clock_gate" and sink not in cells:
+                        cells.add(sink)
+                        nets += self.fanout[sink]
+            branches[gate] = cells
+        return branches
+
+    # Leaf clock groups: a clock network cell that drives clock pins of registers and macros, or a word clock
+    # gate's branch, whose buffers all go to the clock pins below the gate
+    def clock_leaves(self):
+        branches = self.word_branches()
+        inside = set(branches).union(*branches.values())
+        leaves = {}
+        for name in self.clock_cells - inside:
+            pins = self.clock_pins(name)
+            if pins:
+                leaves[name] = ([name], pins)
+        for gate, cells in branches.items():
+            pins = self.clock_pins(gate) + [pin for cell in sorted(cells) for pin in self.clock_pins(cell)]
+            word = gate[:gate.rfind(".u_gate.")] + ".data["
+            if not pins or any(not pin.startswith(word) for pin in pins):
+                raise Failure(f"{self.key}: the branch of the word clock gate {gate} reaches "
+                              f"{len(pins)} clock pins, not only those of {word}*")
+            leaves[gate] = (sorted(cells), pins)
+        return leaves, branches
+
+    # Leaf clock power shared among the sub-units of the clock pins each leaf group drives
     def clock_part_table(self):
         rows = collections.defaultdict(lambda: [0, 0.0])
-        leaves = self.clock_leaves()
-        for name, sinks in leaves.items():
-            power = sum(self.power[name][1:])
+        leaves, branches = self.clock_leaves()
+        for name, (cells, sinks) in leaves.items():
+            power = sum(sum(self.power[cell][1:]) for cell in cells)
             for sink in sinks:
                 unit = self.unit(sink)
                 if unit in SUBDIVIDED:
@@ -752,11 +830,11 @@ class Level:
                     key = (OTHER_UNITS, "")
                 rows[key][0] += 1
                 rows[key][1] += power / len(sinks)
-        total = sum(sum(self.power[name][1:]) for name in leaves)
+        total = sum(sum(self.power[cell][1:]) for cells, _ in leaves.values() for cell in cells)
         if abs(sum(row[1] for row in rows.values()) - total) > 0.001:
             raise Failure(f"{self.key}: the leaf clock power does not add up over the sub-units")
-        named = [name for name in leaves if self.unit(name)]
-        return rows, leaves, total, named
+        named = [cell for cells, _ in leaves.values() for cell in cells if self.unit(cell)]
+        return rows, leaves, branches, total, named
 
     def run_sta(self, command, work):
         folder = os.path.join(work, self.key)
@@ -910,6 +988,7 @@ def sub_unit_section(level):
     lines.append("")
     for unit in units:
         rows, expected = level.part_table(unit)
+        level.part_tables[unit] = rows
         body = []
         for label, (cells, flops, internal, switching, leakage) in rows.items():
             power = internal + switching + leakage
@@ -922,25 +1001,47 @@ def sub_unit_section(level):
         lines += table(["Sub-unit", "Cells", "Flip-flops", "Internal", "Switching", "Leakage", "Total", "Share (%)"],
                        body)
 
-    rows, leaves, leaf_total, named = level.clock_part_table()
+    rows, leaves, branches, leaf_total, named = level.clock_part_table()
+    level.leaf_rows = rows
     clock_total = sum(sum(level.power[name][1:]) for name in level.clock_cells)
     named_power = sum(sum(level.power[name][1:]) for name in named)
     if named:
         overlap = (f"{len(named)} of the leaf cells are clock gates named in a unit ({named_power:.3f} mW), which "
                    "the tables above already count in their sub-units' rows.")
+    elif branches:
+        overlap = ("No other clock gate drives a clock pin directly, so every leaf cell and branch buffer is on the "
+                   "clock tree line of the unit table, and this power comes on top of the tables above.")
     else:
         overlap = ("No clock gate drives a clock pin directly, so every leaf cell is on the clock tree line of the "
                    "unit table, and this power comes on top of the tables above.")
-    lines.append(
-        f"Clock power by sub-unit follows. {len(leaves):,} cells of the clock network drive clock pins of "
-        f"registers and macros directly (leaf buffers and SRAM clock taps), and they draw {leaf_total:.3f} mW of "
-        f"the network's {clock_total:.3f} mW. The power of each leaf cell is shared among the sub-units of the "
-        "clock pins it drives, in proportion to the number of pins. Only the leaf level is split, and the rest of "
-        "the tree is not, so the figures are an estimate of what a sub-unit's clock costs. " + overlap)
+    if branches:
+        buffers = sum(len(cells) for cells in branches.values())
+        branch_power = sum(sum(level.power[cell][1:]) for cells in branches.values() for cell in cells)
+        gate_power = sum(sum(level.power[gate][1:]) for gate in branches)
+        lines.append(
+            f"Clock power by sub-unit follows. {len(leaves) - len(branches):,} cells of the clock network drive "
+            "clock pins of registers and macros directly (leaf buffers and SRAM clock taps). The "
+            f"{len(branches)} word clock gates of the lines kept in place drive the clock pins of their words "
+            f"through {buffers:,} buffers below their GCLK pins, so each gate's gated branch counts as one leaf: "
+            "the power of all the buffers of the branch, its root buffer included, is shared among the clock pins "
+            "that the branch reaches, which are the registers of the one word that the gate clocks. Leaf cells and "
+            f"branches draw {leaf_total:.3f} mW of the network's {clock_total:.3f} mW, the branches "
+            f"{branch_power:.3f} mW of it. The gates themselves ({gate_power:.3f} mW) are on the word clock gate "
+            "rows of the tables above and are left out here. The power of each other leaf cell is shared among the "
+            "sub-units of the clock pins it drives, in proportion to the number of pins. Only the leaf level and "
+            "the gated branches are split, and the rest of the tree is not, so the figures are an estimate of what "
+            "a sub-unit's clock costs. " + overlap)
+    else:
+        lines.append(
+            f"Clock power by sub-unit follows. {len(leaves):,} cells of the clock network drive clock pins of "
+            f"registers and macros directly (leaf buffers and SRAM clock taps), and they draw {leaf_total:.3f} mW "
+            f"of the network's {clock_total:.3f} mW. The power of each leaf cell is shared among the sub-units of "
+            "the clock pins it drives, in proportion to the number of pins. Only the leaf level is split, and the "
+            "rest of the tree is not, so the figures are an estimate of what a sub-unit's clock costs. " + overlap)
     lines.append("")
     body = []
     for unit in units:
-        for label in part_rows(unit):
+        for label in part_rows(unit, level.in_place):
             if (unit, label) in rows:
                 sinks, power = rows[(unit, label)]
                 body.append([f"``{unit}``", label, f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
@@ -948,6 +1049,70 @@ def sub_unit_section(level):
     body.append([OTHER_UNITS, "", f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
     body.append(["Total", "", f"{sum(row[0] for row in rows.values()):,}", mw(leaf_total), "100.0"])
     lines += table(["Unit", "Sub-unit", "Clock sinks", "Leaf clock power (mW)", "Share of leaf power (%)"], body)
+    return lines
+
+
+# Release 1.3 against Release 1.1 by class and by the sub-units that the lines kept in place changed
+def comparison_section(old, new):
+    lines = ["Release 1.3 against Release 1.1", "-------------------------------", ""]
+    lines.append(
+        f"Release 1.3 draws {new.total:.3f} mW in the sustained run, {abs(old.total - new.total):.3f} mW "
+        f"{'less' if new.total < old.total else 'more'} than "
+        f"the Release 1.1 frame skip ECO ({old.total:.3f} mW), whose function it keeps. The specification, section "
+        "Release 1.3 power recovery, sets the goal at 240 mW. The tables below give both levels in mW, from the "
+        "tables of the two sections above, and a negative difference is a saving.")
+    lines.append("")
+
+    def compare(rows):
+        body = [[label, mw(before), mw(after), f"{after - before:+.3f}"] for label, before, after in rows]
+        before, after = sum(row[1] for row in rows), sum(row[2] for row in rows)
+        body.append(["Total", mw(before), mw(after), f"{after - before:+.3f}"])
+        return table(["Part", "Release 1.1", "Release 1.3", "Difference"], body)
+
+    rows = []
+    (old_classes, old_leakage), (new_classes, new_leakage) = old.class_table(), new.class_table()
+    for label in old_classes:
+        rows.append((label, sum(old_classes[label][1:]), sum(new_classes[label][1:])))
+    rows.append(("Leakage of every cell", old_leakage[1], new_leakage[1]))
+    lines += ["The first table is by class, and its first four rows hold internal and switching power only, as in "
+              "the class tables.", ""]
+    lines += compare(rows)
+
+    lines.append(
+        "The second table is by sub-unit. Release 1.1 holds the hold multiplexers of each feedback line among the "
+        "stage's combinational cells, which carry no name of the line, so each flop stage is compared whole "
+        "without its twiddle multiplier: the line, the butterfly, the output registers and their logic, that is "
+        "every row of the stage but the twiddle in the sub-unit tables. The beat delay is compared as a unit. "
+        "The leaf clock row is the leaf clock power that the clock tables give to these sub-units, the gated "
+        "branches of Release 1.3 included, which the unit tables hold on the clock tree line. The rest of the "
+        "block is what remains of the total.")
+    lines.append("")
+
+    def stage_power(level, unit, stage, table_of):
+        where = f"Stage {stage} ``u_flop_stages.stage[{stage - 4}]``"
+        return sum(table_of(level, unit, label) for label in level.part_tables[unit] if label.startswith(where))
+
+    def part_power(level, unit, label):
+        return sum(level.part_tables[unit][label][2:])
+
+    def leaf_power(level, unit, label):
+        return level.leaf_rows.get((unit, label), (0, 0.0))[1]
+
+    rows = []
+    for unit in ENGINES:
+        for stage in range(4, 8):
+            rows.append((f"``{unit}`` stage {stage}, ``u_flop_stages.stage[{stage - 4}]`` without the twiddle",
+                         stage_power(old, unit, stage, part_power), stage_power(new, unit, stage, part_power)))
+    rows.append(("``u_beat_delay``", sum(part_power(old, "u_beat_delay", label)
+                                        for label in old.part_tables["u_beat_delay"]),
+                 sum(part_power(new, "u_beat_delay", label) for label in new.part_tables["u_beat_delay"])))
+    clock = []
+    for level in (old, new):
+        clock.append(sum(stage_power(level, unit, stage, leaf_power) for unit in ENGINES for stage in range(4, 8))
+                     + sum(leaf_power(level, "u_beat_delay", label) for label in level.part_tables["u_beat_delay"]))
+    rows.append(("Leaf clock of the sub-units above", *clock))
+    rows.append(("Rest of the block", old.total - sum(row[1] for row in rows), new.total - sum(row[2] for row in rows)))
+    lines += compare(rows)
     return lines
 
 
@@ -1003,7 +1168,14 @@ def write_record(path, levels, folds):
         "the input cone of the ``lo_*_shifted`` and ``hi_*_shifted`` registers back to registers and macros, and "
         "its saturation and select stage is the rest of the input cone of ``fold_data_a`` and ``fold_data_b``. "
         "Each memory's wrapper (read registers, clock gates, tie cells) has a row apart from its macro. The beat "
-        "delay is split by the position in ``delay_x`` and ``delay_y``. The script stops if a sub-unit pattern "
+        "delay is split by the position in ``delay_x`` and ``delay_y``. In Release 1.3 the feedback lines of "
+        "stages 4 to 7 (``u_flop_stages.stage[0].in_place.u_line`` to ``stage[3]``) and positions 1 to 21 of the "
+        "beat delay (``u_beat_delay.u_line``) are lines kept in place, and each has rows for its words "
+        "(``slot[5].word.data``), its head and shift count registers (``head``, ``count``), its word clock gates "
+        "(``slot[5].word.u_gate.u_cell``) and its combinational cells, which are the read multiplexer, the group "
+        "gating of the write data and the write decode, with the cells that synthesis named after a register of "
+        "the line. That level's beat delay has rows for position 0 (``position_0_x``, ``position_0_y``), the "
+        "line and positions 22 to 24 (``tap_x``, ``tap_y``). The script stops if a sub-unit pattern "
         "matches no cell of a unit that the level has, if a row holds no cell, or if the rows of a unit add up to "
         "more than 0.001 mW away from the unit's line and its macros' lines.")
     lines.append("")
@@ -1120,6 +1292,10 @@ def write_record(path, levels, folds):
                 f"is ``{fold['source']}``, the one the run was made from.")
             lines.append("")
 
+    keys = {level.key: level for level in levels}
+    if "eco" in keys and "r13" in keys:
+        lines += comparison_section(keys["eco"], keys["r13"])
+
     lines += ["Not measured", "------------", ""]
     lines.append(
         "Power is that of one workload (the sustained run) at the typical corner, from activity without cell "
@@ -1128,7 +1304,8 @@ def write_record(path, levels, folds):
         "that both halves of a segment toggle alike, and the clock power of the fold registers' clock gates is "
         "left in the clock network. Attribution of unnamed cells by connectivity is a convention, not a "
         "measurement, and so is the split of the leaf clock cells among sub-units, which leaves the upper clock "
-        "tree unsplit.")
+        "tree unsplit. In the comparison of Release 1.3 with Release 1.1 the rest of the block moves as well, "
+        "because each level has its own placement, clock tree and repair.")
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
