@@ -257,3 +257,63 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 DRC
      - 1.61
      - ``release_runs.rst``
+   * - Release 1.3, first lines (L1)
+     - dc2910c
+     - final, sign-off power only: 240.01 mW
+     - +0.386
+     - 0.000
+     - +0.098 (fast)
+     - 0
+     - 0 router
+     - not kept
+     - ``release_1_3_closure.rst``
+   * - Release 1.3, second lines (L2)
+     - 42bfc16
+     - final, sign-off power 234.33 mW, clocks and slack checks pass
+     - +0.305 (sign-off)
+     - 0.000
+     - +0.072 (sign-off, shift fast)
+     - 0
+     - 0 router
+     - not kept
+     - ``release_1_3_closure.rst``
+   * - L2 with the tree's leaf diameter at 200 um (L2F)
+     - 42bfc16
+     - final, sign-off power 233.41 mW, clocks and slack checks pass
+     - +0.177 (sign-off)
+     - 0.000
+     - +0.066 (sign-off, shift fast)
+     - 0
+     - 0 router
+     - 2.36
+     - ``release_1_3_cts_trade.rst``
+   * - Release 1.3, pins at Release 1.1's places (L3a)
+     - 42bfc16 and the uncommitted pin step of 25d828f
+     - final; SRAM taps failed: skew 1.463 ns
+     - +0.205
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - not kept
+     - ``release_1_3_closure.rst``
+   * - the same with taps off other taps' trims (L3b)
+     - 42bfc16 and the uncommitted pin step of 25d828f
+     - final; skew 0.595 ns from a gate-fed tap
+     - +0.212
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - not kept
+     - ``release_1_3_closure.rst``
+   * - Release 1.3 (L3c)
+     - 25d828f
+     - final, flow gate passes, pins equal Release 1.1's
+     - +0.389
+     - 0.000
+     - +0.101 (fast, both modes)
+     - 0
+     - 0 router
+     - 2.36
+     - ``release_1_3_closure.rst``
