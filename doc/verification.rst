@@ -206,6 +206,36 @@ The sign-off prover did not settle these mutants within its time, so they stay c
 
 On the Release 1.1 patched copy the draw moves with the new expressions of the result control. A mutant check of the ECO's configuration (``--only mutants`` at commit b87a3be, which added the long sweep to the ``skip`` run) caught 26 of 30 and 17 of 20. Without the long sweep it caught 25 of 30: mutant 31, the wrap flag stuck at 0 in the skip test, shows only past frame 4,096 of a sweep, and the long sweep now catches it. The survivors are 0, 2, 7 and 15 over all modules and 95, 99 and 109 in control logic, the same mutants as in Release 1.0 under the draw's new numbers (99 is 1.0's 98, 109 its 107), for the reasons in the table above.
 
+Release 1.3 unit benches and mutants
+------------------------------------
+
+The changed units of Release 1.3 have benches of their own (``make release-1-3-units``), which take the Release 1.1
+unit as the reference (its module renamed at build time) and drive both with the same inputs:
+
+* ``feedback_lines``: both versions of ``fft_flop_stages`` under strobe patterns of every density (one strobe a cycle,
+  random, bursts with gaps of hundreds of cycles), random data, tags that count the strobes with jumps to 0 (frame
+  restarts) and asynchronous core resets, including inside a frame. Valid and tag are compared on every cycle, data
+  from 512 input strobes after the start and after each reset release, when the lines hold only data written since
+  (stale words recirculate through the butterfly for up to about 145 strobes); about four fifths of the output strobes
+  are compared. Three seeds start from the simulator's default state and two from random state.
+* ``beat_delay``: both versions with random samples on every cycle and the unit's clock gated on and off at random,
+  with resets; the taps are compared with the reference from the 25th edge after each reset, and on every cycle with a
+  model of the line whose count is reset, which checks the order of the words read back after a reset. Random-start
+  seeds must include a count that starts on an unused code.
+* ``four_state``: the delay line of 32 and of 21 shifts from an unknown start in four-state simulation; after the
+  reset and DEPTH shifts every output bit must be known.
+
+``make release-1-3-units-bad`` plants four faults in copies of ``gated_delay_line`` (``tests/cases/release_1_3/``):
+a pointer that wraps one word late, word gates enabled a cycle late, a count without its reset, and group selects off
+by one. Each fails at least one bench on a mismatch; the count without reset cannot show in ``feedback_lines``, whose
+data compare starts only once the lines hold new words, and fails ``beat_delay`` and ``four_state``.
+
+The sign-off's mutant check on the Release 1.3 copy (recording run of the layout of commit 25d828f) caught 26 of 30 and
+18 of 20 in control logic. It drew six mutants in the new and changed units (a word's write decode, a word gate's
+enable, the head's condition, a stage's shift, a beat delay register) and the locked bench caught all six. The
+survivors are 0, 1, 7 and 16 over all modules and 95 and 99 in control logic, all in units that Release 1.3 does not
+change, for the reasons given above for Release 1.0 and 1.1.
+
 Own checks
 ----------
 
@@ -263,6 +293,15 @@ Each check below fails on a bad input of its own, which CI or its make target sh
    * - ``tests/eco_gate.py`` (``make frame-skip-gate``)
      - The Release 1.1 ECO's report and mode reports: no start cell moved, no router or antenna violation, slack met, and the sign-off configuration's except list equal to the patch's removed cells
      - ``tests/cases/eco_gate``: a moved start cell, negative hold in either mode, router violations, a wrong except list, an unreadable line, a missing mode report
+   * - ``make release-1-3-units`` (``release_1_3/units/``)
+     - The Release 1.3 lines against the Release 1.1 units cycle by cycle, the order after a reset against a model, and known outputs from an unknown start in four-state simulation
+     - ``make release-1-3-units-bad``: a pointer off by one, gates enabled a cycle late, a count without reset, group selects off by one
+   * - ``make release-1-3-pins`` (``scripts/lef_pins.py``)
+     - The Release 1.3 abstract's outline and all 267 pins (name, direction, use, layer, shape) against the table of Release 1.1's abstract
+     - ``make release-1-3-pins-bad``: ``adc_x[0]`` moved by 0.84 um, and renamed
+   * - ``make released-check``
+     - Releases 1.0, 1.1 and 1.2 rebuilt from the checkout, each final DEF equal byte for byte to the release run's
+     - ``make released-check-bad``: a changed digest of Release 1.0
    * - ``make frame-skip-bad``
      - The ECO stage stops when a start cell moves
      - A patch with one line more that moves ``u_axi.cfg_frame_limit[0]`` by 4.8 um
