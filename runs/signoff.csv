@@ -17,6 +17,24 @@ chios_ofdr,setup_slack_ns,0.28403
 chios_ofdr,synth_cells,149029
 chios_ofdr,timed_endpoints,66713
 chios_ofdr,wire_length_um,6.32732e+06
+chios_ofdr_1_3,bench_idle_end_ns,31892.5
+chios_ofdr_1_3,bench_idle_start_ns,644.5
+chios_ofdr_1_3,bench_load_end_ns,101950
+chios_ofdr_1_3,bench_load_start_ns,69147.9
+chios_ofdr_1_3,bench_samples_per_frame,256
+chios_ofdr_1_3,cell_area_um2,2.36446e+06
+chios_ofdr_1_3,core_area_um2,5.43409e+06
+chios_ofdr_1_3,die_area_um2,5.6454e+06
+chios_ofdr_1_3,excepted_endpoints,1966
+chios_ofdr_1_3,exceptions,15
+chios_ofdr_1_3,hold_slack_ns,0.10042
+chios_ofdr_1_3,max_delays_ns,63.4375
+chios_ofdr_1_3,period_ns,7.8125
+chios_ofdr_1_3,power_mw,233.803
+chios_ofdr_1_3,setup_slack_ns,0.388674
+chios_ofdr_1_3,synth_cells,145712
+chios_ofdr_1_3,timed_endpoints,67307
+chios_ofdr_1_3,wire_length_um,6.62925e+06
 chios_ofdr_eco,bench_idle_end_ns,31892.5
 chios_ofdr_eco,bench_idle_start_ns,644.5
 chios_ofdr_eco,bench_load_end_ns,101950
