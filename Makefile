@@ -378,8 +378,8 @@ SIGNOFF_FLAGS ?=
 signoff-home:
 	@if [ -z "$${HOME+set}" ]; then echo "make: set HOME before the sign-off, whose LVS extractor crashes without it"; exit 1; fi
 
-# Every level: the block, its Release 1.1 ECO and the single-engine derivative, one whole run at a time
-signoff: signoff-block frame-skip-signoff single-signoff
+# Every level: the block, its Release 1.1 ECO, the single-engine derivative and Release 1.3, one whole run at a time
+signoff: signoff-block frame-skip-signoff single-signoff release-1-3-signoff
 
 signoff-block: signoff-home $(BUILD)/final.gds
 	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
@@ -722,7 +722,7 @@ R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) FILE_LIST=$(R13)/file
 .PHONY: release-1-3-source release-1-3-synth release-1-3-floorplan release-1-3-place release-1-3-cts release-1-3-route \
     release-1-3-final release-1-3 release-1-3-bench release-1-3-units release-1-3-units-bad release-1-3-gate \
     release-1-3-checks release-1-3-signoff release-1-3-views release-1-3-views-trial release-1-3-pins \
-    release-1-3-pins-bad release-1-3-picture release-1-3-floorplan-rules
+    release-1-3-pins-bad release-1-3-picture release-1-3-floorplan-rules release-1-3-antenna-strict
 
 ifeq ($(ECO_BUILD),)
 $(R13)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) $(R13_SOURCES) scripts/eco_design.py FORCE
@@ -793,6 +793,9 @@ release-1-3-checks: $(R13)/files.f
 
 release-1-3-picture: $(R13)/files.f
 	@$(R13_MAKE) pictures
+
+release-1-3-antenna-strict: $(R13)/files.f
+	$(R13_MAKE) antenna-strict
 
 # Whole sign-off of Release 1.3, then the idle-power ratio and the grid current from its run
 release-1-3-signoff: signoff-home $(R13)/files.f
