@@ -127,6 +127,40 @@ Release 1.1 adds the ``FRAME_SKIP`` register (offset 0x028), made as a functiona
 * **Scan.** The 26 new flip-flops are on the chains: chain 7 (``aclk``) now has 316 flip-flops, chains 0 to 5 have 2,229 and chain 6 has 2,228. Regenerate the test patterns from the 1.1 netlist.
 * **Timing, power and supply.** Figures of the ECO's layout are in the README's targets table with the run that made each. The new logic lies between registers and changes no port's own path.
 
+Release 1.3
+-----------
+
+Release 1.3 is the power recovery of the block: the function, ports, pins, outline, macros, clocks, constraints, modes
+and register map of Release 1.1, rebuilt from synthesis with the FFT engines' feedback lines of stages 4 to 7 and the
+beat delay kept in place behind a clock gate per word (specification, section Release 1.3 power recovery). It is a
+drop-in for Release 1.1 at the ports and pins:
+
+* **Abstract.** ``make release-1-3-views`` writes the ten views from the Release 1.3 database to
+  ``build/chios_ofdr_1_3/views/`` by the same method as the block's. Its abstract has the outline and every pin of
+  Release 1.1's: names, directions, layers and shapes of all 267 pins, checked by ``make release-1-3-pins`` against the
+  table of Release 1.1's abstract. A floorplan and a top-level route made for 1.0 or 1.1 fit unchanged; the supply
+  stripes and their feed points are those of the block.
+* **Timing models.** Take the new models, netlist and SPEF; the Release 1.1 ones do not describe this layout. They are
+  written on sign-off's basis as the block's are, with the same derate rule for the clock-to-output arcs. The views
+  check passed 3,064 items on them. The trial in the small top (``make release-1-3-views-trial``, release run of commit
+  83e04c3) passed 116 of 120
+  comparisons and failed four, over its bound of 0.025 ns: at the slow corner the model reads the hold of
+  ``s_axi_awvalid`` 0.044 ns and of ``s_axi_wdata[31]`` 0.033 ns better than the netlist and SPEF, and their setup
+  0.050 and 0.037 ns worse. Both inputs run about 1,050 um inside the block to their first cell, and the model lumps
+  that wire into one pin capacitance (section Trial of the views). With the Release 1.3 models, keep at least 0.05 ns
+  of hold margin at the block's inputs, or time those paths on the netlist and SPEF.
+* **Clock.** The mean arrival at the registers at the slow corner is 2.02 ns for ``clk`` and 2.14 ns for
+  ``aclk`` (sign-off, release run of commit 83e04c3), against 1.80 and 1.85 ns in Release 1.0 (1.29 and 1.36 ns at the typical corner, 0.87 and 0.93 ns at the fast corner); time the SoC's tree to these figures.
+  The block now has 132 word clock gates below its unit gates; they are inside the block and need nothing from the SoC.
+* **Scan.** The same eight chains on the same ports: 2,234 flip-flops in chains 0 to 3, 2,233 in chains 4 to 6 and
+  316 in chain 7 (``aclk``). Every word gate is open while ``scan_en`` is high. Regenerate the test patterns from the
+  1.3 netlist.
+* **Power.** 233.8 mW in the sustained run at the typical corner, of which 67.3 mW in the SRAMs, against 268.8 mW
+  for Release 1.1 (sign-off, recording and release runs); idle standard-cell power 2.64% of the sustained figure (4.39 mW). Fed at the
+  same strap crossings, the static drop is 0.229% on ``VDD`` (2.75 mV) and 0.068% on ``VSS``, and no grid segment
+  carries more than 42% of its current limit. The supply pins and the feed points are the block's.
+* **Software.** None: the register map and every register's behaviour are Release 1.1's.
+
 Single-engine derivative
 ------------------------
 

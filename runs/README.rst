@@ -317,3 +317,23 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 router
      - 2.36
      - ``release_1_3_closure.rst``
+   * - Release 1.3, recording run
+     - 83e04c3 (layout of 25d828f)
+     - whole sign-off with the extra DRC rules, SIGNOFF PASS, record written; power 233.8 mW
+     - +0.389 (sign-off)
+     - 0.000
+     - +0.100 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 2.36
+     - ``release_runs.rst``
+   * - Release 1.3, release run from a fresh clone
+     - 83e04c3 (layout of 25d828f)
+     - whole sign-off under the release bars, SIGNOFF PASS, record 20 of 20
+     - +0.389 (sign-off)
+     - 0.000
+     - +0.100 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 2.36
+     - ``release_runs.rst``

@@ -238,3 +238,56 @@ Not run or open
 * The models' input hold reads up to 0.016 ns better than the netlist (above); the integration notes give the margin that covers it.
 * The ECO's repair still runs on the router's extraction at nominal capacitance; a new layout change is repaired on its figures and judged on sign-off's.
 * The stricter antenna check was not run again; no layout changed.
+
+Release 1.3
+-----------
+
+A recording run on the working checkout (layout of commit 25d828f, figures committed as 83e04c3) and then a release run
+from a fresh clone of commit 83e04c3, with ``build/`` linked to an empty folder and ``HOME`` set to an empty folder:
+``make release-1-3-signoff SIGNOFF_FLAGS=--release`` (04:09:55 to 04:57:24), then ``make release-1-3-pins
+release-1-3-pins-bad``, ``make release-1-3-views`` and ``make release-1-3-views-trial`` in the same clone. The release
+run rebuilt the copy, synthesis and every layout stage; its final DEF (sha256 9ac808baf08d96a6...) equals the recorded
+layout's.
+
+.. list-table:: Release 1.3, recording run and release run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Recording run (extra DRC rules)
+     - Release run
+   * - Verdict
+     - SIGNOFF PASS, 29 passed (record written)
+     - SIGNOFF PASS, 30 passed, record 20 of 20
+   * - ``power_mw`` (goal at most 240)
+     - 233.803
+     - 233.803
+   * - Setup slack, slow; hold slack, every corner and mode (ns)
+     - +0.389, +0.100
+     - +0.389, +0.100
+   * - Clock latency, skew, port skew (ns); clock-pin slew (ps)
+     - 2.14, 0.21, 0.08; 68
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.229% (2.75 mV), 0.068%
+     - the same
+   * - Idle ratio; grid current, worst segment
+     - 2.64% (4.39 mW against 166.5 mW); 41.9% (a Metal1 rail of ``VDD``)
+     - the same
+   * - DRC time
+     - 4,961 s, main and extra rules
+     - 1,737 s, main rules
+   * - Synthesized and placed cells; utilization
+     - 145,712 and 159,851; 62.6%
+     - the same
+   * - Abstract's pins against Release 1.1's
+     - 
+     - PASS, outline and all 267 pins; moved and renamed pins fail
+   * - Views check; trial in the small top
+     - 
+     - 3,064 passed; 116 passed, 4 failed (``s_axi_awvalid`` and ``s_axi_wdata[31]`` at the slow corner, up to 0.050 ns against the bound of 0.025 ns)
+
+The project's checks on the same layout in the working checkout (``make release-1-3-checks``): equivalence of the routed
+netlist with the Release 1.3 RTL in two steps (both EQUIVALENT), four-state reset check 3 of 3 on the RTL and the
+synthesized netlist, scan flush of all eight chains, clock report (insertion 2.223 ns, skew 0.403 ns at the slow corner).
+``make release-1-3-antenna-strict``: 0 markers in 31 categories (46.5 minutes).
