@@ -121,7 +121,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum | $(BUILD)/detail_route.odb
 	@rm -f $@ $(BUILD)/eco_basis.spef
 	@echo "make: eco, log in $(BUILD)/logs/eco.log"
 	@start=$$(date +%s); \
-	if [ -n "$(LEVEL_SETTINGS)" ] && grep -q '^set eco_basis signoff$$' $(LEVEL_SETTINGS); then \
+	if [ -n "$(LEVEL_SETTINGS)" ] && grep -q '^set eco_basis signoff$$' $(LEVEL_SETTINGS) $(filter %.tcl,$(LEVEL_INPUTS)); then \
 	    $(VIEW_COMMAND) flow/eco_extract.tcl > $(BUILD)/logs/eco_extract.log 2>&1 \
 	        || { tail -30 $(BUILD)/logs/eco_extract.log; exit 1; }; \
 	    grep -h '^flow:' $(BUILD)/logs/eco_extract.log; \
@@ -825,6 +825,162 @@ release-1-3-pins-bad: $(R13)/files.f
 	@$(R13_MAKE) $(R13_BUILD)/views/chios_ofdr.lef
 	python3 scripts/lef_pins.py bad-cases $(R13_BUILD)/views/chios_ofdr.lef $(R13_PINS) --work $(R13_BUILD)/pins_bad
 
+# Release 1.4: Release 1.3's copy and synthesis laid out again with spare cell islands and every port buffered at
+# its pin, on the block's stage scripts under the level's settings
+R14_BUILD := build/chios_ofdr_1_4
+R14_SETTINGS := flow/release_1_4.tcl
+R14_SIGNOFF_RUN = build/signoff/chios_ofdr_1_4
+R14_MAKE = $(MAKE) --no-print-directory BUILD=$(R14_BUILD) FILE_LIST=$(R13)/files.f LEVEL_SETTINGS=$(R14_SETTINGS) \
+    LEVEL_INPUTS="release_1_3/pins_1_1.txt flow/release_1_3.tcl flow/spares.tcl flow/port_buffers.tcl" \
+    CHECKS=$(R14_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_1_4.toml SIGNOFF_RUN=$(R14_SIGNOFF_RUN) \
+    POWER_IDLE=build/signoff/r14_power_idle POWER_SUSTAINED=build/signoff/r14_power_sustained \
+    IDLE_INPUTS="$(R14_BUILD)/final.def constraints/func.sdc $(R13_SRC)/tb/tb_chios_ofdr.sv"
+
+.PHONY: release-1-4-synth release-1-4-floorplan release-1-4-place release-1-4-cts release-1-4-route release-1-4-final \
+    release-1-4 release-1-4-netlist release-1-4-gate release-1-4-floorplan-rules release-1-4-checks release-1-4-picture \
+    release-1-4-antenna-strict release-1-4-signoff release-1-4-views release-1-4-views-trial release-1-4-pins \
+    release-1-4-pins-bad release-1-4-ports release-1-4-ports-bad release-1-4-regions
+
+release-1-4-synth: $(R13)/files.f
+	@$(R14_MAKE) synth
+
+release-1-4-floorplan release-1-4-place release-1-4-cts release-1-4-route release-1-4-final: release-1-4-%: $(R13)/files.f
+	@$(R14_MAKE) $*
+
+release-1-4: $(R13)/files.f
+	@$(R14_MAKE) gds
+
+# The level's netlist must be Release 1.3's: the same copy, constraints and synthesis
+release-1-4-netlist: $(R13)/files.f
+	@$(R13_MAKE) synth
+	@$(R14_MAKE) synth
+	@cmp $(R13_BUILD)/synth.v $(R14_BUILD)/synth.v && echo "make: Release 1.4's synthesized netlist equals Release 1.3's"
+
+release-1-4-gate: $(R13)/files.f
+	@$(R14_MAKE) final
+	python3 tests/flow_gate.py $(R14_BUILD) chios_ofdr
+
+release-1-4-floorplan-rules: $(R13)/files.f
+	@$(R14_MAKE) check-floorplan check-floorplan-bad
+
+release-1-4-checks: $(R13)/files.f
+	@failed=0; \
+	$(R14_MAKE) equivalence || failed=1; \
+	$(R14_MAKE) reset-check || failed=1; \
+	$(R14_MAKE) scan-flush || failed=1; \
+	$(R14_MAKE) clock-report || failed=1; \
+	test $$failed -eq 0
+
+release-1-4-picture: $(R13)/files.f
+	@$(R14_MAKE) pictures
+
+release-1-4-antenna-strict: $(R13)/files.f
+	$(R14_MAKE) antenna-strict
+
+# Whole sign-off of Release 1.4, then the idle-power ratio and the grid current from its run
+release-1-4-signoff: signoff-home $(R13)/files.f
+	@$(R14_MAKE) gds
+	@echo "make: whole sign-off of Release 1.4, log in $(R14_BUILD)/logs/signoff.log"
+	@signoff run signoff/chios_ofdr_1_4.toml $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF_RUN) \
+	    > $(R14_BUILD)/logs/signoff.log 2>&1; status=$$?; grep -v '^ *note:' $(R14_BUILD)/logs/signoff.log; exit $$status
+	$(R14_MAKE) idle-power SUSTAINED_REPORT=$(R14_SIGNOFF_RUN)/report.json
+	$(R14_MAKE) grid-current IR_RUN=$(R14_SIGNOFF_RUN)/ir
+
+# Hand-off views of Release 1.4, their check, and the trial top on them
+release-1-4-views: $(R13)/files.f
+	$(R14_MAKE) views check-views check-views-bad VIEWS_BAD=$(R14_BUILD)/views/bad
+
+release-1-4-views-trial: $(R13)/files.f
+	$(R14_MAKE) views-trial views-trial-bad TRIAL=build/views_trial_1_4
+
+# The abstract's pins and outline against Release 1.1's
+release-1-4-pins: $(R13)/files.f
+	@$(R14_MAKE) $(R14_BUILD)/views/chios_ofdr.lef
+	python3 scripts/lef_pins.py compare $(R14_BUILD)/views/chios_ofdr.lef $(R13_PINS)
+
+release-1-4-pins-bad: $(R13)/files.f
+	@$(R14_MAKE) $(R14_BUILD)/views/chios_ofdr.lef
+	python3 scripts/lef_pins.py bad-cases $(R14_BUILD)/views/chios_ofdr.lef $(R13_PINS) --work $(R14_BUILD)/pins_bad
+
+# Spare islands and port buffers on the final layout, against the placed one
+R14_PORTS = FLOW_LEVEL_SETTINGS=$(R14_SETTINGS) FLOW_PLACED_DEF=$(R14_BUILD)/detail_place.def
+release-1-4-ports: $(R13)/files.f
+	@$(R14_MAKE) $(R14_BUILD)/final.def $(R14_BUILD)/detail_place.def
+	$(R14_PORTS) FLOW_DEF=$(R14_BUILD)/final.def $(VIEW_COMMAND) scripts/check_spares_ports.tcl
+
+# The same check must fail a layout with a port buffer moved inward, a spare output on a net and a spare loosened
+release-1-4-ports-bad: $(R13)/files.f
+	@$(R14_MAKE) $(R14_BUILD)/final.def $(R14_BUILD)/detail_place.def
+	@mkdir -p $(R14_BUILD)/ports_bad
+	@python3 tests/bad_spares_ports.py $(R14_BUILD)/final.def $(R14_BUILD)/ports_bad/final.def
+	@if $(R14_PORTS) FLOW_DEF=$(R14_BUILD)/ports_bad/final.def $(VIEW_COMMAND) scripts/check_spares_ports.tcl \
+	    > $(R14_BUILD)/ports_bad/check.log 2>&1; then \
+	    grep 'spares and ports' $(R14_BUILD)/ports_bad/check.log; echo "make: the spare and port check passed a bad layout"; exit 1; fi
+	@grep 'FAIL' $(R14_BUILD)/ports_bad/check.log
+	@grep -q 'FAIL  port buffers within' $(R14_BUILD)/ports_bad/check.log \
+	    && grep -q 'FAIL  every spare output open' $(R14_BUILD)/ports_bad/check.log \
+	    && grep -q 'FAIL  every spare is FIXED' $(R14_BUILD)/ports_bad/check.log \
+	    || { echo "make: the spare and port check missed a fault of the bad layout"; exit 1; }
+	@echo "make: the spare and port check failed the bad layout, as it must"
+
+# The control units' regions of the spare islands, from Release 1.3's layout
+release-1-4-regions: $(R13)/files.f
+	@$(R13_MAKE) $(R13_BUILD)/final.def
+	FLOW_DEF=$(R13_BUILD)/final.def $(VIEW_COMMAND) scripts/unit_regions.tcl
+
+# Metal-only change on Release 1.4's routed layout: a change file of new gates on spares and moved loads, the changed
+# RTL as a patch of the Release 1.3 copy, and the layout in a build folder of its own. The trial's change inverts the
+# sense of STATUS bit 8; it is a trial of the stage, never a release.
+METAL_ECO ?= build/metal_eco_trial
+METAL_CHANGE ?= tests/cases/metal_eco/status_sense.change
+METAL_PATCH ?= tests/cases/metal_eco/status_sense.patch
+METAL_LAYOUT = $(METAL_ECO)/layout
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_LAYOUT) FILE_LIST=$(METAL_ECO)/files.f ECO_BUILD=1 \
+    LEVEL_SETTINGS=$(R14_SETTINGS) LEVEL_INPUTS="release_1_3/pins_1_1.txt flow/release_1_3.tcl flow/spares.tcl flow/port_buffers.tcl" \
+    CHECKS=$(METAL_ECO)/checks
+METAL_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(METAL_LAYOUT) FLOW_SDC=$(SDC) FLOW_LEVEL_SETTINGS=$(R14_SETTINGS)
+METAL_BASE_CHECK = python3 scripts/base_layers.py --base-gds $(R14_BUILD)/final.gds --base-def $(R14_BUILD)/final.def \
+    --top $(DESIGN)
+
+.PHONY: release-1-4-metal-eco release-1-4-metal-eco-checks release-1-4-base-layers release-1-4-base-layers-bad
+
+$(METAL_ECO)/files.f: $(R13)/files.f $(METAL_PATCH)
+	@rm -rf $(METAL_ECO)/src && mkdir -p $(METAL_ECO)/src
+	@cp -a $(R13_SRC)/. $(METAL_ECO)/src/
+	@patch -p1 -s --no-backup-if-mismatch -d $(METAL_ECO)/src < $(METAL_PATCH) || { echo "make: $(METAL_PATCH) does not apply"; exit 1; }
+	@python3 scripts/eco_design.py $(METAL_ECO)/src $(METAL_ECO)/design.json $@
+	@echo "make: changed copy in $(METAL_ECO)/src"
+
+# The stage on the base's final database, then the open timer's extraction and timing, and the GDS
+release-1-4-metal-eco: $(METAL_ECO)/files.f
+	@$(R14_MAKE) gds
+	@rm -rf $(METAL_LAYOUT) && mkdir -p $(METAL_LAYOUT)/logs
+	@echo "make: metal-only change $(METAL_CHANGE), log in $(METAL_LAYOUT)/logs/metal_eco.log"
+	@$(METAL_ENV) FLOW_BASE=$(R14_BUILD) FLOW_CHANGE=$(METAL_CHANGE) $(PNR_ROUTE_COMMAND) flow/metal_eco.tcl \
+	    > $(METAL_LAYOUT)/logs/metal_eco.log 2>&1 || { tail -30 $(METAL_LAYOUT)/logs/metal_eco.log; exit 1; }
+	@grep '^flow:' $(METAL_LAYOUT)/logs/metal_eco.log
+	@$(METAL_ENV) $(VIEW_COMMAND) flow/final_report.tcl > $(METAL_LAYOUT)/logs/final_report.log 2>&1 \
+	    || { tail -30 $(METAL_LAYOUT)/logs/final_report.log; exit 1; }
+	@grep '^flow:' $(METAL_LAYOUT)/logs/final_report.log
+	@$(METAL_MAKE) $(METAL_LAYOUT)/final.gds
+
+# Equivalence of the changed layout with the changed RTL, and its base layers and instances against the base's
+release-1-4-metal-eco-checks: $(METAL_ECO)/files.f
+	@failed=0; \
+	$(METAL_MAKE) equivalence || failed=1; \
+	$(METAL_BASE_CHECK) --gds $(METAL_LAYOUT)/final.gds --def $(METAL_LAYOUT)/final.def --out $(METAL_ECO)/base_layers \
+	    || failed=1; \
+	test $$failed -eq 0
+
+# The base-layer check on the base itself, and the moved, resized and added cells and shapes that it must fail
+release-1-4-base-layers:
+	@$(R14_MAKE) gds
+	$(METAL_BASE_CHECK) --gds $(R14_BUILD)/final.gds --def $(R14_BUILD)/final.def --out $(R14_BUILD)/base_layers
+
+release-1-4-base-layers-bad:
+	@$(R14_MAKE) gds
+	bash tests/base_layers_cases.sh $(R14_BUILD)/final.gds $(R14_BUILD)/final.def $(R14_BUILD)/base_layers_cases $(DESIGN)
+
 # Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO) and 1.2 (single-engine derivative) rebuilt from this
 # checkout, each final DEF equal byte for byte to the release run's (tests/cases/released/final_defs.sha256, the
 # sha256 of the release run of commit b000545). The block's rtl/ and the Release 1.1 patches are those of the releases,
@@ -878,7 +1034,7 @@ power-slack-bad: scripts/power_slack.py scripts/power_slack.tcl
 	@echo "make: power-slack failed the cut instances.tsv, as it must"
 
 clean:
-	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD)
+	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD) $(R14_BUILD) $(METAL_ECO)
 
 # Continuous integration: the test command of the README
 ci:

@@ -235,12 +235,26 @@ estimate_parasitics -placement
 set reference [lindex $balanced_clocks 0]
 foreach clock [lrange $balanced_clocks 1 end] {
     set root [[$block findBTerm [get_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+    if {$port_buffer_distance ne ""} {
+        source $flow_dir/port_buffers.tcl
+        set root [port_buffer_output $root]
+    }
     set count 0
     while 1 {
         set gap [expr {[register_mean $reference] - [register_mean $clock]}]
         if {$gap < $clock_delay_step} break
-        insert_buffer -net [$root getName] -buffer_cell $clock_delay_buffer -buffer_name ${clock}_delay \
-            -net_name ${clock}_delayed
+
+        # Behind a port buffer, which is not to be touched, the delay goes ahead of the root net's loads
+        if {$port_buffer_distance ne ""} {
+            set loads [lsearch -all -inline -not -exact [lmap pin [get_pins -of_objects [get_nets [$root getName]]] {
+                expr {[get_property $pin direction] eq "input" ? $pin : ""}
+            }] {}]
+            insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer -buffer_name ${clock}_delay \
+                -net_name ${clock}_delayed
+        } else {
+            insert_buffer -net [$root getName] -buffer_cell $clock_delay_buffer -buffer_name ${clock}_delay \
+                -net_name ${clock}_delayed
+        }
         estimate_parasitics -placement
         incr count
     }

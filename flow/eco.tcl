@@ -99,8 +99,17 @@ if {$eco_scan_delay_cell ne ""} {
         if {$buffer_net eq ""} {
             error "flow: [$bterm getName] has no input buffer"
         }
-        insert_buffer -buffer_cell $eco_scan_delay_cell -net [get_nets $buffer_net] -buffer_name scan_delay \
-            -net_name scan_delay
+        if {$port_buffer_distance ne ""} {
+            # A port buffer is not to be touched, so the delay goes ahead of its loads
+            set loads [lsearch -all -inline -not -exact [lmap pin [get_pins -of_objects [get_nets $buffer_net]] {
+                expr {[get_property $pin direction] eq "input" ? $pin : ""}
+            }] {}]
+            insert_buffer -buffer_cell $eco_scan_delay_cell -load_pins $loads -buffer_name scan_delay \
+                -net_name scan_delay
+        } else {
+            insert_buffer -buffer_cell $eco_scan_delay_cell -net [get_nets $buffer_net] -buffer_name scan_delay \
+                -net_name scan_delay
+        }
         puts "flow: eco delays [$bterm getName] after the net $buffer_net"
     }
 }

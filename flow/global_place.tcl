@@ -7,6 +7,11 @@ open_stage scan_swap
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]
 
+# Lay the spare islands, on a level that has them, so that the placer puts the cells around them
+if {$spare_island ne ""} {
+    source $flow_dir/spares.tcl
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

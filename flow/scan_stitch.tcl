@@ -57,6 +57,7 @@ foreach {clock count} $scan_chains {
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {$spare_prefix ne "" && [string match ${spare_prefix}_* [$inst getName]]} continue
     set port [clock_port [$inst findITerm CLK]]
     if {![info exists flops($port)]} {
         error "flow: scan flop [$inst getName] is clocked from '$port', which has no scan chain"

@@ -39,6 +39,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
+# A level that keeps its port buffers at the pins gives their largest distance in um, and their cells' name prefix
+set port_buffer_distance ""
+set port_buffer_prefix port
+set port_buffer_reach 200.0
+set port_clock_names {clk aclk}
+set port_clock_buffer sg13g2_buf_8
 
 # Floorplan: a 3:2 die, fixed at RTL freeze from measured area
 set die_width 2910.0
@@ -190,6 +196,10 @@ set antenna_ratio_margin 20
 
 # Global placement
 set place_density 0.68
+
+# Spare cell islands, on a level that has them: master and count of each island's cells, empty on the others
+set spare_island ""
+set spare_prefix ""
 
 # Timing repair
 set setup_margin 0.05
