@@ -981,11 +981,12 @@ release-1-4-base-layers-bad:
 	@$(R14_MAKE) gds
 	bash tests/base_layers_cases.sh $(R14_BUILD)/final.gds $(R14_BUILD)/final.def $(R14_BUILD)/base_layers_cases $(DESIGN)
 
-# Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO) and 1.2 (single-engine derivative) rebuilt from this
-# checkout, each final DEF equal byte for byte to the release run's (tests/cases/released/final_defs.sha256, the
-# sha256 of the release run of commit b000545). The block's rtl/ and the Release 1.1 patches are those of the releases,
-# and the stage scripts keep the released layouts at their settings' defaults. The thread counts are make's defaults,
-# with which the released layouts were built.
+# Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO), 1.2 (single-engine derivative) and 1.3 (power
+# recovery) rebuilt from this checkout, each final DEF equal byte for byte to the release run's
+# (tests/cases/released/final_defs.sha256, the sha256 of the release runs of commits b000545 and 83e04c3). The
+# block's rtl/, the Release 1.1 patches and the Release 1.3 sources are those of the releases, and the stage scripts
+# keep the released layouts at their settings' defaults. The thread counts are make's defaults, with which the
+# released layouts were built.
 RELEASED_DEFS := tests/cases/released/final_defs.sha256
 
 .PHONY: released-check released-check-bad
@@ -994,6 +995,7 @@ released-check:
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory $(FS)/final.odb
 	@$(MAKE) --no-print-directory single-final
+	@$(MAKE) --no-print-directory release-1-3-final
 	@sha256sum --check $(RELEASED_DEFS)
 
 # The comparison must fail on a list with one digest changed
