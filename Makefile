@@ -727,8 +727,8 @@ R13_MAKE = $(MAKE) --no-print-directory BUILD=$(R13_BUILD) FILE_LIST=$(R13)/file
 ifeq ($(ECO_BUILD),)
 $(R13)/src.sum: $(FS_PATCHES) $(FS_COPIED_FILES) $(R13_SOURCES) scripts/eco_design.py FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the Release 1.3 copy changed"; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "make: inputs of the Release 1.3 copy changed"; fi
 
 # The frame skip copy as the ECO makes it, then the plumbing patch and the new units over it
 $(R13)/files.f: $(R13)/src.sum

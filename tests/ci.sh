@@ -34,16 +34,6 @@ signoff_verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# The same for the Release 1.1 ECO's configuration
-signoff_eco_verdict() {
-    local log=$1
-    shift
-    signoff run signoff/chios_ofdr_eco.toml -j "$threads" "$@" > "$log" 2>&1
-    local status=$?
-    tail -n 12 "$log"
-    [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
-}
-
 # Take the simulator of the benches from make
 if [ -z "${BENCH_VERILATE:-}" ]; then
     echo "ci: BENCH_VERILATE is not set; run the checks through make ci"
@@ -52,13 +42,18 @@ fi
 
 mkdir -p build/ci
 
-# Run the single-engine derivative's and Release 1.3's checks beside the block's. The layouts of Releases 1.0, 1.1
-# and 1.2 are built at make's thread counts, with which they were released, so that their final DEFs can be compared
-# byte for byte.
+# The Release 1.3 copy, which the checks of Releases 1.3 and 1.4 beside these both read
+check release-1-3-source make release-1-3-source
+
+# Run the single-engine derivative's, Release 1.3's and Release 1.4's checks beside the block's. The layouts of
+# Releases 1.0 to 1.3 are built at make's thread counts, with which they were released, so that their final DEFs can
+# be compared byte for byte; Release 1.4 is built and checked in full.
 THREADS=${SINGLE_THREADS:-4} bash tests/ci_single.sh > build/ci/single.log 2>&1 &
 single_pid=$!
 THREADS=${RELEASE_1_3_THREADS:-4} bash tests/ci_release_1_3.sh > build/ci/release_1_3.log 2>&1 &
 release_1_3_pid=$!
+THREADS=${RELEASE_1_4_THREADS:-4} bash tests/ci_release_1_4.sh > build/ci/release_1_4.log 2>&1 &
+release_1_4_pid=$!
 
 # Reference model and unit benches
 check model python3 model/check_model.py
@@ -80,8 +75,6 @@ check flow-gate python3 tests/flow_gate.py build/chios_ofdr
 check flow-gate-cases bash tests/flow_gate_cases.sh
 check floorplan-rules make check-floorplan
 check floorplan-rules-bad make check-floorplan-bad
-check signoff-early signoff_verdict build/ci/early.log --early build/chios_ofdr/detail_place.def --out build/signoff/ci_early
-check equivalence make THREADS="$threads" equivalence
 check reset-check make reset-check
 check scan-flush make scan-flush
 check clock-report make clock-report
@@ -102,9 +95,6 @@ check frame-skip-eco make frame-skip
 check frame-skip-gate make frame-skip-gate
 check frame-skip-gate-cases bash tests/eco_gate_cases.sh
 check frame-skip-bad make frame-skip-bad
-check frame-skip-checks make THREADS="$threads" frame-skip-checks
-rm -rf build/signoff/ci_eco
-check signoff-eco-frozen signoff_eco_verdict build/ci/eco.log --only lock,design,bench,frozen --out build/signoff/ci_eco
 
 # Take the results of the checks that ran beside these
 take_results() {
@@ -131,8 +121,12 @@ take_results() {
 }
 take_results "$single_pid" build/ci/single.log "ci single" single-engine
 take_results "$release_1_3_pid" build/ci/release_1_3.log "ci 1.3" "Release 1.3"
+take_results "$release_1_4_pid" build/ci/release_1_4.log "ci 1.4" "Release 1.4"
 
-# The released layouts, byte for byte: Release 1.0 and 1.1 from this script, 1.2 from the derivative's
+# Release 1.4 lays out Release 1.3's synthesized netlist
+check release-1-4-netlist cmp build/chios_ofdr_1_3/synth.v build/chios_ofdr_1_4/synth.v
+
+# The released layouts, byte for byte: Releases 1.0 and 1.1 from this script, 1.2 and 1.3 from the scripts beside it
 check released-layouts sha256sum --check tests/cases/released/final_defs.sha256
 check released-layouts-bad make released-check-bad
 

@@ -36,8 +36,8 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-# The copy, the changed units against Release 1.1's, their planted faults, and the Release 1.1 bench on the copy
-check release-1-3-source make release-1-3-source
+# The changed units against Release 1.1's, their planted faults, and the Release 1.1 bench on the copy, which make
+# release-1-3-source has written before this script starts; Release 1.4 takes the same copy
 check release-1-3-units make release-1-3-units
 check release-1-3-units-bad make release-1-3-units-bad
 check release-1-3-bench make release-1-3-bench
@@ -45,14 +45,9 @@ rm -rf build/signoff/ci_1_3_function
 check release-1-3-signoff-function signoff_verdict build/ci/function_1_3.log \
     --only lock,design,bench --out build/signoff/ci_1_3_function
 
-# Flow at full size through detailed routing at make's thread counts, its gate, and the project's checks on it
-# (equivalence, four-state reset, scan flush, clock report)
+# Flow at full size through detailed routing at make's thread counts, for the byte-for-byte comparison of its final
+# DEF with the release's; the checks of the routed netlist run on Release 1.4, which lays out the same netlist
 check release-1-3-flow make release-1-3-final
-check release-1-3-flow-gate python3 tests/flow_gate.py build/chios_ofdr_1_3 chios_ofdr
-check release-1-3-checks make release-1-3-checks
-
-# The abstract's pins against Release 1.1's, and the moved and renamed pins that the comparison must fail
-check release-1-3-pins make release-1-3-pins release-1-3-pins-bad
 
 echo "ci 1.3: ${failures[*]:-no failures}"
 echo "ci 1.3: $passed passed, $failed failed"

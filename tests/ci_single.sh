@@ -51,11 +51,9 @@ check single-flow make THREADS="$threads" single-final
 check single-flow-gate python3 tests/flow_gate.py build/chios_ofdr_single chios_ofdr_single
 check single-floorplan-rules make THREADS="$threads" single-floorplan-rules
 
-# Early sign-off on the placed design, equivalence of the routed netlist, and the bench's sign-off
-rm -rf build/signoff/ci_single_early build/signoff/ci_single_function
-check single-signoff-early signoff_single_verdict build/ci/single_early.log \
-    --early build/chios_ofdr_single/detail_place.def --out build/signoff/ci_single_early
-check single-equivalence make THREADS="$threads" single-equivalence
+# The bench's sign-off. The released layout is compared byte for byte with its release, so the checks of its routed
+# netlist are not run again.
+rm -rf build/signoff/ci_single_function
 check single-signoff-function signoff_single_verdict build/ci/single_function.log \
     --only lock,design,bench --out build/signoff/ci_single_function
 
