@@ -410,6 +410,83 @@ Each macro's read data goes straight into a register placed at its pins. The mac
 
 The single-engine derivative has its own outline and macro arrangement, described in the section Single-engine derivative. The halo, layers, power grid and IR-drop limit are those of the block.
 
+Spare cells (Release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 carries spare cells, so that a later fix can be made by a metal-only change: new connections on the metal and via layers, and no change to the base layers (every layer below Metal1). A spare changes only its connections; no instance is added, removed, moved or resized.
+
+**Size of a fix.** The Release 1.1 change, the largest the block has had, added 697 cells and removed 179 (fill and decap aside). Of the added cells 277 were buffers from repair, 12 tie cells and 408 logic cells: 79 inverters, 72 a22oi and 52 a221oi, 41 nand2, 34 nor2 and nor2b, 20 o21ai, 17 nand4, 15 a21oi, 13 and2, 26 scan flip-flops with reset and a few others. That change was made on the base layers. A metal-only fix is planned at a tenth of it or less: up to about 40 gates and 3 flip-flops in one control unit, most of them inverters, NAND/NOR and AOI/OAI gates, with a multiplexer where a select changes, an XOR where a sense or a compare changes, a buffer or delay cell where a new wire is long or misses hold, and a flip-flop with reset where a state bit is added.
+
+**Island.** Spares stand in islands, each of these 36 cells (445 um2) in four abutted rows of about 30 um, whose tie cells feed only the island's own pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - inverter
+     - sg13g2_inv_1, sg13g2_inv_4
+     - 3, 1
+     - a sense change; the strong one drives a long new wire
+   * - NAND, NOR
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3, 3
+     - a term added to or removed from a condition
+   * - AOI, OAI
+     - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 2, 2, 2
+     - the and-or forms that synthesis gave the control logic
+   * - MUX2
+     - sg13g2_mux2_1
+     - 2
+     - a changed select or a new source of a register
+   * - XOR
+     - sg13g2_xor2_1
+     - 1
+     - a sense, parity or compare change
+   * - buffer, delay
+     - sg13g2_buf_2, sg13g2_dlygate4sd3_1
+     - 2, 2
+     - drive on a long ECO wire; hold on a short one
+   * - flip-flop with reset
+     - sg13g2_sdfrbp_1
+     - 2
+     - a new state bit or a retimed one
+   * - antenna diode
+     - sg13g2_antennanp
+     - 2
+     - a diode for a long new wire, joined by metal
+   * - tie
+     - sg13g2_tielo, sg13g2_tiehi
+     - 8, 1
+     - the spares' inputs (low), and a constant 1 for a fix
+
+A spare's inputs are tied low, each tie-low cell driving at most 8 pins (the default fanout limit of the kit's Liberty), all within its island: 61 pins on 8 tie-low cells. The tie-high cell's output and the diodes stay open until a fix needs them. Every spare output stays open: it has no net, so it loads nothing and toggles nothing.
+
+A fix of the planned size takes the spares of several islands in its unit's region, whose finer grid puts 4 to 16 islands 150 um apart over each control unit. The island carries no a221oi or nand4, which the Release 1.1 change used: a fix builds them from an a22oi or a21oi with a NAND, or from two NANDs and a NOR.
+
+**Spare flip-flops.** Each is a scan flip-flop with asynchronous reset (sg13g2_sdfrbp_1). Its ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied low, so that it is held in reset and its state is 0 from its clock's first edge at the latest, in four-state simulation and from any random start; no data path starts or ends at it, so it has neither setup nor hold to meet. Its clock pin joins the ungated root of its island's clock before placement (``aclk`` for the islands in the AXI4-Lite slave's region, ``clk`` elsewhere), so that the tree builder clusters it with the registers beside it: the tree is built and balanced with the spares in place, and a fix that uses one needs no clock wire of its own and moves no clock arrival. The cost is the clock pin of each spare flip-flop, about 3 to 4 uW at the typical corner from the cell's clock pin energy in Liberty (0.5 to 0.7 mW for 166), with the leaf wire and the leaf buffers that the spares add on top, at full load and at idle alike; sign-off's power check on the routed layout gives the whole (Release 1.4 record). A fix that adds a state bit to a gated unit clocks its spare from the ungated clock and holds its value with a spare MUX2 on the unit's enable, so the fix keeps the unit's function without a clock wire of its own.
+
+The spare flip-flops join no scan chain: the stitcher leaves out every cell of the spare prefix, so the chains keep Release 1.3's flip-flops and lengths and the scan flush stays as it is. A fix that needs its new flip-flop scanned reconnects ``SCD`` and ``SCE`` to a chain and to the scan enable, and ``RESET_B`` to the unit's reset, by metal, since a flip-flop held in reset would stop every later bit of its chain.
+
+**Where.** The islands stand on a regular grid over the standard-cell area, 300 by 300 um, and on a finer grid of 150 um over the regions of the control units where a fix is likeliest: the AXI4-Lite slave, the sequencer, the readout, the timing unit and both engines' result control. Those regions are the 5th to 95th percentile of each unit's cells in Release 1.3's layout, which has the same netlist, floorplan and pins (written by ``scripts/unit_regions.tcl``). An island keeps clear of the macros' 40 um halos, stays 50 um inside the core's edge, which keeps it off the port buffers, and at least 60 um from another island. The flow places the islands after the macros, pins and power grid, and before global placement, so that the placer puts the standard cells around them; their placement is fixed, every spare but the flip-flops is marked don't-touch, so that repair, the tree and fill leave them as they stand, and the flip-flops are left free of the mark only because the tree builder must connect their clock pins.
+
+**Count.** The grids give 83 islands in Release 1.4's layout, 43 in the control regions and 40 on the regular grid, 7 of them clocked by ``aclk``: 2,988 spare cells with 166 flip-flops, 1.8% of the 163,675 placed cells and 0.68% of the core's area (0.037 mm2). Placed utilization is 63.4% against Release 1.3's 62.6%, under the floorplan check's 70%, which counts the spares as cells, and 1.4 points over the outline's planned 62%. Half of the block's flip-flops lie within 133 um of an island's centre, 95% within 267 um and all within 406 um (Manhattan, on the final layout, as the spare check reports them); the farthest stand beside the macros' halos, which keep islands out.
+
+Port buffers at the pins (Release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 buffers every port that has a load or a driver at its pin: each input's first cell and each output's last cell is one buffer (sg13g2_buf_4; sg13g2_buf_8 for ``clk`` and ``aclk``, whose trees start at it), and the buffer's box lies at most 20 um farther from the pin's shape than the nearest placement row does. The core starts 20 to 23 um inside the die, so a buffer stands within about 40 um of its pin. The pins of ``clk`` and ``rst_n`` lie in the 60 um gap between engine A's stage 2 and stage 3 buffers, whose halos hold no rows, so their buffers stand at the nearest row, 132 um below the pin. The flow places the buffers after scan stitching, at the nearest free sites in pin order; where the pins crowd (up to 12 within 10 um on the east edge) the buffers fill the first rows side by side. Each buffer's placement is fixed and it and the port's net are marked don't-touch, so that repair, the tree and fill keep it; repair and hold fixing add their cells after an input's buffer and before an output's, and each scan input gets a delay cell after its buffer, since the functional constraints leave scan paths to no hold repair. The four address bits that the interface ignores (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``) have no load and get no buffer. The views' models then see at each port a buffer pin and a short wire, as the flat netlist does, instead of up to 1,050 um of wire in Release 1.3.
+
+Metal-only change (Release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix is a scripted stage on Release 1.4's routed and filled database. It reads a change file that names, in netlist terms, the new gates (name, cell, and the net on each pin, ``new:`` before a net that the change adds) and the loads of a net that move to another (``move NET INSTANCES NEW``). Gates are mapped in the file's order, each onto the free spare of its cell nearest to the centre of the pins on the nets it joins; a spare is free while no output has a net, and a gate joined only to new nets is refused, so the file names an existing net on every gate. The stage lifts the don't-touch mark for each move and sets it again, disconnects the spare's inputs from their tie cell, connects its pins and the moved loads, removes a tie net left without a load, takes the wires off every touched net, and routes those nets again (incremental global route, then detailed route). It refuses a change that touches a clock net, and stops if any instance was added, removed, resized, moved, turned or loosened. Fill and decap cells stay where they stand; the block has no metal fill of its own, so none is redone.
+
+The changed layout then gets the same extraction and timing as a release, equivalence against the changed RTL (through its synthesis, as for a release), sign-off's routing, antenna, LVS and timing checks, and the base-layer check: the change's GDS against the base's on every layer that is not a metal or via layer (Activ, GatPoly, Cont, the implants, wells and markers), cell by cell, and each instance's master, status, place and orientation in the two DEFs. A new wire can break an antenna rule where it is long on a low layer, and a metal-only change cannot add a diode: the router climbs to an upper layer near the gate, and where that does not suffice the change joins one of the island's spare diodes to the net.
+
 Scan
 ----
 
