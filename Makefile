@@ -872,7 +872,9 @@ release-1-4-checks: $(R13)/files.f
 	test $$failed -eq 0
 
 release-1-4-picture: $(R13)/files.f
-	@$(R14_MAKE) pictures
+	@$(R14_MAKE) pictures gds
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(R14_BUILD)/final.gds --def $(R14_BUILD)/final.def \
+	    --output $(R14_BUILD)/chios_ofdr_spares.png
 
 release-1-4-antenna-strict: $(R13)/files.f
 	$(R14_MAKE) antenna-strict

@@ -35,6 +35,24 @@ chios_ofdr_1_3,setup_slack_ns,0.388674
 chios_ofdr_1_3,synth_cells,145712
 chios_ofdr_1_3,timed_endpoints,67307
 chios_ofdr_1_3,wire_length_um,6.62925e+06
+chios_ofdr_1_4,bench_idle_end_ns,31892.5
+chios_ofdr_1_4,bench_idle_start_ns,644.5
+chios_ofdr_1_4,bench_load_end_ns,101950
+chios_ofdr_1_4,bench_load_start_ns,69147.9
+chios_ofdr_1_4,bench_samples_per_frame,256
+chios_ofdr_1_4,cell_area_um2,2.40905e+06
+chios_ofdr_1_4,core_area_um2,5.43409e+06
+chios_ofdr_1_4,die_area_um2,5.6454e+06
+chios_ofdr_1_4,excepted_endpoints,1966
+chios_ofdr_1_4,exceptions,15
+chios_ofdr_1_4,hold_slack_ns,0.100359
+chios_ofdr_1_4,max_delays_ns,63.4375
+chios_ofdr_1_4,period_ns,7.8125
+chios_ofdr_1_4,power_mw,237.397
+chios_ofdr_1_4,setup_slack_ns,0.337758
+chios_ofdr_1_4,synth_cells,145712
+chios_ofdr_1_4,timed_endpoints,67307
+chios_ofdr_1_4,wire_length_um,6.68067e+06
 chios_ofdr_eco,bench_idle_end_ns,31892.5
 chios_ofdr_eco,bench_idle_start_ns,644.5
 chios_ofdr_eco,bench_load_end_ns,101950

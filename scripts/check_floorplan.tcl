@@ -260,8 +260,15 @@ proc scan_source {net} {
 set plain {}
 set scan_flops 0
 set loose_enables {}
+set spares 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+
+    # Spare flip-flops stay off the chains with their test enable tied low until a change uses them
+    if {$spare_prefix ne "" && [string match ${spare_prefix}_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {[dict exists $scan_twins $master] || ([string match sg13g2_*df* $master] && ![string match sg13g2_sdf* $master])} {
         lappend plain [plain_name $inst]
         continue
@@ -279,6 +286,9 @@ foreach inst $cells {
 judge [expr {![llength $plain]}] "no plain flip-flop, found [llength $plain] [lrange $plain 0 2]"
 judge [expr {$scan_flops > 0 && ![llength $loose_enables]}] \
     "$scan_flops scan flip-flops and every clock gate take $scan_enable_port on SCE [lrange $loose_enables 0 2]"
+if {$spares} {
+    puts "floorplan: $spares spare cells left out of the scan rules"
+}
 
 puts "floorplan: $passed passed, $failed failed"
 if {$failed} {
