@@ -161,6 +161,116 @@ drop-in for Release 1.1 at the ports and pins:
   carries more than 42% of its current limit. The supply pins and the feed points are the block's.
 * **Software.** None: the register map and every register's behaviour are Release 1.1's.
 
+Release 1.4
+-----------
+
+Release 1.4 is Release 1.3's netlist laid out again with spare cells for later metal-only changes and every port
+buffered at its pin (specification, Floorplan section, subsections of Release 1.4). Function, ports, pins, outline,
+macros, clocks, constraints, modes and register map are Release 1.3's. It is a drop-in for Release 1.3 at the ports
+and pins:
+
+* **Abstract.** ``make release-1-4-views`` writes the ten views to ``build/chios_ofdr_1_4/views/``. The outline and all
+  267 pins equal Release 1.1's (``make release-1-4-pins``), so a floorplan and a top-level route made for an earlier
+  release fit unchanged. The supply stripes and their feed points are the block's.
+* **Timing models.** Take the new models, netlist and SPEF. Every input's first cell and every output's last cell is
+  now a buffer at the nearest placement row to its pin, so the models see the same short wire at each port as the
+  flat netlist. The views check passed 3,064 items, and the trial in the small top passed 120 of 120 comparisons,
+  the largest difference 0.006 ns (``make release-1-4-views-trial``, on the layout of the recording run). The 0.05 ns of extra hold margin that
+  Release 1.3's models needed at the inputs is no longer needed: the trial's bound of 0.025 ns covers these models.
+  ``clk`` and ``rst_n`` enter the core between engine A's stage 2 and stage 3 buffers, whose halos hold no rows, so
+  their buffers stand 132 um below the pins; the models include that wire.
+* **Clock.** The mean arrival at the registers at the slow corner is 2.24 ns for ``clk`` and 2.29 ns for ``aclk``
+  (1.43 and 1.45 ns at the typical corner, 0.97 and 0.99 ns at the fast corner; sign-off, recording run of Release
+  1.4), about 0.2 ns later than in Release 1.3; time the SoC's tree to these figures. The tree of ``clk`` starts at its
+  port buffer. The 166 spare flip-flops are clock sinks of
+  the block's own trees and need nothing from the SoC.
+* **Scan.** The same eight chains as Release 1.3, with the same lengths (2,234 flip-flops in chains 0 to 3, 2,233 in
+  chains 4 to 6, 316 in chain 7). The spare flip-flops are on no chain. Regenerate the test patterns from the 1.4
+  netlist, whose scan inputs each have a delay cell after the port buffer.
+* **Power.** 237.4 mW in the sustained run at the typical corner, of which 67.3 mW in the SRAMs, 3.6 mW over
+  Release 1.3 (sign-off, recording run of Release 1.4). Idle standard-cell power is 4.19% of the sustained figure
+  (7.13 mW, 2.7 mW over Release 1.3's): the spare flip-flops and their leaf buffers are clocked at idle too. Fed at the
+  same strap crossings, the static drop is 0.115% on ``VDD`` (1.38 mV) and 0.112% on ``VSS``, and no grid segment
+  carries more than 72% of its current limit, the worst a Metal1 rail of ``VDD`` under a row of repair buffers just
+  below the halo of engine B's result buffer. The supply pins and the feed points are the block's.
+* **Software.** None.
+
+Spare cells for a later change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix to Release 1.4 can be made on the metal and via layers alone, keeping the base layers and their masks.
+The block holds 83 islands of 36 spare cells each, 2,988 cells in all, placed and fixed, with every input tied low
+inside its island and every output open:
+
+.. list-table:: Spare cells of each island
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_inv_1, sg13g2_inv_4
+     - 3, 1
+     - sense changes; the strong one drives a long new wire
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3, 3
+     - terms added to or removed from a condition
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 2, 2, 2
+     - and-or logic
+   * - sg13g2_mux2_1, sg13g2_xor2_1
+     - 2, 1
+     - a changed select or source; a sense or compare change
+   * - sg13g2_buf_2, sg13g2_dlygate4sd3_1
+     - 2, 2
+     - drive on a long wire; hold on a short one
+   * - sg13g2_sdfrbp_1
+     - 2
+     - new state bits; clocked by the block's tree (``aclk`` in the 7 islands over the AXI4-Lite slave, ``clk``
+       elsewhere), held in reset, on no scan chain
+   * - sg13g2_antennanp
+     - 2
+     - a diode for a long new wire
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 8, 1
+     - the spares' own inputs; a constant 1 for a fix
+
+.. list-table:: Islands by region, with the 5th to 95th percentile box of each control unit's cells in um
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Region
+     - Box (x0, y0, x1, y1)
+     - Islands
+   * - AXI4-Lite slave
+     - 588, 575, 1,105, 673
+     - 4
+   * - Sequencer
+     - 384, 522, 1,055, 911
+     - 9
+   * - Readout
+     - 2,352, 790, 2,862, 1,138
+     - 6
+   * - Timing unit
+     - 38, 707, 442, 945
+     - 6
+   * - Engine A's result control
+     - 1,070, 956, 2,359, 1,062
+     - 9
+   * - Engine B's result control
+     - 1,076, 877, 2,329, 960
+     - 9
+   * - Regular grid, 300 by 300 um, elsewhere
+     - the whole core, clear of the macros' halos
+     - 40
+
+``build/chios_ofdr_1_4/reports/spares.txt`` lists each island's centre, region and clock. Half of the block's
+flip-flops lie within 133 um of an island's centre and all within 406 um. A change is written as a change file of new
+gates and moved loads and taken through ``make release-1-4-metal-eco`` (``METAL_CHANGE`` and ``METAL_PATCH`` name the
+change file and the RTL patch); ``make release-1-4-metal-eco-checks`` proves the changed layout against the changed RTL
+and compares its base layers and instances with Release 1.4's. The stage was tried on one change
+(``runs/release_1_4_metal_trial.rst``).
+
 Single-engine derivative
 ------------------------
 

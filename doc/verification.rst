@@ -300,8 +300,17 @@ Each check below fails on a bad input of its own, which CI or its make target sh
      - The Release 1.3 abstract's outline and all 267 pins (name, direction, use, layer, shape) against the table of Release 1.1's abstract
      - ``make release-1-3-pins-bad``: ``adc_x[0]`` moved by 0.84 um, and renamed
    * - ``make released-check``
-     - Releases 1.0, 1.1 and 1.2 rebuilt from the checkout, each final DEF equal byte for byte to the release run's
+     - Releases 1.0 to 1.3 rebuilt from the checkout, each final DEF equal byte for byte to the release run's
      - ``make released-check-bad``: a changed digest of Release 1.0
+   * - ``make release-1-4-ports`` (``scripts/check_spares_ports.tcl``)
+     - Release 1.4's spare islands whole, FIXED and placed as in detailed placement, every spare output open, every spare input on its island's tie-low cells with at most 8 pins a cell, the spare flip-flops clocked by the tree, and every port with one fixed buffer within 20 um of the row nearest its pin
+     - ``make release-1-4-ports-bad`` (``tests/bad_spares_ports.py``): the buffer of ``aclk`` moved 100 um inward, a spare inverter's output on a tie net, a spare flip-flop loosened to PLACED
+   * - ``make release-1-4-base-layers`` (``scripts/base_layers.py``)
+     - A metal-only change against its base: every non-metal layer of the GDS equal cell by cell, and every instance's master, status, place and orientation equal in the DEFs
+     - ``make release-1-4-base-layers-bad`` (``tests/base_layers_cases.sh``): a component moved by one site and one resized in the DEF, a cell moved and an Activ shape added in the GDS, a missing DEF; a Metal2 shape added must pass
+   * - ``make release-1-4-pins``
+     - As for Release 1.3, on Release 1.4's abstract
+     - ``make release-1-4-pins-bad``
    * - ``make frame-skip-bad``
      - The ECO stage stops when a start cell moves
      - A patch with one line more that moves ``u_axi.cfg_frame_limit[0]`` by 4.8 um
@@ -312,4 +321,4 @@ Each check below fails on a bad input of its own, which CI or its make target sh
 Not checked
 -----------
 
-The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
+The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist, not on the routed netlist with Release 1.4's spares; those are covered by sign-off's gate-level runs from random starts and all ones. The metal-only change stage was tried on one change of one gate, not on a change of the planned size, on a spare flip-flop, a long new wire or a spare diode. The Release 1.1 difference job can leave points undecided when the machine is loaded, and then fails (seen once, runs, Released layouts rebuilt byte for byte). The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.

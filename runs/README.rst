@@ -337,3 +337,43 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 DRC
      - 2.36
      - ``release_runs.rst``
+   * - Release 1.4, first layout (L0)
+     - uncommitted, before e912348
+     - final; hold -0.027 ns in shift mode at ``scan_in[1]``
+     - +0.481
+     - 0.000
+     - +0.100 (fast, func)
+     - 0
+     - 0 router
+     - not kept
+     - ``release_1_4_closure.rst``
+   * - Release 1.4 (L1)
+     - e912348
+     - final, flow gate passes, spares and port buffers checked, pins equal Release 1.1's
+     - +0.338
+     - 0.000
+     - +0.100 (fast, both modes)
+     - 0
+     - 0 router
+     - 2.41
+     - ``release_1_4_closure.rst``
+   * - Release 1.4, recording run
+     - 2ffb346 (layout of e912348)
+     - whole sign-off but DRC, record written; power 237.4 mW
+     - +0.338 (sign-off)
+     - 0.000
+     - +0.100 (sign-off, fast)
+     - 0
+     - left to the release run
+     - 2.41
+     - ``release_1_4_closure.rst``
+   * - Metal-only change trial
+     - e912348
+     - one spare inverter, 3 nets routed again; equivalent to the changed RTL, base layers equal
+     - +0.338
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router
+     - 2.41
+     - ``release_1_4_metal_trial.rst``

@@ -23,3 +23,27 @@ Commit     Time                    Release 1.0 / 1.1 / 1.2 final DEF           R
 
 No stage script changed after commit 25d828f. CI builds the same three layouts at make's thread counts and runs the
 same comparison on every landing (``released-layouts``).
+
+Release 1.4
+-----------
+
+Release 1.4 changed shared stage scripts again (``flow/global_place.tcl``, ``flow/scan_stitch.tcl``,
+``flow/repair.tcl``, ``flow/cts.tcl``, ``flow/eco.tcl``, ``flow/settings.tcl``), each change behind a level setting
+whose default (no spare islands, no port buffer distance) keeps the released steps. ``make released-check`` now also
+builds Release 1.3 from its copy and compares its final DEF with the release run of commit 83e04c3.
+
+=========  ======================  ===============================================  ==========================================
+Commit     Time                    Release 1.0 / 1.1 / 1.2 / 1.3 final DEF          Result
+=========  ======================  ===============================================  ==========================================
+c6018a6    06:25:58 to 07:02:49    13adb12b... / 7877edb0... / 6d93035c... /        OK, OK, OK, OK
+                                   9ac808ba...
+=========  ======================  ===============================================  ==========================================
+
+The run in the fresh clone of c6018a6 first stopped at 06:36:44 in the Release 1.1 difference job: the equivalence
+job between the 1.0 and 1.1 synthesized netlists ended with the 14 expected differences but 4,011 points undecided and
+the difference list cut short, which the job refuses. The machine was running a whole sign-off, the stricter antenna
+rules and the views trial beside it. The same job, run again alone in the same clone, listed the 14 differences
+completely in 14 s, and ``make released-check`` resumed there and passed. A difference job can thus fail under load;
+it fails, it does not pass. CI builds the four layouts at make's thread counts and runs the same comparison on every
+landing.
+
