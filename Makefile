@@ -1012,7 +1012,7 @@ released-check-bad:
 
 # Power and setup slack by unit of each level, from its whole sign-off run. The timing session runs in the open timer
 # that the sign-off runs, because the router's timer put endpoint slacks up to 0.14 ns away from the sign-off's.
-POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN) r13=$(R13_SIGNOFF_RUN)
+POWER_SLACK_RUNS ?= block=$(SIGNOFF_RUN) eco=$(FS_SIGNOFF_RUN) single=$(SG_SIGNOFF_RUN) r13=$(R13_SIGNOFF_RUN) r14=$(R14_SIGNOFF_RUN)
 POWER_SLACK = python3 scripts/power_slack.py --command "$(VIEW_COMMAND)"
 POWER_SLACK_BAD := build/power_slack/bad
 

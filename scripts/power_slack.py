@@ -17,9 +17,10 @@ LEVELS = {
     "eco": ("Release 1.1 frame skip ECO", "chios_ofdr_eco", "chios_ofdr"),
     "single": ("Release 1.2 single-engine derivative", "chios_ofdr_single", "chios_ofdr_single"),
     "r13": ("Release 1.3 power recovery", "chios_ofdr_1_3", "chios_ofdr"),
+    "r14": ("Release 1.4 spare cells and port buffers", "chios_ofdr_1_4", "chios_ofdr"),
 }
 # Levels whose lines of FFT stages 4 to 7 and of the beat delay are kept in place behind a clock gate per word
-LINES_IN_PLACE = ("r13",)
+LINES_IN_PLACE = ("r13", "r14")
 CORNER = "slow_1p08V_125C"
 POWER_CORNER = "typ_1p20V_25C"
 # Largest difference in ns between this session's slack of an endpoint and the sign-off's
@@ -27,6 +28,13 @@ SLACK_TOLERANCE = 0.001
 CLOCK_TREE = "Clock tree (no unit)"
 TOP_LEVEL = "Top level: port and repair buffers (no unit)"
 PHYSICAL = "Fill, decap and antenna cells"
+SPARES = "Spare cells (no unit)"
+SPARE_CLASS = "Spare cells ``spare_*``"
+PORT_CLASS = "Port buffers ``port_*``"
+SPARE_PREFIX = "spare_"
+PORT_PREFIX = "port_"
+# Full-load power goal in mW of Release 1.3, which Release 1.4 keeps
+POWER_GOAL = 240.0
 CLOCK_NAMES = ("clkbuf_", "sram_clock_tap", "aclk_delay")
 ENGINE_B_REGISTERS = re.compile(r"^u_window\.fold_(data|index|real|frame_pair|valid)_b\b")
 ENGINE_A_REGISTERS = re.compile(r"^u_window\.fold_(data|index|real|frame_pair|valid)_a\b")
@@ -339,6 +347,14 @@ class Level:
     def path(self, *parts):
         return os.path.join(self.folder, *parts)
 
+    @staticmethod
+    def spare(name):
+        return "." not in name and name.startswith(SPARE_PREFIX)
+
+    @staticmethod
+    def port_buffer(name):
+        return "." not in name and name.startswith(PORT_PREFIX)
+
     # Sub-unit patterns of a subdivided unit at this level
     def patterns(self, unit):
         if unit in ENGINES:
@@ -512,6 +528,7 @@ class Level:
         if missing:
             raise Failure(f"clock sources {sorted(missing)} are not input ports of the netlist")
         self.trace_clocks()
+        self.check_spares()
         self.find_folds()
         self.attribute_parts()
         self.attribute()
@@ -555,6 +572,25 @@ class Level:
                     seen.add(net)
                     nets.append(net)
         self.clock_cells = forward & backward
+
+    # A spare counts as one only while it loads nothing but spares and takes its inputs from the island's tie
+    # cells, the flip-flops' clock pins aside. A spare that a metal-only change joined to the design stops the run.
+    def check_spares(self):
+        self.spares = {name for name in self.instances if self.spare(name)}
+        for name in sorted(self.spares):
+            for net in self.fanout[name]:
+                joined = f"the output port {net}" if net in self.outputs else \
+                    next((sink for sink, _ in self.sinks.get(net, ()) if sink not in self.spares), None)
+                if joined:
+                    raise Failure(f"{self.key}: the spare cell {name} drives {joined} on net {net}, so it is no "
+                                  "longer an unused spare")
+            clocks = self.library[self.instances[name][0]]["clocks"]
+            for pin, net in self.fanin[name]:
+                driver = self.drivers.get(net, ("the input port " + net,))[0]
+                if pin.split("[")[0] in clocks and driver in self.clock_cells or driver in self.spares:
+                    continue
+                raise Failure(f"{self.key}: pin {pin} of the spare cell {name} is driven by {driver} on net {net}, "
+                              "so it is no longer an unused spare")
 
     # Input cone of a pin of the seeds, back to registers, macros and the clock network
     def cone(self, seeds, pin_name):
@@ -638,7 +674,7 @@ class Level:
         self.shares = {}
         self.unnamed_parts = {}
         for name in self.instances:
-            if self.unit(name) or name in self.clock_cells or self.kind(name) == "macro":
+            if self.unit(name) or name in self.clock_cells or self.kind(name) == "macro" or name in self.spares:
                 continue
             reached = collections.Counter()
             nets = list(self.fanout[name])
@@ -684,6 +720,8 @@ class Level:
         for name, (cell, *values) in self.power.items():
             if name in self.physical:
                 add(PHYSICAL, values)
+            elif name in self.spares:
+                add(SPARES, values)
             elif self.kind(name) == "macro":
                 macros.add(f"``{name}`` ({cell})")
                 add(f"``{name}`` ({cell})", values)
@@ -698,7 +736,7 @@ class Level:
                         self.attributed[0] += share
                         self.attributed[1] += sum(values) * share
         self.unattributed = sum(1 for shares in self.shares.values() if TOP_LEVEL in shares)
-        others = [row for row in (CLOCK_TREE, TOP_LEVEL, PHYSICAL) if row in rows]
+        others = [row for row in (CLOCK_TREE, SPARES, TOP_LEVEL, PHYSICAL) if row in rows]
         units = sorted((row for row in rows if row not in others and row not in macros),
                        key=lambda row: -sum(rows[row][1:]))
         return [(row, *rows[row]) for row in units + sorted(macros) + others]
@@ -826,6 +864,8 @@ class Level:
                 if unit in SUBDIVIDED:
                     part = self.part(sink)
                     key = (unit, part_row(unit, part, self.kind(sink), sink))
+                elif sink in self.spares:
+                    key = (SPARES, "")
                 else:
                     key = (OTHER_UNITS, "")
                 rows[key][0] += 1
@@ -1038,6 +1078,9 @@ def sub_unit_section(level):
             f"of the network's {clock_total:.3f} mW. The power of each leaf cell is shared among the sub-units of "
             "the clock pins it drives, in proportion to the number of pins. Only the leaf level is split, and the "
             "rest of the tree is not, so the figures are an estimate of what a sub-unit's clock costs. " + overlap)
+    if (SPARES, "") in rows:
+        lines[-1] += (f" The row of the spare cells holds the share of the {rows[(SPARES, '')][0]} clock pins of the "
+                      "spare flip-flops, by the same rule.")
     lines.append("")
     body = []
     for unit in units:
@@ -1045,11 +1088,27 @@ def sub_unit_section(level):
             if (unit, label) in rows:
                 sinks, power = rows[(unit, label)]
                 body.append([f"``{unit}``", label, f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
+    if (SPARES, "") in rows:
+        sinks, power = rows[(SPARES, "")]
+        body.append([SPARES, "", f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
     sinks, power = rows.get((OTHER_UNITS, ""), (0, 0.0))
     body.append([OTHER_UNITS, "", f"{sinks:,}", mw(power), f"{100 * power / leaf_total:.1f}"])
     body.append(["Total", "", f"{sum(row[0] for row in rows.values()):,}", mw(leaf_total), "100.0"])
     lines += table(["Unit", "Sub-unit", "Clock sinks", "Leaf clock power (mW)", "Share of leaf power (%)"], body)
     return lines
+
+
+# Short name of a level (Release 1.3)
+def release(level):
+    return " ".join(level.title.split()[:2])
+
+
+# Table of parts of two levels with their totals and differences
+def compare_table(old, new, rows):
+    body = [[label, mw(before), mw(after), f"{after - before:+.3f}"] for label, before, after in rows]
+    before, after = sum(row[1] for row in rows), sum(row[2] for row in rows)
+    body.append(["Total", mw(before), mw(after), f"{after - before:+.3f}"])
+    return table(["Part", release(old), release(new), "Difference"], body)
 
 
 # Release 1.3 against Release 1.1 by class and by the sub-units that the lines kept in place changed
@@ -1063,12 +1122,6 @@ def comparison_section(old, new):
         "tables of the two sections above, and a negative difference is a saving.")
     lines.append("")
 
-    def compare(rows):
-        body = [[label, mw(before), mw(after), f"{after - before:+.3f}"] for label, before, after in rows]
-        before, after = sum(row[1] for row in rows), sum(row[2] for row in rows)
-        body.append(["Total", mw(before), mw(after), f"{after - before:+.3f}"])
-        return table(["Part", "Release 1.1", "Release 1.3", "Difference"], body)
-
     rows = []
     (old_classes, old_leakage), (new_classes, new_leakage) = old.class_table(), new.class_table()
     for label in old_classes:
@@ -1076,7 +1129,7 @@ def comparison_section(old, new):
     rows.append(("Leakage of every cell", old_leakage[1], new_leakage[1]))
     lines += ["The first table is by class, and its first four rows hold internal and switching power only, as in "
               "the class tables.", ""]
-    lines += compare(rows)
+    lines += compare_table(old, new, rows)
 
     lines.append(
         "The second table is by sub-unit. Release 1.1 holds the hold multiplexers of each feedback line among the "
@@ -1112,7 +1165,114 @@ def comparison_section(old, new):
                      + sum(leaf_power(level, "u_beat_delay", label) for label in level.part_tables["u_beat_delay"]))
     rows.append(("Leaf clock of the sub-units above", *clock))
     rows.append(("Rest of the block", old.total - sum(row[1] for row in rows), new.total - sum(row[2] for row in rows)))
-    lines += compare(rows)
+    lines += compare_table(old, new, rows)
+    return lines
+
+
+# Power by class with the spare cells and the port buffers on rows of their own, and the leakage of every cell
+def spare_classes(level):
+    classes = collections.OrderedDict((label, 0.0) for label in (
+        "Clock network and clock gates", "Registers", "Combinational logic", "SRAM macros", SPARE_CLASS, PORT_CLASS))
+    leakage = 0.0
+    for name, (cell, internal, switching, leak) in level.power.items():
+        leakage += leak
+        if name in level.physical:
+            continue
+        kind = level.kind(name)
+        if name in level.spares:
+            label = SPARE_CLASS
+        elif level.port_buffer(name):
+            label = PORT_CLASS
+        elif name in level.clock_cells:
+            label = "Clock network and clock gates"
+        elif kind == "macro":
+            label = "SRAM macros"
+        elif kind in ("register", "clock_gate"):
+            label = "Registers"
+        else:
+            label = "Combinational logic"
+        classes[label] += internal + switching
+    return classes, leakage
+
+
+# Power by line of the unit table, with the macros on one line
+def unit_lines(level):
+    lines = collections.OrderedDict()
+    for label, _, internal, switching, leakage in level.unit_table():
+        if label.startswith("``") and label.endswith(")"):
+            label = "SRAM macros"
+        lines[label] = lines.get(label, 0.0) + internal + switching + leakage
+    return lines
+
+
+# Release 1.4 against Release 1.3 by class, with the spare cells and port buffers apart, and by unit
+def spare_comparison_section(old, new):
+    lines = ["Release 1.4 against Release 1.3", "-------------------------------", ""]
+    islands = len({name.split("_")[1] for name in new.spares})
+    flops = [name for name in new.spares if new.kind(name) == "register"]
+    ports = [name for name in new.instances if new.port_buffer(name)]
+    margin = POWER_GOAL - new.total
+    lines.append(
+        f"Release 1.4 draws {new.total:.3f} mW in the sustained run, {abs(new.total - old.total):.3f} mW "
+        f"{'more' if new.total > old.total else 'less'} than Release 1.3 ({old.total:.3f} mW), whose netlist it lays "
+        f"out again with {len(new.spares):,} spare cells in {islands} islands and {len(ports)} port buffers. The goal "
+        f"stays at {POWER_GOAL:.0f} mW, as the specification sets it in section Release 1.3 power recovery, and "
+        f"Release 1.4 is {abs(margin):.3f} mW {'under' if margin >= 0 else 'over'} it. The tables below give both "
+        "levels in mW, and a positive difference is a cost.")
+    lines.append("")
+
+    (old_classes, old_leakage), (new_classes, new_leakage) = spare_classes(old), spare_classes(new)
+    rows = [(label, old_classes[label], new_classes[label]) for label in old_classes]
+    rows.append(("Leakage of every cell", old_leakage, new_leakage))
+    lines += ["The first table is by class. As in the class tables, its first six rows hold internal and switching "
+              "power only, and the clock network is counted without the port buffers of clk and aclk, which have "
+              "a row of their own with the other port buffers.", ""]
+    lines += compare_table(old, new, rows)
+
+    def drawn(names, leakage=False):
+        return sum(new.power[name][3] if leakage else sum(new.power[name][1:]) for name in names)
+
+    spare_power = drawn(new.spares)
+    leaf_sinks, leaf_power = new.leaf_rows.get((SPARES, ""), (0, 0.0))
+    clock_ports = [name for name in ports if name in new.clock_cells]
+    placed = collections.Counter()
+    for name in ports:
+        if name in new.clock_cells:
+            placed[CLOCK_TREE] += drawn([name])
+            continue
+        for target, share in new.shares[name].items():
+            placed[target if target in (TOP_LEVEL, CLOCK_TREE) else "units"] += drawn([name]) * share
+    clock_change = new_classes["Clock network and clock gates"] - old_classes["Clock network and clock gates"]
+    lines.append(
+        f"The {len(new.spares):,} spare cells draw {spare_power:.3f} mW, {drawn(flops):.3f} mW of it in the "
+        f"{len(flops)} flip-flops, whose clock pins toggle with their clock, and their leakage is "
+        f"{drawn(new.spares, leakage=True) * 1000:.1f} uW. The leaf cells of the clock network give "
+        f"{leaf_power:.3f} mW to the {leaf_sinks} clock pins of the spare flip-flops by the rule of the clock "
+        f"tables, so the spares cost {spare_power + leaf_power:.3f} mW with their share of the leaf clock. Of the "
+        f"clock network's change of {clock_change:+.3f} mW, that share takes {leaf_power:.3f} mW, and the rest, "
+        f"{clock_change - leaf_power:+.3f} mW, is in the upper tree and the other leaf cells of a tree that was "
+        "built again with the spares in place, which the record does not split further. The "
+        f"{len(ports)} port buffers draw {drawn(ports):.3f} mW, {drawn(clock_ports):.3f} mW of it in the "
+        f"{len(clock_ports)} buffers of the clock ports. The level's own tables hold {placed[CLOCK_TREE]:.3f} mW "
+        f"of it on the clock tree line, {placed[TOP_LEVEL]:.3f} mW on the top-level line and "
+        f"{placed['units']:.3f} mW in the units that the input buffers feed.")
+    lines.append("")
+
+    old_lines, new_lines = unit_lines(old), unit_lines(new)
+    units = list(dict.fromkeys(label for label in list(new_lines) + list(old_lines) if label.startswith("``")))
+    small = [label for label in units if max(old_lines.get(label, 0.0), new_lines.get(label, 0.0)) < 0.1]
+    rows = [(label, old_lines.get(label, 0.0), new_lines.get(label, 0.0)) for label in units if label not in small]
+    rows.append((f"{len(small)} other units, each under 0.1 mW", sum(old_lines.get(label, 0.0) for label in small),
+                 sum(new_lines.get(label, 0.0) for label in small)))
+    for label in ("SRAM macros", CLOCK_TREE, SPARES, TOP_LEVEL, PHYSICAL):
+        if label in old_lines or label in new_lines:
+            rows.append((label, old_lines.get(label, 0.0), new_lines.get(label, 0.0)))
+    lines.append(
+        "The second table is by unit, from the unit tables of the two levels' sections, with the SRAM macros on "
+        "one line. The units' lines hold the shares of the cells without a unit name that feed them, the input port "
+        "buffers of Release 1.4 among them, and the clock tree line holds the buffers of the clock ports.")
+    lines.append("")
+    lines += compare_table(old, new, rows)
     return lines
 
 
@@ -1179,6 +1339,23 @@ def write_record(path, levels, folds):
         "matches no cell of a unit that the level has, if a row holds no cell, or if the rows of a unit add up to "
         "more than 0.001 mW away from the unit's line and its macros' lines.")
     lines.append("")
+    if any(level.spares for level in levels):
+        lines.append(
+            "Release 1.4 keeps the lines of Release 1.3 in place and has the same rows. Its spare cells (instance "
+            "names ``spare_*``, such as ``spare_12_5``, with the tie nets ``spare_12_tie_0``) are scan flip-flops, "
+            "gates, tie cells and antenna diodes, found by name. They have a line of their own in the unit table, "
+            "outside every unit, and are not shared out by connectivity. The script stops if a spare drives "
+            "anything but other spares, or if a pin of a spare is driven by anything but a spare, the clock pins "
+            "of the flip-flops aside, so a spare that a metal-only change has joined to the design would stop the "
+            "run. The power of a leaf cell that drives clock pins of spare flip-flops is shared among its pins by "
+            "the rule of the clock tables, and the spares' share has a row of its own there, while the unit table "
+            "keeps it on the clock tree line, as it does for every unit. In the class tables the spare flip-flops "
+            "count as registers and the other spares as combinational logic. The port buffers (``port_clk``, "
+            "``port_dma_data_5_``) have no unit name and are attributed like other such cells: those of clk and "
+            "aclk are in the clock network, those of output ports stay on the top-level line, and those of input "
+            "ports go to the units they feed. The comparison of Release 1.4 with Release 1.3 takes the spare cells "
+            "and the port buffers by name onto rows of their own.")
+        lines.append("")
     lines.append(
         "``sta.tsv`` of the sign-off gives only the worst path of each endpoint, which hides a unit's internal "
         "paths wherever a path from another unit is worse. The internal figure therefore comes from a timing "
@@ -1200,10 +1377,16 @@ def write_record(path, levels, folds):
         sums = [sum(row[index] for row in rows) for index in (2, 3, 4)]
         body.append(["Total", mw(sums[0]), mw(sums[1]), mw(sums[2]), mw(sum(sums)), "100.0"])
         lines += table(["Unit or macro", "Internal", "Switching", "Leakage", "Total", "Share (%)"], body)
+        excluded = "the clock network and the spares" if level.spares else "the clock network"
         lines.append(
-            f"Of the {len(level.shares):,} cells without a unit name outside the clock network, the units took a "
+            f"Of the {len(level.shares):,} cells without a unit name outside {excluded}, the units took a "
             f"share worth {level.attributed[0]:,.0f} cells and {level.attributed[1]:.3f} mW. {level.unattributed} "
             "of them reach output ports, and that share stays on the top-level line.")
+        if level.spares:
+            flops = sum(1 for name in level.spares if level.kind(name) == "register")
+            spare_power = sum(sum(level.power[name][1:]) for name in level.spares)
+            lines[-1] += (f" The {len(level.spares):,} spare cells, {flops} of them flip-flops, are on a line of "
+                          f"their own ({spare_power:.3f} mW).")
         lines.append("")
 
         classes, leakage = level.class_table()
@@ -1250,6 +1433,11 @@ def write_record(path, levels, folds):
         lines.append(
             f"The timing session matched ``sta.tsv`` to {level.sta_difference * 1000:.3f} ps at every endpoint. "
             "The row without a unit is the top level's own logic.")
+        if level.spares:
+            spare_ends = sum(1 for end in level.ends if end.split("/")[0] in level.spares)
+            lines[-1] += (f" {spare_ends} endpoints of the sign-off are on spare cells." if spare_ends else
+                          " No endpoint of the sign-off is on a spare cell, since their data, scan and reset pins "
+                          "are tied.")
         lines.append("")
 
         lines += level.sub_units
@@ -1295,6 +1483,8 @@ def write_record(path, levels, folds):
     keys = {level.key: level for level in levels}
     if "eco" in keys and "r13" in keys:
         lines += comparison_section(keys["eco"], keys["r13"])
+    if "r13" in keys and "r14" in keys:
+        lines += spare_comparison_section(keys["r13"], keys["r14"])
 
     lines += ["Not measured", "------------", ""]
     lines.append(
@@ -1306,6 +1496,10 @@ def write_record(path, levels, folds):
         "measurement, and so is the split of the leaf clock cells among sub-units, which leaves the upper clock "
         "tree unsplit. In the comparison of Release 1.3 with Release 1.1 the rest of the block moves as well, "
         "because each level has its own placement, clock tree and repair.")
+    if "r13" in keys and "r14" in keys:
+        lines[-1] += (" The same holds for Release 1.4 against Release 1.3: its placement, clock tree and repair "
+                      "were made again around the spares and the port buffers, so not every difference outside their "
+                      "rows is due to them.")
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
