@@ -377,3 +377,13 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 router
      - 2.41
      - ``release_1_4_metal_trial.rst``
+   * - Release 1.4, release run from a fresh clone
+     - 2ffb346 (layout of e912348)
+     - whole sign-off under the release bars, SIGNOFF PASS, record 20 of 20
+     - +0.338 (sign-off)
+     - 0.000
+     - +0.100 (sign-off, fast)
+     - 0
+     - 0 DRC
+     - 2.41
+     - ``release_runs.rst``

@@ -291,3 +291,64 @@ The project's checks on the same layout in the working checkout (``make release-
 netlist with the Release 1.3 RTL in two steps (both EQUIVALENT), four-state reset check 3 of 3 on the RTL and the
 synthesized netlist, scan flush of all eight chains, clock report (insertion 2.223 ns, skew 0.403 ns at the slow corner).
 ``make release-1-3-antenna-strict``: 0 markers in 31 categories (46.5 minutes).
+
+Release 1.4
+-----------
+
+A recording run on the working checkout (layout of commit e912348, figures committed as 2ffb346) with every check but
+DRC (``make release-1-4-signoff SIGNOFF_FLAGS="--record --only ..."``, 06:33:08 to 07:02), and then a release run from
+a fresh clone of commit 2ffb346, with ``build/`` linked to an empty folder and ``HOME`` set to an empty folder:
+``make release-1-4-signoff SIGNOFF_FLAGS=--release`` (07:02:21 to 07:50:24), then ``make release-1-4-pins
+release-1-4-pins-bad``, ``make release-1-4-ports release-1-4-ports-bad``, ``make release-1-4-views`` and ``make
+release-1-4-views-trial`` in the same clone (done at 07:52:11). The release run rebuilt the copy, synthesis and every
+layout stage; its final DEF (sha256 649aa8b6dbdfbc7b...) equals the recorded layout's. The recording run left DRC to
+the release run, because the sign-off leaves the kit's extra rules out of a release run of a block this size and the
+recorded figures hold no DRC figure.
+
+.. list-table:: Release 1.4, recording run and release run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Recording run (no DRC)
+     - Release run
+   * - Verdict
+     - SIGNOFF PARTIAL, 28 passed, DRC not run (record written)
+     - SIGNOFF PASS, 30 passed, record 20 of 20
+   * - ``power_mw`` (goal at most 240)
+     - 237.397
+     - 237.397
+   * - Setup slack, slow; hold slack, every corner and mode (ns)
+     - +0.338, +0.100
+     - +0.338, +0.100
+   * - Clock latency, skew, port skew (ns); clock-pin slew (ps)
+     - 2.29, 0.28, 0.13; 69
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.115% (1.38 mV), 0.112%
+     - the same
+   * - Idle ratio; grid current, worst segment
+     - 4.19% (7.13 mW against 170.1 mW); 71.6% (a Metal1 rail of ``VDD``)
+     - the same
+   * - DRC
+     - not run
+     - 0 markers, main rules (1,759 s)
+   * - Synthesized and placed cells; utilization
+     - 145,712 and 163,675 (2,988 spare cells); 63.4%
+     - the same
+   * - Abstract's pins against Release 1.1's
+     - 
+     - PASS, outline and all 267 pins; moved and renamed pins fail
+   * - Spare islands and port buffers
+     - 
+     - 9 of 9 passed (83 islands, 261 port buffers, the largest 13.9 um beyond the nearest row); the bad layout fails
+   * - Views check; trial in the small top
+     - 
+     - 3,064 passed; 120 of 120 passed, largest difference 0.006 ns
+
+The project's checks on the same layout in the working checkout (``make release-1-4-checks``): equivalence of the routed
+netlist with the Release 1.3 RTL in two steps (both EQUIVALENT), four-state reset check 3 of 3 on the RTL and the
+synthesized netlist, scan flush of all eight chains, clock report (insertion 2.432 ns, skew 0.412 ns at the slow
+corner, SRAM clock pins 0.232 to 0.282 ns ahead). ``make release-1-4-antenna-strict``: 0 markers in 31 categories
+(49.9 minutes).
+
