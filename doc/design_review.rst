@@ -290,8 +290,8 @@ The plan for Release 1.4 (the specification's subsections Spare cells, Port buff
    * - S1
      - medium
      - The spare flip-flops on the ungated root cost more than their clock pins: the tree builder clusters them into leaves of their own or with the root's few other sinks, so leaf buffers and wire are added, and they toggle at idle as at full load. The plan's 1 mW did not follow from its own 3 to 4 uW per pin (0.5 to 0.6 mW for 150).
-     - The plan gives the pins' share from Liberty and takes the whole cost from sign-off's power check on the routed layout, full load and idle.
-     - Sign-off's ``power_mw`` against Release 1.3's and ``make idle-power`` on the Release 1.4 release run (release record).
+     - The plan gives the pins' share from Liberty and takes the whole cost from sign-off's power check on the routed layout, full load and idle. Measured against a layout without the spare flip-flops, the cost is 3.4 mW and 0.23 ns of insertion delay, more than the review's estimate too, because the root's tree reaches every island; the plan was kept for this release, and the record names two ways to take the cost back.
+     - Sign-off's ``power_mw`` against Release 1.3's and against the layout without spare flip-flops (runs, Release 1.4 closure), and ``make idle-power`` on the Release 1.4 release run.
    * - S2
      - medium
      - A spare flip-flop clocked by the ungated root cannot stand in for a register of a gated unit by metal, since moving its clock pin to a gated leaf is a clock change.

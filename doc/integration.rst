@@ -189,7 +189,8 @@ and pins:
   netlist, whose scan inputs each have a delay cell after the port buffer.
 * **Power.** 237.4 mW in the sustained run at the typical corner, of which 67.3 mW in the SRAMs, 3.6 mW over
   Release 1.3 (sign-off, recording run of Release 1.4). Idle standard-cell power is 4.19% of the sustained figure
-  (7.13 mW, 2.7 mW over Release 1.3's): the spare flip-flops and their leaf buffers are clocked at idle too. Fed at the
+  (7.13 mW, 2.7 mW over Release 1.3's): the spare flip-flops and the larger tree that reaches them are clocked at idle
+  too. Fed at the
   same strap crossings, the static drop is 0.115% on ``VDD`` (1.38 mV) and 0.112% on ``VSS``, and no grid segment
   carries more than 72% of its current limit, the worst a Metal1 rail of ``VDD`` under a row of repair buffers just
   below the halo of engine B's result buffer. The supply pins and the feed points are the block's.

@@ -467,7 +467,7 @@ A spare's inputs are tied low, each tie-low cell driving at most 8 pins (the def
 
 A fix of the planned size takes the spares of several islands in its unit's region, whose finer grid puts 4 to 16 islands 150 um apart over each control unit. The island carries no a221oi or nand4, which the Release 1.1 change used: a fix builds them from an a22oi or a21oi with a NAND, or from two NANDs and a NOR.
 
-**Spare flip-flops.** Each is a scan flip-flop with asynchronous reset (sg13g2_sdfrbp_1). Its ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied low, so that it is held in reset and its state is 0 from its clock's first edge at the latest, in four-state simulation and from any random start; no data path starts or ends at it, so it has neither setup nor hold to meet. Its clock pin joins the ungated root of its island's clock before placement (``aclk`` for the islands in the AXI4-Lite slave's region, ``clk`` elsewhere), so that the tree builder clusters it with the registers beside it: the tree is built and balanced with the spares in place, and a fix that uses one needs no clock wire of its own and moves no clock arrival. The cost is the clock pin of each spare flip-flop, about 3 to 4 uW at the typical corner from the cell's clock pin energy in Liberty (0.5 to 0.7 mW for 166), with the leaf wire and the leaf buffers that the spares add on top, at full load and at idle alike. Sign-off's power check on the routed layout gave 5.1 uW for each spare flip-flop and 1.4 to 1.8 mW for all of them with their leaf buffers (runs, Release 1.4 closure). A fix that adds a state bit to a gated unit clocks its spare from the ungated clock and holds its value with a spare MUX2 on the unit's enable, so the fix keeps the unit's function without a clock wire of its own.
+**Spare flip-flops.** Each is a scan flip-flop with asynchronous reset (sg13g2_sdfrbp_1). Its ``RESET_B``, ``D``, ``SCD`` and ``SCE`` are tied low, so that it is held in reset and its state is 0 from its clock's first edge at the latest, in four-state simulation and from any random start; no data path starts or ends at it, so it has neither setup nor hold to meet. Its clock pin joins the ungated root of its island's clock before placement (``aclk`` for the islands in the AXI4-Lite slave's region, ``clk`` elsewhere), so that the tree builder clusters it with the registers beside it: the tree is built and balanced with the spares in place, and a fix that uses one needs no clock wire of its own and moves no clock arrival. The cost is the clock pin of each spare flip-flop, about 3 to 4 uW at the typical corner from the cell's clock pin energy in Liberty (0.5 to 0.7 mW for 166), with the leaf wire and the leaf buffers that the spares add on top, at full load and at idle alike. Sign-off's power check on the routed layout gave 5.1 uW for each spare flip-flop, and the whole cost, measured against a layout built without them, is 3.4 mW and 0.23 ns of insertion delay: on the ungated root at islands over the whole die, they make the root's tree reach every island (runs, Release 1.4 closure). A fix that adds a state bit to a gated unit clocks its spare from the ungated clock and holds its value with a spare MUX2 on the unit's enable, so the fix keeps the unit's function without a clock wire of its own.
 
 The spare flip-flops join no scan chain: the stitcher leaves out every cell of the spare prefix, so the chains keep Release 1.3's flip-flops and lengths and the scan flush stays as it is. A fix that needs its new flip-flop scanned reconnects ``SCD`` and ``SCE`` to a chain and to the scan enable, and ``RESET_B`` to the unit's reset, by metal, since a flip-flop held in reset would stop every later bit of its chain.
 

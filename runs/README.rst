@@ -357,6 +357,16 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 0 router
      - 2.41
      - ``release_1_4_closure.rst``
+   * - Release 1.4 without the spare flip-flops (experiment)
+     - scripts of 1f22210, islands of 34 cells set outside the repository
+     - final; power 233.98 mW (sign-off power check alone), insertion 2.28 ns
+     - +0.247
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router
+     - not kept
+     - ``release_1_4_closure.rst``
    * - Release 1.4, recording run
      - 2ffb346 (layout of e912348)
      - whole sign-off but DRC, record written; power 237.4 mW

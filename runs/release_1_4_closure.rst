@@ -100,12 +100,41 @@ Where the 3.6 mW went
 All of the spares' 0.84 mW is in the 166 flip-flops (5.1 uW each, their clock pins held in reset, against the plan's
 3 to 4 uW from Liberty); the tied gates draw nothing measurable. The flip-flops sit on 53 leaf nets of the tree: 32 of
 those nets drive spares alone, and their leaf buffers draw 0.58 mW, and the 21 leaf buffers that drive spares beside
-registers 0.39 mW. So the spare flip-flops cost between 1.4 and 1.8 mW, against the plan's 0.5 to 0.7 mW for their
-clock pins alone (design review S1). The rest of the tree's rise, about 1.9 mW, comes with its new shape: the tree of
-``clk`` now starts at the port buffer at the nearest row, 132 um below the pin, its insertion delay is 0.2 ns longer,
-and the builder partitions the sinks anew around the islands. The port buffers' rise is in the 69 buffers that
-Release 1.3's repair had taken off its inputs; ``port_clk`` itself draws 0.02 mW. Release 1.4 stays 2.6 mW under the
-goal of 240 mW.
+registers 0.39 mW. The port buffers' rise is in the 69 buffers that Release 1.3's repair had taken off its inputs;
+``port_clk`` itself draws 0.02 mW.
+
+The clock tree rose by 2.48 mW, of which those leaves explain 0.58 to 0.97 mW. To find where the rest came from, the same level was built once more without the spare flip-flops
+(islands of 34 cells with 7 tie-low cells, settings outside the repository, build folder ``build/exp_nf``) and its
+routed layout judged by sign-off's power check alone:
+
+.. list-table:: The spare flip-flops' share, sign-off power and the flow's final report
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - Power (mW)
+     - Insertion, skew (ns, flow)
+     - Setup (ns, flow)
+   * - Release 1.3
+     - 233.80
+     - 2.25, 0.40
+     - +0.389
+   * - Release 1.4 without the spare flip-flops
+     - 233.98
+     - 2.28, 0.41
+     - +0.247
+   * - Release 1.4
+     - 237.40
+     - 2.51, 0.44
+     - +0.338
+
+So the port buffers and the tied spares cost 0.2 mW, and the 166 spare flip-flops 3.4 mW and 0.23 ns of insertion
+delay. Hung on the ungated root of ``clk`` at 76 islands over the whole die, they make the root's tree reach every
+island, and the tree builder balances every other sink to that larger tree. The plan's 0.5 to 0.7 mW counted their
+clock pins alone (design review S1). Release 1.4 stays 2.6 mW under the goal of 240 mW, and keeps the plan, since
+its flip-flops are ready for a change without a clock wire. A later layout can take the cost back by clocking each
+island's flip-flops from a gate of their own whose enable a change ties high by metal, or by tying their clock pins
+low and joining a leaf net by metal when a change uses one; neither was built or judged here.
 
 Clock tree
 ----------
