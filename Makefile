@@ -930,6 +930,19 @@ release-1-4-regions: $(R13)/files.f
 	@$(R13_MAKE) $(R13_BUILD)/final.def
 	FLOW_DEF=$(R13_BUILD)/final.def $(VIEW_COMMAND) scripts/unit_regions.tcl
 
+# Release 1.4 without its spare flip-flops, built beside it and judged by sign-off's power check alone, to weigh what
+# the spare flip-flops cost (runs, Release 1.4 closure)
+R14N_BUILD := build/chios_ofdr_1_4_no_spare_flops
+
+.PHONY: release-1-4-no-spare-flops
+
+release-1-4-no-spare-flops: signoff-home $(R13)/files.f
+	@$(MAKE) --no-print-directory BUILD=$(R14N_BUILD) FILE_LIST=$(R13)/files.f \
+	    LEVEL_SETTINGS=flow/release_1_4_no_spare_flops.tcl \
+	    LEVEL_INPUTS="release_1_3/pins_1_1.txt flow/release_1_3.tcl flow/release_1_4.tcl flow/spares.tcl flow/port_buffers.tcl" gds
+	signoff run signoff/chios_ofdr_1_4_no_spare_flops.toml --only power $(SIGNOFF_FLAGS) \
+	    --out build/signoff/chios_ofdr_1_4_no_spare_flops
+
 # Metal-only change on Release 1.4's routed layout: a change file of new gates on spares and moved loads, the changed
 # RTL as a patch of the Release 1.3 copy, and the layout in a build folder of its own. The trial's change inverts the
 # sense of STATUS bit 8; it is a trial of the stage, never a release.
@@ -983,11 +996,11 @@ release-1-4-base-layers-bad:
 	@$(R14_MAKE) gds
 	bash tests/base_layers_cases.sh $(R14_BUILD)/final.gds $(R14_BUILD)/final.def $(R14_BUILD)/base_layers_cases $(DESIGN)
 
-# Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO), 1.2 (single-engine derivative) and 1.3 (power
-# recovery) rebuilt from this checkout, each final DEF equal byte for byte to the release run's
-# (tests/cases/released/final_defs.sha256, the sha256 of the release runs of commits b000545 and 83e04c3). The
-# block's rtl/, the Release 1.1 patches and the Release 1.3 sources are those of the releases, and the stage scripts
-# keep the released layouts at their settings' defaults. The thread counts are make's defaults, with which the
+# Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO), 1.2 (single-engine derivative), 1.3 (power
+# recovery) and 1.4 (spare cells and port buffers) rebuilt from this checkout, each final DEF equal byte for byte to
+# the release run's (tests/cases/released/final_defs.sha256, the sha256 of the release runs of commits b000545,
+# 83e04c3 and 2ffb346). The block's rtl/, the Release 1.1 patches and the Release 1.3 sources are those of the
+# releases, and the stage scripts keep the released layouts at their settings' defaults. The thread counts are make's defaults, with which the
 # released layouts were built.
 RELEASED_DEFS := tests/cases/released/final_defs.sha256
 
@@ -998,6 +1011,7 @@ released-check:
 	@$(MAKE) --no-print-directory $(FS)/final.odb
 	@$(MAKE) --no-print-directory single-final
 	@$(MAKE) --no-print-directory release-1-3-final
+	@$(MAKE) --no-print-directory release-1-4-final
 	@sha256sum --check $(RELEASED_DEFS)
 
 # The comparison must fail on a list with one digest changed
@@ -1038,7 +1052,7 @@ power-slack-bad: scripts/power_slack.py scripts/power_slack.tcl
 	@echo "make: power-slack failed the cut instances.tsv, as it must"
 
 clean:
-	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD) $(R14_BUILD) $(METAL_ECO)
+	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD) $(R14_BUILD) $(R14N_BUILD) $(METAL_ECO)
 
 # Continuous integration: the test command of the README
 ci:

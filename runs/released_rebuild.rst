@@ -47,3 +47,7 @@ completely in 14 s, and ``make released-check`` resumed there and passed. A diff
 it fails, it does not pass. CI builds the four layouts at make's thread counts and runs the same comparison on every
 landing.
 
+After the Release 1.4 release run (commit 2ffb346, final DEF 649aa8b6...), its digest joined the list, so that
+``make released-check`` and CI hold Release 1.4's layout byte for byte as well. That release run is its only rebuild
+from a fresh clone so far; CI's rebuild of it at make's thread counts is recorded in the README.
+

@@ -45,9 +45,9 @@ mkdir -p build/ci
 # The Release 1.3 copy, which the checks of Releases 1.3 and 1.4 beside these both read
 check release-1-3-source make release-1-3-source
 
-# Run the single-engine derivative's, Release 1.3's and Release 1.4's checks beside the block's. The layouts of
-# Releases 1.0 to 1.3 are built at make's thread counts, with which they were released, so that their final DEFs can
-# be compared byte for byte; Release 1.4 is built and checked in full.
+# Run the single-engine derivative's, Release 1.3's and Release 1.4's checks beside the block's. Every layout is built
+# at make's thread counts, with which it was released, so that its final DEF can be compared byte for byte; Release
+# 1.4 is also checked in full.
 THREADS=${SINGLE_THREADS:-4} bash tests/ci_single.sh > build/ci/single.log 2>&1 &
 single_pid=$!
 THREADS=${RELEASE_1_3_THREADS:-4} bash tests/ci_release_1_3.sh > build/ci/release_1_3.log 2>&1 &
@@ -126,7 +126,7 @@ take_results "$release_1_4_pid" build/ci/release_1_4.log "ci 1.4" "Release 1.4"
 # Release 1.4 lays out Release 1.3's synthesized netlist
 check release-1-4-netlist cmp build/chios_ofdr_1_3/synth.v build/chios_ofdr_1_4/synth.v
 
-# The released layouts, byte for byte: Releases 1.0 and 1.1 from this script, 1.2 and 1.3 from the scripts beside it
+# The released layouts, byte for byte: Releases 1.0 and 1.1 from this script, 1.2 to 1.4 from the scripts beside it
 check released-layouts sha256sum --check tests/cases/released/final_defs.sha256
 check released-layouts-bad make released-check-bad
 
