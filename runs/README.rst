@@ -358,7 +358,7 @@ Each row is a run of the flow at full size, on the commit given. Figures are at 
      - 2.41
      - ``release_1_4_closure.rst``
    * - Release 1.4 without the spare flip-flops (experiment)
-     - scripts of 1f22210, islands of 34 cells set outside the repository
+     - 17cd2ac (``make release-1-4-no-spare-flops``)
      - final; power 233.98 mW (sign-off power check alone), insertion 2.28 ns
      - +0.247
      - 0.000

@@ -104,8 +104,9 @@ registers 0.39 mW. The port buffers' rise is in the 69 buffers that Release 1.3'
 ``port_clk`` itself draws 0.02 mW.
 
 The clock tree rose by 2.48 mW, of which those leaves explain 0.58 to 0.97 mW. To find where the rest came from, the same level was built once more without the spare flip-flops
-(islands of 34 cells with 7 tie-low cells, settings outside the repository, build folder ``build/exp_nf``) and its
-routed layout judged by sign-off's power check alone:
+(islands of 34 cells with 7 tie-low cells, ``flow/release_1_4_no_spare_flops.tcl``), and its routed layout judged by
+sign-off's power check alone (``make release-1-4-no-spare-flops``; first built with the same settings from a file
+outside the repository, then by that target at commit 17cd2ac, with the same final DEF and power):
 
 .. list-table:: The spare flip-flops' share, sign-off power and the flow's final report
    :header-rows: 1
