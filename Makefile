@@ -111,6 +111,10 @@ $(BUILD)/final.odb: $(BUILD)/final.sum | $(BUILD)/eco.odb
 	echo "make: final took $$(( $$(date +%s) - start )) s"
 	@test -f $@
 
+# The ECO stage's extractions (up to 1.7 GB a level), which no later step reads: the final stage extracts the layout
+# again. They are removed once the stage has passed, unless KEEP_ECO_PARASITICS is set.
+ECO_PARASITICS := $(foreach name,eco_basis eco_report eco,$(name).spef $(name)_fast.spef $(name)_slow.spef)
+
 # Post-route ECO on extracted wires, then its timing in each mode, one session a mode. A level that repairs on
 # sign-off's basis (eco_basis signoff in its settings) has the open timer extract the routed design first.
 $(BUILD)/eco.sum: flow/eco.tcl flow/eco_extract.tcl flow/eco_report.tcl constraints/shift.sdc $(FLOW_COMMON) \
@@ -134,6 +138,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sum | $(BUILD)/detail_route.odb
 	grep -h '^flow:' $(BUILD)/logs/eco.log $(BUILD)/logs/eco_func.log $(BUILD)/logs/eco_shift.log; \
 	echo "make: eco took $$(( $$(date +%s) - start )) s"
 	@test -f $@
+	@if [ -z "$(KEEP_ECO_PARASITICS)" ]; then rm -f $(addprefix $(BUILD)/,$(ECO_PARASITICS)); fi
 
 endif
 

@@ -2,6 +2,7 @@
 # Continuous integration checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
+. tests/ci_disk.sh
 
 threads=${THREADS:-8}
 passed=0
@@ -41,6 +42,7 @@ if [ -z "${BENCH_VERILATE:-}" ]; then
 fi
 
 mkdir -p build/ci
+echo "ci: $(disk_free) free at the start"
 
 # The Release 1.3 copy, which the checks of Releases 1.3 and 1.4 beside these both read
 check release-1-3-source make release-1-3-source
@@ -85,6 +87,7 @@ check grid-current-cases make grid-current-cases
 check views make -j4 THREADS=2 views
 check views-check make check-views check-views-bad
 check views-trial make THREADS="$threads" views-trial views-trial-bad
+prune_build build/views_trial
 check antenna-strict-cases make antenna-strict-bad
 
 # Release 1.1 frame skip: the patched copy, its benches, the ECO stage on the 1.0 final database, its gate and checks
@@ -95,6 +98,8 @@ check frame-skip-eco make frame-skip
 check frame-skip-gate make frame-skip-gate
 check frame-skip-gate-cases bash tests/eco_gate_cases.sh
 check frame-skip-bad make frame-skip-bad
+prune_build build/frame_skip final.def
+prune_build build/chios_ofdr final.def
 
 # Take the results of the checks that ran beside these
 take_results() {
@@ -130,6 +135,7 @@ check release-1-4-netlist cmp build/chios_ofdr_1_3/synth.v build/chios_ofdr_1_4/
 check released-layouts sha256sum --check tests/cases/released/final_defs.sha256
 check released-layouts-bad make released-check-bad
 
+echo "ci: $(disk_free) free at the end"
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,6 +2,7 @@
 # Continuous integration checks of Release 1.3
 set -uo pipefail
 cd "$(dirname "$0")/.."
+. tests/ci_disk.sh
 
 threads=${THREADS:-4}
 passed=0
@@ -48,6 +49,7 @@ check release-1-3-signoff-function signoff_verdict build/ci/function_1_3.log \
 # Flow at full size through detailed routing at make's thread counts, for the byte-for-byte comparison of its final
 # DEF with the release's; the checks of the routed netlist run on Release 1.4, which lays out the same netlist
 check release-1-3-flow make release-1-3-final
+prune_build build/chios_ofdr_1_3 final.def synth.v
 
 echo "ci 1.3: ${failures[*]:-no failures}"
 echo "ci 1.3: $passed passed, $failed failed"

@@ -2,6 +2,7 @@
 # Continuous integration checks of Release 1.4
 set -uo pipefail
 cd "$(dirname "$0")/.."
+. tests/ci_disk.sh
 
 threads=${THREADS:-4}
 passed=0
@@ -56,9 +57,12 @@ check release-1-4-pins make release-1-4-pins release-1-4-pins-bad
 
 # The metal-only change stage on the trial change, its equivalence with the changed RTL and its base layers, and the
 # moved, resized and added cells and shapes that the base-layer check must fail
+check release-1-4-base-layers-bad make release-1-4-base-layers-bad
+prune_build build/chios_ofdr_1_4/base_layers_cases
 check release-1-4-metal-eco make release-1-4-metal-eco
 check release-1-4-metal-eco-checks make release-1-4-metal-eco-checks
-check release-1-4-base-layers-bad make release-1-4-base-layers-bad
+prune_build build/metal_eco_trial
+prune_build build/chios_ofdr_1_4 final.def synth.v
 
 echo "ci 1.4: ${failures[*]:-no failures}"
 echo "ci 1.4: $passed passed, $failed failed"

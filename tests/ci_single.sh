@@ -2,6 +2,7 @@
 # Continuous integration checks of the single-engine derivative
 set -uo pipefail
 cd "$(dirname "$0")/.."
+. tests/ci_disk.sh
 
 threads=${THREADS:-6}
 passed=0
@@ -50,6 +51,7 @@ check single-bench make single-bench
 check single-flow make THREADS="$threads" single-final
 check single-flow-gate python3 tests/flow_gate.py build/chios_ofdr_single chios_ofdr_single
 check single-floorplan-rules make THREADS="$threads" single-floorplan-rules
+prune_build build/chios_ofdr_single final.def
 
 # The bench's sign-off. The released layout is compared byte for byte with its release, so the checks of its routed
 # netlist are not run again.
