@@ -11,8 +11,8 @@ CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK
 # Take the routed netlist once it exists, else write one from the placed database
 CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(CHECKS)/netlist/detail_place.v)
 
-.PHONY: checks checks-bad equivalence equivalence-bad reset-check reset-check-bad scan-flush scan-flush-bad \
-    clock-report clock-report-bad tools-present
+.PHONY: checks checks-bad equivalence equivalence-bad reset-check reset-check-routed reset-check-bad scan-flush \
+    scan-flush-bad clock-report clock-report-bad tools-present
 
 # Stop early when an implementation tool is missing
 TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
@@ -117,6 +117,10 @@ reset-check: $(BUILD)/synth.v $(RESET_TB)
 	$(CHECK_MAKE) reset-run RESET_NAME=rtl RESET_SOURCES="$(RTL_FILES)" || failed=1; \
 	$(CHECK_MAKE) reset-run RESET_NAME=synthesized RESET_SOURCES=$(FLOW_NETLIST) || failed=1; \
 	test $$failed -eq 0
+
+# The same testbench on the routed netlist, with the spare cells, port buffers, tree and fill of the layout
+reset-check-routed: $(BUILD)/final.v $(RESET_TB)
+	@$(CHECK_MAKE) reset-run RESET_NAME=routed RESET_SOURCES=$(BUILD)/final.v
 
 # Cut the reset of the dma_valid flip-flop, which holds its value while dma_ready is low
 reset-check-bad: $(BUILD)/synth.v $(RESET_TB)
