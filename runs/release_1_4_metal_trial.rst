@@ -52,9 +52,11 @@ Sign-off on the changed layout (``signoff/chios_ofdr_1_4_metal_trial.toml``, run
 their own): antenna 1 of 1, electrical 19 of 19 and slack 39 of 39 passed in a first run (setup +0.338 ns, hold
 +0.100 ns, both modes and all corners), which was stopped before its routing and LVS checks ended, because the
 machine ran short of memory with a whole sign-off beside it; routing 6 of 6 (0 router violations, wire length 100 um longer than
-the base's 6.6807 m) and LVS 14 of 14 passed in a second run of those two checks (07:46:01 to 08:06:43). DRC was not run on the
-changed layout; the base-layer check shows that the base layers and every instance are unchanged, and the router found
-no violation in the rerouted nets.
+the base's 6.6807 m) and LVS 14 of 14 passed in a second run of those two checks (07:46:01 to 08:06:43). DRC ran on the
+changed layout later, rebuilt by ``make release-1-4-metal-eco`` at commit a2c86b2 (final DEF b1c7878c...), in a run of
+its own (``--only drc``, 8 threads, 09:54:07 to 11:12:17): drc 3 of 3 passed, 862 KLayout rules with the kit's extra
+rules, 0 markers, 0 shapes of the database missing from the GDS and 0 cells differing. The SRAMs are black boxes to it,
+and it checked no density, as in the release runs.
 
 The base-layer check was seen to fail, on the Release 1.4 layout itself (``make release-1-4-base-layers-bad``): a
 component moved by one site and one resized in the DEF, a cell moved by one site and an Activ shape added in the GDS
