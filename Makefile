@@ -992,6 +992,16 @@ release-1-4-metal-eco-checks: $(METAL_ECO)/files.f
 	    || failed=1; \
 	test $$failed -eq 0
 
+# A second trial of the stage in a build folder of its own: a spare flip-flop that keeps its clock from aclk's tree
+# registers the sequencer's busy flag before the register file reads it
+METAL_FLOP_VARIABLES = METAL_ECO=build/metal_eco_flop METAL_CHANGE=tests/cases/metal_eco/busy_register.change \
+    METAL_PATCH=tests/cases/metal_eco/busy_register.patch
+
+.PHONY: release-1-4-metal-flop
+release-1-4-metal-flop:
+	@$(MAKE) --no-print-directory $(METAL_FLOP_VARIABLES) release-1-4-metal-eco
+	@$(MAKE) --no-print-directory $(METAL_FLOP_VARIABLES) release-1-4-metal-eco-checks
+
 # The base-layer check on the base itself, and the moved, resized and added cells and shapes that it must fail
 release-1-4-base-layers:
 	@$(R14_MAKE) gds

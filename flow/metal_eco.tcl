@@ -57,8 +57,37 @@ proc net_centre {net} {
     list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-# Free spares by master: a spare is free while no output pin has a net
-proc free_spare {master x y} {
+# Port that a clock net comes from, through the tree's buffers and inverters; empty behind any other cell
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Free spares by master: a spare is free while no output pin has a net. A spare flip-flop keeps the clock that the
+# layout gave it, so the gate names the clock port that its clock pin must come from (PIN=clock:PORT).
+proc free_spare {master x y clocks} {
     set best ""
     set best_distance 0
     foreach inst [$::block getInsts] {
@@ -67,6 +96,12 @@ proc free_spare {master x y} {
         set free 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set free 0
+            }
+        }
+        foreach {pin_name port} $clocks {
+            set iterm [$inst findITerm $pin_name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_source [$iterm getNet]] ne $port} {
                 set free 0
             }
         }
@@ -79,7 +114,7 @@ proc free_spare {master x y} {
         }
     }
     if {$best eq ""} {
-        error "flow: no free spare $master is left"
+        error "flow: no free spare $master is left[expr {[llength $clocks] ? " with $clocks" : ""}]"
     }
     lappend ::used [$best getName]
     return [list $best [expr {$best_distance / $::units}]]
@@ -152,9 +187,14 @@ foreach gate $gates {
     set y 0.0
     set count 0
     set connections {}
+    set clocks {}
     foreach pin $pins {
         if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $pin -> pin_name net_name]} {
             error "flow: gate $name has a pin '$pin' that is not PIN=NET"
+        }
+        if {[string match clock:* $net_name]} {
+            lappend clocks $pin_name [string range $net_name 6 end]
+            continue
         }
         set net [change_net $net_name]
         lappend connections $pin_name $net
@@ -168,7 +208,7 @@ foreach gate $gates {
     if {!$count} {
         error "flow: gate $name joins no net that has pins, so it has no place to be near"
     }
-    lassign [free_spare $master [expr {$x / $count}] [expr {$y / $count}]] spare distance
+    lassign [free_spare $master [expr {$x / $count}] [expr {$y / $count}] $clocks] spare distance
     foreach {pin_name net} $connections {
         set iterm [$spare findITerm $pin_name]
         if {$iterm eq "NULL"} {
@@ -177,6 +217,9 @@ foreach gate $gates {
         move_pin $iterm $net
     }
     puts [format "flow: gate %s is spare %s (%s), %.1f um from its nets' centre" $name [$spare getName] $master $distance]
+    foreach {pin_name port} $clocks {
+        puts "flow: gate $name keeps its $pin_name on [[[$spare findITerm $pin_name] getNet] getName], from port $port"
+    }
 }
 
 # Move the loads that the change names to their new nets
