@@ -1,7 +1,7 @@
 Chios-OFDR design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan. Each worked concrete cases through it. A second reading of the plan and the requirements later gave the cases D1 to D5, and the testbench found D6. The table keeps every fault that was shown with a failing case, the fix that the specification now contains, and the test that covers it. Tests are named by their testbench run (``+test=NAME``).
+The plan was reviewed before design work, apart from its writing and from the requirements and the plan alone. Each worked concrete cases through it. A second reading of the plan and the requirements later gave the cases D1 to D5, and the testbench found D6. The table keeps every fault that was shown with a failing case, the fix that the specification now contains, and the test that covers it. Tests are named by their testbench run (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Release 1.1: frame skip
 -----------------------
 
-The Release 1.1 plan (the specification's text marked Release 1.1, the register map and the ECO plan in the Release 1.1 document) was reviewed before the patch by a reviewer who had no part in it and saw only the requirements and that plan. The review worked concrete cases through it and reported eleven faults, each with its failing case. Where a finding rests on a reading of the plan that the RTL does not take, the row says so and gives the text that now removes the ambiguity. ``unit result_control`` is the unit bench of both engines' result control in the patched copy, which runs sweeps of over 4,096 frames; ``skip`` is the twelfth run of the top-level bench.
+The Release 1.1 plan (the specification's text marked Release 1.1, the register map and the ECO plan in the Release 1.1 document) was reviewed before the patch, apart from its writing and from the requirements and that plan alone. The review worked concrete cases through it and reported eleven faults, each with its failing case. Where a finding rests on a reading of the plan that the RTL does not take, the row says so and gives the text that now removes the ambiguity. ``unit result_control`` is the unit bench of both engines' result control in the patched copy, which runs sweeps of over 4,096 frames; ``skip`` is the twelfth run of the top-level bench.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ The Release 1.1 plan (the specification's text marked Release 1.1, the register 
 Single-engine derivative
 ------------------------
 
-The derivative's plan (the specification's section Single-engine derivative with its notes in other sections, and the matching section of the interface document) was reviewed before its bench was written and its outline fixed, by a reviewer who had no part in it and saw only the requirements and that plan. The review worked frame numbers, skips and limits at each boundary, short sweeps, drops, the drain, the outline's arithmetic, the macro rows, the clock lead and the cell count through it, and reported seven faults. The held-back checker of the derivative's bench later found S8. The frame table, the frame count formula, the snapshot rule, the macro and row arithmetic and the counts of gates, SRAM clock pins and scan flip-flops held. Runs named here are those of the derivative's bench.
+The derivative's plan (the specification's section Single-engine derivative with its notes in other sections, and the matching section of the interface document) was reviewed before its bench was written and its outline fixed, apart from its writing and from the requirements and that plan alone. The review worked frame numbers, skips and limits at each boundary, short sweeps, drops, the drain, the outline's arithmetic, the macro rows, the clock lead and the cell count through it, and reported seven faults. The held-back checker of the derivative's bench later found S8. The frame table, the frame count formula, the snapshot rule, the macro and row arithmetic and the counts of gates, SRAM clock pins and scan flip-flops held. Runs named here are those of the derivative's bench.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +211,7 @@ The derivative's plan (the specification's section Single-engine derivative with
 Release 1.3 power recovery
 --------------------------
 
-The change's plan (the specification's section Release 1.3 power recovery and the estimate record, runs, Release 1.3 estimated saving of each change) was reviewed by a reviewer who had no part in it and saw only the requirements, the specification and the plan, not the RTL. The cases were then checked against the design. Rows P1 to P10 keep each fault that the review showed, with its case, the fix and what covers it.
+The change's plan (the specification's section Release 1.3 power recovery and the estimate record, runs, Release 1.3 estimated saving of each change) was reviewed apart from its writing, from the requirements, the specification and the plan alone, not the RTL. The cases were then checked against the design. Rows P1 to P10 keep each fault that the review showed, with its case, the fix and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,7 @@ The change's plan (the specification's section Release 1.3 power recovery and th
 Release 1.4 spare cells and port buffers
 ----------------------------------------
 
-The plan for Release 1.4 (the specification's subsections Spare cells, Port buffers at the pins and Metal-only change, in its first form) was reviewed by a reviewer who had no part in it and saw only the requirements and the specification, not the flow or the layout. The cases were then worked against the flow and the first Release 1.4 layouts. Rows S1 to S14 keep each fault or risk that the review showed, with its case, the fix and what covers it.
+The plan for Release 1.4 (the specification's subsections Spare cells, Port buffers at the pins and Metal-only change, in its first form) was reviewed apart from its writing, from the requirements and the specification alone, not the flow or the layout. The cases were then worked against the flow and the first Release 1.4 layouts. Rows S1 to S14 keep each fault or risk that the review showed, with its case, the fix and what covers it.
 
 .. list-table::
    :header-rows: 1
