@@ -11,8 +11,8 @@ CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(CHECK
 # Take the routed netlist once it exists, else write one from the placed database
 CHECK_NETLIST ?= $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(CHECKS)/netlist/detail_place.v)
 
-.PHONY: checks checks-bad equivalence equivalence-bad reset-check reset-check-routed reset-check-bad scan-flush \
-    scan-flush-bad clock-report clock-report-bad tools-present
+.PHONY: checks checks-bad equivalence equivalence-bad reset-check reset-check-routed reset-check-routed-bad \
+    reset-check-bad scan-flush scan-flush-bad clock-report clock-report-bad tools-present
 
 # Stop early when an implementation tool is missing
 TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
@@ -121,6 +121,15 @@ reset-check: $(BUILD)/synth.v $(RESET_TB)
 # The same testbench on the routed netlist, with the spare cells, port buffers, tree and fill of the layout
 reset-check-routed: $(BUILD)/final.v $(RESET_TB)
 	@$(CHECK_MAKE) reset-run RESET_NAME=routed RESET_SOURCES=$(BUILD)/final.v
+
+# The routed netlist with the reset of the dma_valid flip-flop cut, which the check must fail
+reset-check-routed-bad: $(BUILD)/final.v $(RESET_TB)
+	@mkdir -p $(RESET_DIR)
+	@python3 scripts/cut_reset.py $(BUILD)/final.v $(RESET_DIR)/cut_routed.v --port dma_valid
+	@if $(CHECK_MAKE) reset-run RESET_NAME=cut_routed RESET_SOURCES=$(RESET_DIR)/cut_routed.v; then \
+	    echo "checks: the reset check passed a routed netlist with a cut reset"; exit 1; fi
+	@grep -q '^reset check: dma_valid is' $(RESET_DIR)/cut_routed.log || { echo "checks: the cut reset was not seen"; exit 1; }
+	@echo "checks: the reset check failed the routed netlist with a cut reset, as it must"
 
 # Cut the reset of the dma_valid flip-flop, which holds its value while dma_ready is low
 reset-check-bad: $(BUILD)/synth.v $(RESET_TB)
