@@ -871,7 +871,7 @@ release-1-4-floorplan-rules: $(R13)/files.f
 release-1-4-checks: $(R13)/files.f
 	@failed=0; \
 	$(R14_MAKE) equivalence || failed=1; \
-	$(R14_MAKE) reset-check reset-check-routed || failed=1; \
+	$(R14_MAKE) reset-check reset-check-routed reset-check-routed-bad || failed=1; \
 	$(R14_MAKE) scan-flush || failed=1; \
 	$(R14_MAKE) clock-report || failed=1; \
 	test $$failed -eq 0

@@ -321,4 +321,4 @@ Each check below fails on a bad input of its own, which CI or its make target sh
 Not checked
 -----------
 
-The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist of every level, and on the routed netlist only for Release 1.4 (``make release-1-4-checks``, with its spares, port buffers, tree and fill: 3 of 3 passed in the working checkout at the commit that added it, on the layout of final DEF 649aa8b6...); its failing case (a cut reset) is run on the synthesized netlist only. It watches the ports, so a spare flip-flop's own state is covered by sign-off's gate-level runs from random starts and all ones, not by this check. The metal-only change stage was tried on two changes of one cell each, a spare inverter and a spare flip-flop (runs, Release 1.4: trial of the metal-only change stage), not on a change of the planned size, a long new wire or a spare diode; CI runs the first trial only. The Release 1.1 difference job can leave points undecided when the machine is loaded, and then fails (seen once, runs, Released layouts rebuilt byte for byte). The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
+The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist of every level, and on the routed netlist only for Release 1.4 (``make release-1-4-checks``, with its spares, port buffers, tree and fill: 3 of 3 passed in the working checkout at the commit that added it, on the layout of final DEF 649aa8b6...); its failing case (the reset of the ``dma_valid`` flip-flop cut) runs on the synthesized netlist of every level and on Release 1.4's routed netlist. It watches the ports, so a spare flip-flop's own state is covered by sign-off's gate-level runs from random starts and all ones, not by this check. The metal-only change stage was tried on two changes of one cell each, a spare inverter and a spare flip-flop (runs, Release 1.4: trial of the metal-only change stage), not on a change of the planned size, a long new wire or a spare diode; CI runs the first trial only. The Release 1.1 difference job can leave points undecided when the machine is loaded, and then fails (seen once, runs, Released layouts rebuilt byte for byte). The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
