@@ -108,8 +108,11 @@ commit a24d57c.
      - PASS: base layers equal in 216 cells, 335,265 components equal in master, status, place and orientation (18 s)
    * - Sign-off on the changed layout (``signoff/chios_ofdr_1_4_metal_flop.toml``, ``--only``, 11:34:43 to 12:03:05)
      - antenna 1 of 1, crossings 4 of 4, equiv 6 of 6, electrical 19 of 19, slack 39 of 39 (setup +0.338 ns, hold +0.100 ns), LVS 14 of 14, routing 6 of 6 (wire length 6.6808 m)
-   * - Bench on the changed RTL (sign-off's ``bench``, ``--only``)
-     - 16 of 16 passed (68 s)
+   * - Bench on the changed RTL and DRC on the changed layout (sign-off's ``bench`` and ``drc``, ``--only``, 8 threads, 12:03:13 to 13:12:58)
+     - bench 16 of 16 passed (68 s); drc 3 of 3 passed: 862 KLayout rules with the kit's extra rules, 0 markers, 0 shapes of the database missing from the GDS, 0 cells differing (4,181 s)
+
+``make release-1-4-metal-flop``, run again after these checks, wrote the same final DEF (c7ba7644...) and netlist, and
+its equivalence and base-layer checks passed again.
 
 The ``clock:`` form was seen to refuse and to choose: with ``CLK=clock:clk_missing`` the stage stopped with "no free
 spare sg13g2_sdfrbp_1 is left with CLK clk_missing", and with ``CLK=clock:clk`` it took ``spare_7_7``, a spare on
