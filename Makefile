@@ -1011,6 +1011,143 @@ release-1-4-base-layers-bad:
 	@$(R14_MAKE) gds
 	bash tests/base_layers_cases.sh $(R14_BUILD)/final.gds $(R14_BUILD)/final.def $(R14_BUILD)/base_layers_cases $(DESIGN)
 
+# Release 1.4.1: the end-of-sweep flag and OKAY counter reads in core reset, made on the metal layers alone on Release
+# 1.4's routed database. The changed copy is Release 1.3's with the patches of eco/; its synthesis is compared with
+# Release 1.4's (equal to Release 1.3's) to find the register inputs that change, and the change file
+# (eco/release_1_4_1.change, written by scripts/metal_change.py) drives the metal-only stage.
+R141 := build/release_1_4_1
+R141_SRC := $(R141)/src
+R141_BUILD := build/chios_ofdr_1_4_1
+R141_PATCHES := $(wildcard eco/release_1_4_1_rtl.patch eco/release_1_4_1_model.patch eco/release_1_4_1_bench.patch)
+R141_CHANGE := eco/release_1_4_1.change
+R141_SIGNOFF_RUN = build/signoff/chios_ofdr_1_4_1
+R141_MAKE = $(MAKE) --no-print-directory BUILD=$(R141_BUILD) FILE_LIST=$(R141)/files.f ECO_BUILD=1 \
+    LEVEL_SETTINGS=$(R14_SETTINGS) LEVEL_INPUTS="release_1_3/pins_1_1.txt flow/release_1_3.tcl flow/spares.tcl flow/port_buffers.tcl" \
+    CHECKS=$(R141_BUILD)/checks SIGNOFF_CONFIG=signoff/chios_ofdr_1_4_1.toml SIGNOFF_RUN=$(R141_SIGNOFF_RUN) \
+    POWER_IDLE=build/signoff/r141_power_idle POWER_SUSTAINED=build/signoff/r141_power_sustained \
+    IDLE_INPUTS="$(R141_BUILD)/final.def constraints/func.sdc $(R141_SRC)/tb/tb_chios_ofdr.sv"
+R141_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(R141_BUILD) FLOW_SDC=$(SDC) FLOW_LEVEL_SETTINGS=$(R14_SETTINGS)
+
+.PHONY: release-1-4-1-source release-1-4-1-synth release-1-4-1-diff release-1-4-1-change release-1-4-1 \
+    release-1-4-1-bench release-1-4-1-checks release-1-4-1-signoff
+
+ifeq ($(ECO_BUILD),)
+$(R141)/src.sum: $(R13)/files.f $(R141_PATCHES) scripts/eco_design.py FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(R13)/src.sum $(R141_PATCHES) scripts/eco_design.py > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "make: inputs of the Release 1.4.1 copy changed"; fi
+
+# Release 1.3's copy with the patches of the change, and its cases from its own model
+$(R141)/files.f: $(R141)/src.sum
+	@rm -rf $(R141_SRC) && mkdir -p $(R141_SRC) $(R141)/logs
+	@cp -a $(R13_SRC)/. $(R141_SRC)/
+	@for patch in $(R141_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(R141_SRC) < $$patch || { echo "make: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(R141_SRC) && python3 tests/gen_cases.py > ../logs/cases.log 2>&1 || { tail -20 ../logs/cases.log; exit 1; }
+	@grep -c 'written' $(R141)/logs/cases.log | sed 's/^/make: Release 1.4.1 cases written: /'
+	@python3 scripts/eco_design.py $(R141_SRC) $(R141)/design.json $@
+	@echo "make: Release 1.4.1 copy in $(R141_SRC)"
+endif
+
+release-1-4-1-source: $(R141)/files.f
+
+release-1-4-1-synth: $(R141)/files.f
+	@$(R141_MAKE) synth
+
+release-1-4-1-bench: $(R141)/files.f
+	cd $(R141_SRC) && BENCH_BUILD=../bench bash tests/run_bench.sh
+
+# Register inputs that the change alters: Release 1.4's synthesized netlist (equal to Release 1.3's) against the changed
+# copy's, the new registers cut to inputs of both
+$(R141)/diff/changed.txt: $(R141_BUILD)/synth.v $(R14_BUILD)/synth.v scripts/eco_diff.py scripts/eco_netlist.py \
+    scripts/remove_ports.py
+	@rm -rf $(R141)/diff && mkdir -p $(R141)/diff/in
+	@python3 scripts/remove_ports.py $(R14_BUILD)/synth.v $(R141)/diff/old.v --top $(DESIGN) --port scan_out
+	@python3 scripts/remove_ports.py $(R141_BUILD)/synth.v $(R141)/diff/new.v --top $(DESIGN) --port scan_out
+	@python3 scripts/eco_diff.py cut --old $(R141)/diff/old.v --new $(R141)/diff/new.v \
+	    --out-old $(R141)/diff/in/netlist.v --out-new $(R141)/diff/in/synthesized.v \
+	    --registers $(R141)/diff/new_registers.txt $(FS_LIBS)
+	@$(MAKE) --no-print-directory eco-diff-run EQ_DIFF=$(R141)/diff
+	@test -s $@
+
+$(R141_BUILD)/synth.v: $(R141)/files.f
+	@$(R141_MAKE) synth
+
+release-1-4-1-diff: $(R141)/diff/changed.txt
+
+# The change file from the two syntheses and Release 1.4's routed netlist, which must equal the committed one
+R141_CHANGE_ARGS = --chains aclk=7 clk=0-6 --scan-enable scan_en --prefix done \
+    --title "Release 1.4.1: STATUS.DONE and OKAY counter reads in core reset, on Release 1.4's spare cells"
+$(R141)/change/release_1_4_1.change: $(R141)/diff/changed.txt $(R141_BUILD)/synth.v $(R14_BUILD)/final.v \
+    scripts/metal_change.py scripts/eco_diff.py scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	@python3 scripts/metal_change.py --new $(R141_BUILD)/synth.v --db $(R14_BUILD)/final.v \
+	    --changed $(R141)/diff/changed.txt --registers $(R141)/diff/new_registers.txt $(FS_LIBS) $(R141_CHANGE_ARGS) \
+	    --out $@.new > $(R141)/change/derive.log 2>&1 || { cat $(R141)/change/derive.log; exit 1; }
+	@cat $(R141)/change/derive.log
+	@mv $@.new $@
+
+release-1-4-1-change: $(R141)/change/release_1_4_1.change
+	@diff $(R141_CHANGE) $< > $(R141)/change/committed.diff \
+	    || { head -20 $(R141)/change/committed.diff; echo "make: $(R141_CHANGE) differs from the derived change file"; exit 1; }
+	@echo "make: $(R141_CHANGE) equals the change file derived from the syntheses"
+
+# The metal-only stage on Release 1.4's final database with the committed change file, then the open timer's extraction
+# and timing, and the GDS. The change's wires are routed on Metal2 and Metal3 alone.
+R141_LAYERS := Metal2-Metal3
+R141_STAGE_INPUTS := flow/metal_eco.tcl flow/final_report.tcl flow/settings.tcl flow/session.tcl flow/parasitics.tcl \
+    $(R14_SETTINGS) release_1_3/pins_1_1.txt flow/release_1_3.tcl flow/spares.tcl flow/port_buffers.tcl $(SDC) \
+    $(TOOL_FILES) $(R141_CHANGE)
+
+ifeq ($(ECO_BUILD),)
+$(R141_BUILD)/metal.sum: $(R141_STAGE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(R141_STAGE_INPUTS) $(R14_BUILD)/final.sum $(R14_BUILD)/scan_chains.txt > $@.new; \
+	echo "layers $(R141_LAYERS)" >> $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the Release 1.4.1 stage changed"; fi
+
+$(R141_BUILD)/final.odb: $(R141_BUILD)/metal.sum
+	@mkdir -p $(R141_BUILD)/logs
+	@rm -f $@
+	@echo "make: metal-only change $(R141_CHANGE), log in $(R141_BUILD)/logs/metal_eco.log"
+	@start=$$(date +%s); \
+	$(R141_ENV) FLOW_BASE=$(R14_BUILD) FLOW_CHANGE=$(R141_CHANGE) FLOW_CHAINS=$(R14_BUILD)/scan_chains.txt \
+	    FLOW_METAL_LAYERS=$(R141_LAYERS) $(PNR_ROUTE_COMMAND) flow/metal_eco.tcl > $(R141_BUILD)/logs/metal_eco.log 2>&1 \
+	    || { tail -30 $(R141_BUILD)/logs/metal_eco.log; rm -f $@; exit 1; }; \
+	grep '^flow:' $(R141_BUILD)/logs/metal_eco.log; \
+	$(R141_ENV) $(VIEW_COMMAND) flow/final_report.tcl > $(R141_BUILD)/logs/final_report.log 2>&1 \
+	    || { tail -30 $(R141_BUILD)/logs/final_report.log; rm -f $@; exit 1; }; \
+	grep '^flow:' $(R141_BUILD)/logs/final_report.log; \
+	echo "make: Release 1.4.1 stage took $$(( $$(date +%s) - start )) s"
+	@test -f $@
+endif
+
+release-1-4-1: $(R141)/files.f
+	@$(R14_MAKE) gds
+	@$(R141_MAKE) synth
+	@$(MAKE) --no-print-directory $(R141_BUILD)/final.odb
+	@$(R141_MAKE) $(R141_BUILD)/final.gds
+
+# Equivalence of the layout with the changed RTL in both steps, the four-state reset check on the RTL, synthesized and
+# routed netlists, the scan flush at the new chain lengths, and the clock report
+release-1-4-1-checks: $(R141)/files.f
+	@failed=0; \
+	$(R141_MAKE) equivalence || failed=1; \
+	$(R141_MAKE) reset-check reset-check-routed reset-check-routed-bad || failed=1; \
+	$(R141_MAKE) scan-flush || failed=1; \
+	$(R141_MAKE) clock-report || failed=1; \
+	test $$failed -eq 0
+
+# Whole sign-off of Release 1.4.1, then the idle-power ratio and the grid current from its run
+release-1-4-1-signoff: signoff-home $(R141)/files.f
+	@$(MAKE) --no-print-directory release-1-4-1
+	@echo "make: whole sign-off of Release 1.4.1, log in $(R141_BUILD)/logs/signoff.log"
+	@signoff run signoff/chios_ofdr_1_4_1.toml $(SIGNOFF_FLAGS) --out $(R141_SIGNOFF_RUN) \
+	    > $(R141_BUILD)/logs/signoff.log 2>&1; status=$$?; grep -v '^ *note:' $(R141_BUILD)/logs/signoff.log; exit $$status
+	$(R141_MAKE) idle-power SUSTAINED_REPORT=$(R141_SIGNOFF_RUN)/report.json
+	$(R141_MAKE) grid-current IR_RUN=$(R141_SIGNOFF_RUN)/ir
+
 # Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO), 1.2 (single-engine derivative), 1.3 (power
 # recovery) and 1.4 (spare cells and port buffers) rebuilt from this checkout, each final DEF equal byte for byte to
 # the release run's (tests/cases/released/final_defs.sha256, the sha256 of the release runs of commits b000545,

@@ -276,7 +276,7 @@ The change's plan (the specification's section Release 1.3 power recovery and th
 Release 1.4 spare cells and port buffers
 ----------------------------------------
 
-The plan for Release 1.4 (the specification's subsections Spare cells, Port buffers at the pins and Metal-only change, in its first form) was reviewed apart from its writing, from the requirements and the specification alone, not the flow or the layout. The cases were then worked against the flow and the first Release 1.4 layouts. Rows S1 to S14 keep each fault or risk that the review showed, with its case, the fix and what covers it.
+The plan for Release 1.4 (the specification's subsections Spare cells, Port buffers at the pins and Metal-only change, in its first form) was reviewed apart from its writing, from the requirements and the specification alone, not the flow or the layout. The cases were then worked against the flow and the first Release 1.4 layouts. Rows SP1 to SP14 keep each fault or risk that the review showed, with its case, the fix and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -287,72 +287,72 @@ The plan for Release 1.4 (the specification's subsections Spare cells, Port buff
      - Failing case
      - Fix
      - Covered by
-   * - S1
+   * - SP1
      - medium
      - The spare flip-flops on the ungated root cost more than their clock pins: the tree builder clusters them into leaves of their own or with the root's few other sinks, so leaf buffers and wire are added, and they toggle at idle as at full load. The plan's 1 mW did not follow from its own 3 to 4 uW per pin (0.5 to 0.6 mW for 150).
      - The plan gives the pins' share from Liberty and takes the whole cost from sign-off's power check on the routed layout, full load and idle. Measured against a layout without the spare flip-flops, the cost is 3.4 mW and 0.23 ns of insertion delay, more than the review's estimate too, because the root's tree reaches every island; the plan was kept for this release, and the record names two ways to take the cost back.
      - Sign-off's ``power_mw`` against Release 1.3's and against the layout without spare flip-flops (runs, Release 1.4 closure), and ``make idle-power`` on the Release 1.4 release run.
-   * - S2
+   * - SP2
      - medium
      - A spare flip-flop clocked by the ungated root cannot stand in for a register of a gated unit by metal, since moving its clock pin to a gated leaf is a clock change.
      - A fix that adds a state bit to a gated unit keeps its spare on the ungated clock and holds its value with a spare MUX2 on the unit's enable. The islands' clock follows the AXI4-Lite slave's region only, where every register is on ``aclk``.
      - The plan (Spare flip-flops); the stage refuses a change on a clock net.
-   * - S3
+   * - SP3
      - high
      - Nothing kept the scan stitcher off the spare scan flip-flops, which would have joined the chains; a spare in a chain with ``RESET_B`` held low is stuck at 0 and stops every later bit.
      - The stitcher leaves out every cell of the spare prefix, so the chains keep Release 1.3's flip-flops. A fix that scans a used spare reconnects ``SCD``, ``SCE`` and ``RESET_B`` by metal.
      - The scan flush of the Release 1.4 routed netlist (``make release-1-4-checks``) and the chain lengths in the scan stitch log against Release 1.3's.
-   * - S4
+   * - SP4
      - low
      - The plan said a spare's state is 0 from the first evaluation; an edge-triggered model of the flip-flop sees no edge on a constant ``RESET_B``, so a spare started at 1 holds 1 until its clock's first edge. Its outputs are open, so nothing reads it.
      - The plan says 0 from the clock's first edge at the latest.
      - Sign-off's gate-level runs from random starts and all ones, and the four-state reset check (``make release-1-4-checks``).
-   * - S5
+   * - SP5
      - medium
      - The equivalence and structure checks were not planned for 166 unmatched registers, 2,324 open outputs and 581 tie nets.
      - The project's equivalence proves the synthesized netlist against the routed one with the spares in it; sign-off's equiv, rtl and structure checks run on the Release 1.4 layout. The spare check counts the open outputs and tie nets and fails a spare output on a net.
      - ``make release-1-4-checks``, sign-off's whole run, ``make release-1-4-ports`` and ``release-1-4-ports-bad``.
-   * - S6
+   * - SP6
      - medium
      - A tenth of the Release 1.1 change needs a221oi and nand4, which the island lacks, about 12 a22oi and 18 inverters, and more drive and delay cells than one island carries.
      - The island carries two delay cells and two antenna diodes; the plan states that a fix of that size takes the islands of its unit's region (4 to 16 on the 150 um grid) and builds a221oi and nand4 from the island's gates.
      - The trial of the stage (runs, Release 1.4 metal-only change trial) for a one-gate change; a larger change is untried.
-   * - S7
+   * - SP7
      - medium
      - Mapping to the nearest spare was undefined for new nets and depended on order; rerouting a touched high-fanout or clock net moves many loads; an emptied tie net keeps a driver without loads.
      - Gates map in the change file's order, each nearest to the centre of the pins on the existing nets it joins, and a gate on new nets alone is refused. A clock net is refused. A tie net left without loads is removed. A touched net is routed again whole, which leaves its loads where they stand and changes only metal.
      - ``flow/metal_eco.tcl`` and its trial.
-   * - S8
+   * - SP8
      - medium
      - A spare buffer near the load leaves a long new wire on its own gate, so it does not cure an antenna fault; the plan's follow-up omitted DRC and the antenna check.
      - Each island carries two antenna diodes that a change joins by metal; the router climbs layers near the gate. The trial runs sign-off's routing, antenna, LVS and timing checks.
      - The trial record (runs, Release 1.4 metal-only change trial).
-   * - S9
+   * - SP9
      - low
      - "Every layer below Metal1" leaves the top metals to change unseen, and GDS layers have no order.
      - The check compares every layer that is not a metal or via layer (Activ, GatPoly, Cont, pSD, NWell and the markers in the layout) cell by cell, and all instances in the DEFs; the stage routes only on Metal2 to Metal5, so the top metals change only with the supply grid, which the stage leaves alone.
      - ``make release-1-4-base-layers`` and ``release-1-4-base-layers-bad`` (moved and resized cells, a moved cell and an Activ shape in the GDS fail, a Metal2 shape passes).
-   * - S10
+   * - SP10
      - medium
      - A bound of 25 um from the pin leaves 5 um of core, too little where 12 pins lie within 10 um, and ``clk`` and ``rst_n`` have no row nearer than the north macros' halos allow.
      - The bound is 20 um beyond the row nearest the pin; ``clk`` and ``rst_n`` stand at the nearest row, 132 um below their pins.
      - ``make release-1-4-ports``, which fails a port buffer moved 100 um (``release-1-4-ports-bad``).
-   * - S11
+   * - SP11
      - medium
      - Scan ports have no load before stitching, a don't-touch port net would block the stitcher, and the functional constraints leave scan paths to no hold repair.
      - The port buffers are placed after stitching, in the timing repair stage. Each scan input gets a delay cell after its buffer: without it ``scan_in[1]`` missed hold at the fast corner in shift mode by 0.027 ns on the first Release 1.4 layout.
      - The flow's shift-mode report and sign-off's slack check in shift mode.
-   * - S12
+   * - SP12
      - low
      - Spares change the tree's partition, and the SRAM lead window is 0.1 ns wide; the leaf clustering was chosen without spares.
      - The level keeps Release 1.3's tree settings and judges insertion, skew and every SRAM lead on the routed layout.
      - The flow's clock report, ``make release-1-4-checks`` (clock report) and sign-off's clocks check.
-   * - S13
+   * - SP13
      - low
      - The regular grid leaves about 210 um to the nearest island, and more beside the macros' halos.
      - The spare check reports each flip-flop's distance to the nearest island on the final layout.
      - ``make release-1-4-ports`` (median 133 um, 95th percentile 267 um, largest 406 um).
-   * - S14
+   * - SP14
      - low
      - Arithmetic: 42 + 35 islands is 77, not 75; utilization rises over the outline's planned 62% unstated; the power figure rested on no run.
      - The plan gives the measured counts of the layout and the utilization.

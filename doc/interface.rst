@@ -212,7 +212,7 @@ The slave has all five channels, a 12-bit byte address and 32-bit data, and runs
 * **Responses.** OKAY (``00``) or SLVERR (``10``). An access to an address that the map does not list gets OKAY, reads as 0 and has no effect.
 * **Order.** The read and write channels are independent. When a read and a write of the same register are taken in the same cycle, the read returns the value from before the write. Window accesses are carried out one at a time in the order in which they were taken, and a read taken in the same cycle as a write goes first.
 * **Window memory.** An access to the window memory is carried out by the core and gets SLVERR, with no effect and read data 0, while a sweep is busy (``STATUS.BUSY``) or the core is in reset. A window write that is under way when ``rst_n`` takes effect also gets SLVERR, and the word then holds either its old or its new value.
-* **Counters.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` gets SLVERR and read data 0 while the core is in reset.
+* **Counters.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset gets OKAY and read data 0, the counters' reset value (Release 1.4.1; Releases 1.0 to 1.4 answer it with SLVERR and data 0). A counter read that the core's reset overtakes after the slave has taken it gets SLVERR and data 0.
 * **Reset.** While ``aresetn`` is in effect the slave takes no transfer and every valid and ready output is low.
 
 ``s_axi_bready`` and ``s_axi_rready`` drive the load enables of the response registers directly, so a response that is not accepted stays on the channel unchanged.
@@ -240,7 +240,7 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - ``STATUS``
      - RW1C, RO
      - 0x0000_0000
-     - Sticky flags, each cleared by writing 1: bit 0 ``CLAMP_HIGH`` (an increment above ``STEP`` - 1 was clamped), bit 1 ``CLAMP_LOW`` (a negative increment was clamped to 0), bit 2 ``ZERO_STEP`` (a ``sweep_sync`` was ignored because ``STEP`` was 0), bit 3 ``OVERLAP`` (a rise of ``sweep_active`` was ignored because a sweep was busy), bit 4 ``DROP`` (a frame was dropped). Read-only: bit 8 ``BUSY`` (a sweep is busy), bit 9 ``CORE_RESET`` (the core is in reset).
+     - Sticky flags, each cleared by writing 1: bit 0 ``CLAMP_HIGH`` (an increment above ``STEP`` - 1 was clamped), bit 1 ``CLAMP_LOW`` (a negative increment was clamped to 0), bit 2 ``ZERO_STEP`` (a ``sweep_sync`` was ignored because ``STEP`` was 0), bit 3 ``OVERLAP`` (a rise of ``sweep_active`` was ignored because a sweep was busy), bit 4 ``DROP`` (a frame was dropped), bit 5 ``DONE`` (Release 1.4.1: ``BUSY`` fell, whatever ended the sweep; it keeps its value through ``rst_n``). Read-only: bit 8 ``BUSY`` (a sweep is busy), bit 9 ``CORE_RESET`` (the core is in reset).
    * - 0x008
      - ``OFFSET_I``
      - RW
@@ -307,7 +307,7 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - undefined
      - Word n (0 to 511): bits 15:0 w[n], bits 31:16 w[n + 512], unsigned Q0.16. Needs the core, and no sweep may be busy.
 
-The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, and ``STEP``, ``FRAME_LIMIT`` and ``FRAME_SKIP`` (Release 1.1) when its ``sweep_sync`` is taken, with the value that the register holds in the ``clk`` cycle after the edge that captures the sample with the pulse. A write that completes later takes effect at the next sweep. The specification's section on result buffers gives each case in which the skip meets another rule. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set.
+The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, and ``STEP``, ``FRAME_LIMIT`` and ``FRAME_SKIP`` (Release 1.1) when its ``sweep_sync`` is taken, with the value that the register holds in the ``clk`` cycle after the edge that captures the sample with the pulse. A write that completes later takes effect at the next sweep. The specification's section on result buffers gives each case in which the skip meets another rule. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set. From Release 1.4.1, ``STATUS.DONE`` is set at the first ``aclk`` edge after ``BUSY`` falls, also after a gap of one ``clk`` cycle between back-to-back sweeps, so a driver that waits for the end of a sweep polls ``DONE`` and clears it by writing 1, instead of waiting for ``BUSY`` to read 0. A read that is taken at that first edge can see ``BUSY`` at 0 and ``DONE`` still at 0.
 
 Single-engine derivative
 ------------------------

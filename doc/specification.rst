@@ -680,3 +680,36 @@ Neither the pointer nor the words are reset, as the shift registers' words were 
 **Pins.** The block's pin step places the pins by edge region, and the placer then orders the bits by the cells they reach, so a new synthesis would move them. Release 1.3 places every signal pin at its Release 1.1 place instead, from the table of Release 1.1's abstract (``release_1_3/pins_1_1.txt``, written by ``scripts/lef_pins.py``), and ``make release-1-3-pins`` compares Release 1.3's abstract with that table: outline, names, directions, layers and shapes of all 267 pins.
 
 **Clock tree.** Insertion delay, skew and the SRAM clock lead keep the targets of the section Clock structure and power, over every register and SRAM clock pin, the gated words included. The leaf clustering of the tree was chosen from a measured trade of buffer count, clock power, skew and insertion delay on the Release 1.3 placement and, for the two best settings, on routed layouts (runs, Release 1.3 clock tree trade): the block's clusters of at most eight sinks with the tree builder's own diameter, which with the gated words put 7.3 sinks on a leaf buffer; the fanout limit of 8 of the kit's Liberty binds every clock net, the word gates' included.
+
+Release 1.4.1 end-of-sweep flag
+-------------------------------
+
+Release 1.4.1 is Release 1.4 with two changes to the register file, made on the metal layers alone. Ports, pins, outline, macros, clocks, constraints and targets are those of Release 1.4, and so is Release 1.3's goal of at most 240 mW at full load.
+
+**STATUS.DONE.** Bit 5 of ``STATUS`` is a sticky flag that records each end of a sweep. A driver that polls ``STATUS.BUSY`` can miss an end, because back-to-back sweeps leave ``BUSY`` low for as little as one ``clk`` cycle (see below). ``DONE`` is cleared by writing 1 to bit 5 with byte strobe 0, like bits 0 to 4, and a fall of ``BUSY`` at the edge of that write keeps it set. It resets with ``aresetn`` only, so it keeps its value through ``rst_n``.
+
+``DONE`` is set by every fall of the sequencer's busy register, which ``STATUS.BUSY`` reads, whatever ended the sweep:
+
+* the readout's last frame leaving or being dropped, once the units have been quiet for four cycles (the normal end, a sweep that reaches ``FRAME_LIMIT`` included),
+* ``CTRL.ENABLE`` cleared during the sweep, by a write or by ``aresetn``, after the drain and the readout,
+* a sweep that ends before its ``sweep_sync`` is taken, at the end of the tracking pipeline,
+* ``rst_n`` during a sweep. The core's reset clears the busy register at once, and ``DONE``'s own logic is reset by ``aresetn`` only, so it sees the fall like any other. A driver learns from ``DONE`` that the sweep it started is over and from ``STATUS.CORE_RESET`` or the cleared counters why.
+
+A rise of ``sweep_active`` that is ignored (``CTRL.ENABLE`` at 0, or a sweep still busy, which sets ``OVERLAP``) does not change ``BUSY`` and does not set ``DONE``. ``rst_n`` while no sweep is busy finds ``BUSY`` low and does not set it.
+
+``BUSY`` is a ``clk`` register and ``DONE`` an ``aclk`` register, and ``aclk`` has an edge only on every second ``clk`` edge. The busy register's value is therefore followed by a register on the ungated ``clk``, and a fall found by the two (busy register low, follower high) is held by a second ``clk`` register for one more cycle. The fall is thus presented for exactly two ``clk`` cycles, which contain one ``aclk`` edge, and ``DONE`` is set at that edge: the first ``aclk`` edge after the ``clk`` edge at which ``BUSY`` fell. A read takes ``BUSY`` and ``DONE`` at the same edge, so only a read whose data are taken at that first edge can see ``BUSY`` low and ``DONE`` still 0. Both ``clk`` registers and ``DONE`` are on ungated clocks, so the flag needs no opening of the register file's clock gate, and all three reset with the ``aclk`` domain's synchronized reset.
+
+The shortest time ``BUSY`` can be low is one ``clk`` cycle. The busy register falls at the edge after four quiet cycles, and a rise of ``sweep_active`` captured with ``CTRL.ENABLE`` at 1 starts the next sweep at the next edge, since the start needs only ``BUSY`` low at that edge. Such a gap sets ``DONE`` like any other, whichever of the two ``clk`` edges of an ``aclk`` cycle it falls on.
+
+The two resets in each order:
+
+* ``aresetn`` alone clears ``DONE`` and its two ``clk`` registers and holds them clear. The sequencer sees ``CTRL.ENABLE`` fall, and a sweep in progress drains. If ``BUSY`` falls after ``aresetn`` has been released in the ``aclk`` domain, ``DONE`` is set; a fall while the ``aclk`` domain is in reset, or at the edge at which it leaves reset, is not recorded, since the follower still reads 0 there.
+* ``rst_n`` during a sweep, then ``aresetn``: ``DONE`` is set by the fall that the core reset causes and cleared by ``aresetn``, so it reads 0 afterwards.
+* ``aresetn``, then ``rst_n`` during the sweep that the first reset ends: the fall comes while the ``aclk`` domain is in reset and is not recorded. If ``aresetn`` was released first, the fall sets ``DONE``.
+* Both at power-up: ``DONE`` reads 0 and no sweep is busy.
+
+**Counter reads during core reset.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset (``STATUS.CORE_RESET`` at 1 at the edge that ends the read's address handshake) is answered at once with OKAY and read data 0, the counters' reset value, without an access to the core. A counter read taken while the core is out of reset goes to the core as before and returns the count. If the core enters reset before such a read completes, the read is answered with SLVERR and data 0, as any access already under way in the core is. Window accesses keep SLVERR, with data 0 and no effect, while the core is in reset and while a sweep is busy.
+
+In the cycle in which the core leaves reset, ``STATUS.CORE_RESET`` falls one ``clk`` cycle after the core's reset is released, and the slave samples it at its ``aclk`` edge. A counter read taken at an edge at which it still reads 1 gets OKAY and 0 from the slave, and one taken at the next edge goes to the core and gets OKAY with the count, which is 0 after the reset too. A counter read is therefore answered OKAY with 0 around the core's reset on both sides of that edge. Release 1.4's rule that a core access in the first four ``aclk`` cycles after ``rst_n`` rises can get SLVERR now holds for window accesses only, and for a counter read that the reset overtakes.
+
+**Implementation.** The change is made on Release 1.4's routed database by the metal-only stage (Metal-only change, in the Floorplan section). Its change file is derived from the synthesis of the changed RTL against Release 1.3's: the registers whose inputs the change alters are found by an equivalence job between the two synthesized netlists, and the cones of those inputs and of the new registers are taken from the new netlist, reusing every net of the routed netlist that has the same structure. Cells of a kind that the islands lack are written as island cells of the same function. The three new registers are spare scan flip-flops: ``DONE`` on ``aclk`` in an island of the AXI4-Lite slave's region, the two followers on ``clk`` near the sequencer. Each takes its reset from a leaf of the ``aclk`` domain's reset tree, and joins a scan chain of its own clock by metal: its scan input takes the net that feeds the scan input of the nearest flip-flop of such a chain, that flip-flop's scan input moves to the new register's output, and its scan enable takes a leaf of the ``scan_en`` tree. ``DONE`` joins chain 7, and each follower the nearest of chains 0 to 6. The new wires are routed on the lower metal layers only (see the Release 1.4.1 record for the layers), so the upper metal and via layers stay as they are.

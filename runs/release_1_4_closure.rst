@@ -31,7 +31,7 @@ Runs
      - not measured
      - +0.481 / +0.100; shift mode hold -0.027 (fast)
      - 2.49, 0.49
-     - S11: a delay cell after each scan input; island of 36 cells (S6, S8)
+     - SP11: a delay cell after each scan input; island of 36 cells (SP6, SP8)
    * - L1
      - islands of 36 cells (two delay cells and two antenna diodes each), delay cell after each scan input (commit e912348)
      - 237.40
@@ -132,7 +132,7 @@ outside the repository, then by that target at commit 17cd2ac, with the same fin
 So the port buffers and the tied spares cost 0.2 mW, and the 166 spare flip-flops 3.4 mW and 0.23 ns of insertion
 delay. Hung on the ungated root of ``clk`` at 76 islands over the whole die, they make the root's tree reach every
 island, and the tree builder balances every other sink to that larger tree. The plan's 0.5 to 0.7 mW counted their
-clock pins alone (design review S1). Release 1.4 stays 2.6 mW under the goal of 240 mW, and keeps the plan, since
+clock pins alone (design review SP1). Release 1.4 stays 2.6 mW under the goal of 240 mW, and keeps the plan, since
 its flip-flops are ready for a change without a clock wire. A later layout can take the cost back by clocking each
 island's flip-flops from a gate of their own whose enable a change ties high by metal, or by tying their clock pins
 low and joining a leaf net by metal when a change uses one; neither was built or judged here.
