@@ -3,7 +3,7 @@
 
 import argparse
 import collections
-import gzip
+import contextlib
 import os
 import re
 import sys
@@ -17,9 +17,9 @@ METAL_LAYERS = ("Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", 
                 "TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
 MARKING_LAYERS = ("TEXT", "prBoundary")
 MARKING_PURPOSES = ("text", "label", "boundary")
-PLACEMENTS = ("PLACED", "FIXED", "COVER")
-ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 EXAMPLES = 5
+TABLE_NAME = "changed_layers"
+HEADINGS = ("Layer", "GDS", "Kind", "Shapes in the base", "Shapes in the change", "Removed", "Added")
 
 report = []
 
@@ -66,6 +66,7 @@ class LayerSet:
         if missing:
             raise CheckError(f"{path} does not name the layers {', '.join(missing)}")
         self.metal = set().union(*(numbers[name] for name in METAL_LAYERS))
+        self.via = set().union(*(numbers[name] for name in METAL_LAYERS if "Via" in name))
         self.marking = set().union(*(numbers[name] for name in MARKING_LAYERS))
 
         # Stop on a metal layer number that another name shares, because the split would be ambiguous
@@ -82,12 +83,19 @@ class LayerSet:
         name = self.names.get(key)
         return not (name and name.split(".")[-1] in MARKING_PURPOSES)
 
+    def kind(self, key):
+        if key[0] in self.via:
+            return "via"
+        if key[0] in self.metal:
+            return "metal"
+        return "base" if self.is_base(key) else "marking"
+
     def label(self, key):
         name = self.names.get(key)
         return f"{name} {key[0]}/{key[1]}" if name else f"{key[0]}/{key[1]}"
 
 
-# GDS
+# Layouts
 
 def read_gds(path, top_name):
     if not os.path.isfile(path):
@@ -114,68 +122,123 @@ def layer_keys(layout, path):
     return keys
 
 
-def base_cells(layout, top, indexes):
-    """Cells below the top that hold base-layer shapes, themselves or through their children"""
-    below = set(top.called_cells()) | {top.cell_index()}
-    carrying = set()
-    for index in layout.each_cell_bottom_up():
-        if index not in below:
-            continue
-        cell = layout.cell(index)
-        if any(not cell.shapes(layer).is_empty() for layer in indexes) or \
-                any(child in carrying for child in cell.each_child_cell()):
-            carrying.add(index)
-    return carrying
+class Hierarchy:
+    """Placements of the cells below the top, and their shapes per layer counted flat"""
+
+    def __init__(self, layout, top, keys):
+        self.below = set(top.called_cells()) | {top.cell_index()}
+        self.children = collections.defaultdict(collections.Counter)
+        self.parents = collections.defaultdict(collections.Counter)
+        for index in self.below:
+            for parent_instance in layout.cell(index).each_parent_inst():
+                parent = parent_instance.parent_cell_index()
+                if parent in self.below:
+                    size = parent_instance.child_inst().size()
+                    self.children[parent][index] += size
+                    self.parents[index][parent] += size
+
+        # Count shapes through the hierarchy, because Region.count on a cell's shapes counts every placement of
+        # that cell in the layout rather than those below it
+        self.flat = {}
+        layers = {key: layout.find_layer(*key) for key in keys}
+        for index in layout.each_cell_bottom_up():
+            if index not in self.below:
+                continue
+            cell = layout.cell(index)
+            for key, layer in layers.items():
+                own = 0 if layer is None else cell.shapes(layer).size()
+                self.flat[(index, key)] = own + sum(count * self.flat[(child, key)]
+                                                    for child, count in self.children[index].items())
+
+    def carrying(self, keys):
+        return {index for index in self.below if any(self.flat[(index, key)] for key in keys)}
 
 
-def instance_key(layout, instance):
-    trans = str(instance.cplx_trans) if instance.is_complex() else str(instance.trans)
-    array = ()
-    if instance.is_regular_array():
-        array = (str(instance.a), str(instance.b), instance.na, instance.nb)
-    return (layout.cell_name(instance.cell_index), trans) + array
+# Differences
 
+class Differences:
+    """Shapes and instances that are in one file only, cell by cell"""
 
-def instance_counts(layout, cell, carrying):
-    counts = collections.Counter()
-    for instance in cell.each_inst():
-        if instance.cell_index in carrying:
-            counts[instance_key(layout, instance)] += 1
-    return counts
+    def __init__(self, base, new):
+        self.base, self.new = base, new
+        self.shapes = collections.defaultdict(lambda: [0, 0])
+        self.instances = collections.defaultdict(lambda: ([], []))
+        self.only = ([], [])
+        self.cell = self.key = None
+        self.errors = []
 
+    @contextlib.contextmanager
+    def trap(self):
+        # Keep the errors of a callback, because the comparison only warns of them and goes on
+        try:
+            yield
+        except Exception as error:
+            self.errors.append(f"{type(error).__name__}: {error}")
 
-def pick_instances(layout, cell, wanted):
-    """Copy the instances named in wanted into a scratch cell, to flatten them per layer"""
-    left = collections.Counter(wanted)
-    masters = {layout.cell(key[0]).cell_index() for key in wanted}
-    scratch = layout.create_cell(f"{cell.name}$base_layers")
-    for instance in cell.each_inst():
-        if instance.cell_index not in masters:
-            continue
-        key = instance_key(layout, instance)
-        if left[key] > 0:
-            left[key] -= 1
-            scratch.insert(instance.cell_inst)
-    return scratch
+    def begin_cell(self, base_cell, new_cell):
+        with self.trap():
+            self.cell = (base_cell or new_cell).name
 
+    def begin_layer(self, info, base_index, new_index):
+        with self.trap():
+            self.key = (info.layer, info.datatype)
 
-def describe(layout, key):
-    name, trans = key[0], key[1]
-    return f"{name} at {db.ICplxTrans.from_s(trans).to_itrans(layout.dbu)}"
+    def shape(self, side):
+        def note(shape, properties):
+            with self.trap():
+                self.shapes[(self.cell, self.key)][side] += 1
+        return note
 
+    def instance(self, side, layout):
+        # Keep the master, count and place at once, because the array object does not outlive the call
+        def note(instance, properties):
+            with self.trap():
+                self.instances[self.cell][side].append(
+                    (instance.cell_index, instance.size(), str(instance.cplx_trans.to_itrans(layout.dbu))))
+        return note
 
-def region_of(cell, index, recursive=False):
-    if index is None:
-        return db.Region()
-    if recursive:
-        return db.Region(cell.begin_shapes_rec(index))
-    return db.Region(cell.shapes(index))
+    def only_in(self, side):
+        def note(cell):
+            with self.trap():
+                self.only[side].append(cell.name)
+        return note
 
+    def compare(self, base_top, new_top):
+        diff = db.LayoutDiff()
+        diff.on_begin_cell = self.begin_cell
+        diff.on_begin_layer = self.begin_layer
+        for kind in ("polygon", "box", "path", "text"):
+            setattr(diff, f"on_{kind}_in_a_only", self.shape(0))
+            setattr(diff, f"on_{kind}_in_b_only", self.shape(1))
+        diff.on_instance_in_a_only = self.instance(0, self.base)
+        diff.on_instance_in_b_only = self.instance(1, self.new)
+        diff.on_cell_in_a_only = self.only_in(0)
+        diff.on_cell_in_b_only = self.only_in(1)
 
-def texts_of(cell, index):
-    if index is None:
-        return collections.Counter()
-    return collections.Counter(str(text) for text in db.Texts(cell.shapes(index)).each())
+        # Compare shapes as polygons and arrays one by one, so that only a change of the mask counts
+        flags = (db.LayoutDiff.Verbose | db.LayoutDiff.NoLayerNames | db.LayoutDiff.NoProperties
+                 | db.LayoutDiff.DontSummarizeMissingLayers | db.LayoutDiff.BoxesAsPolygons
+                 | db.LayoutDiff.PathsAsPolygons | db.LayoutDiff.FlattenArrayInsts)
+        diff.compare(base_top, new_top, flags, 0)
+        if self.errors:
+            raise CheckError(f"{len(self.errors)} errors in the comparison of the layouts, first {self.errors[0]}")
+
+    def placements(self, name, tree, top_name, known):
+        """Placements of a cell below the top through instances that both files hold"""
+        if name == top_name:
+            return 1
+        if name not in known:
+            known[name] = 0
+            count = 0
+            for parent, size in tree.parents[self.base.cell(name).cell_index()].items():
+                parent = self.base.cell_name(parent)
+                if self.new.cell(parent) is not None:
+                    count += self.placements(parent, tree, top_name, known) * size
+            for parent, (removed, _) in self.instances.items():
+                lost = sum(size for index, size, _ in removed if self.base.cell_name(index) == name)
+                count -= self.placements(parent, tree, top_name, known) * lost
+            known[name] = count
+        return known[name]
 
 
 def compare_gds(arguments, layers):
@@ -184,226 +247,151 @@ def compare_gds(arguments, layers):
     if abs(base.dbu - new.dbu) > 1e-12:
         raise CheckError(f"database units differ, {base.dbu} against {new.dbu} um")
 
-    # Pair the base layers of both files
+    # Pair the layers of both files
     keys = sorted(layer_keys(base, arguments.base_gds) | layer_keys(new, arguments.gds))
     base_keys = [key for key in keys if layers.is_base(key)]
     say(f"{len(keys)} layers in the two files, {len(base_keys)} compared as base layers: "
         + ", ".join(layers.label(key) for key in base_keys))
-    say("not compared: " + ", ".join(layers.label(key) for key in keys if not layers.is_base(key)))
-    pairs = [(key, base.find_layer(*key), new.find_layer(*key)) for key in base_keys]
+    say("not compared as base layers: "
+        + (", ".join(layers.label(key) for key in keys if not layers.is_base(key)) or "none"))
 
     # Find the cells that carry base layers
-    base_carrying = base_cells(base, base_top, [pair[1] for pair in pairs if pair[1] is not None])
-    new_carrying = base_cells(new, new_top, [pair[2] for pair in pairs if pair[2] is not None])
+    base_tree, new_tree = Hierarchy(base, base_top, keys), Hierarchy(new, new_top, keys)
+    base_carrying, new_carrying = base_tree.carrying(base_keys), new_tree.carrying(base_keys)
     names = {base.cell_name(index) for index in base_carrying} | {new.cell_name(index) for index in new_carrying}
-    names = sorted(names)
     say(f"{plural(len(names), 'cell')} hold base layers, {len(base_carrying)} in the base and {len(new_carrying)} "
         "in the change")
 
-    # Compare each cell's own shapes and its instances of base cells
-    shape_diffs = collections.defaultdict(list)
-    instance_diffs = []
-    only_one = []
-    for name in names:
-        base_cell, new_cell = base.cell(name), new.cell(name)
-        if base_cell is None or new_cell is None:
-            only_one.append(name)
+    # Compare every cell below the top on every layer
+    say("comparing shapes and instances cell by cell")
+    start = time.monotonic()
+    differences = Differences(base, new)
+    differences.compare(base_top, new_top)
+    common = [base.cell_name(index) for index in base_tree.below if new.cell(base.cell_name(index)) is not None]
+    say(f"{plural(len(common), 'cell')} in both files compared in {time.monotonic() - start:.0f} s")
+
+    # Report base-layer shapes per cell
+    problems = []
+    shape_cells = collections.defaultdict(set)
+    for (name, key), (removed, added) in sorted(differences.shapes.items()):
+        if layers.is_base(key):
+            say(f"{layers.label(key)}: own shapes of {name} differ, {removed} only in the base and {added} only in "
+                "the change")
+            shape_cells[key].add(name)
+    if shape_cells:
+        cells = set().union(*shape_cells.values())
+        problems.append(f"gds shapes differ in {plural(len(cells), 'cell')} on "
+                        + ", ".join(layers.label(key) for key in base_keys if key in shape_cells))
+
+    # Report changed instances of base cells and the base layers they touch
+    instance_cells = []
+    for name, (all_removed, all_added) in sorted(differences.instances.items()):
+        removed = [entry for entry in all_removed if entry[0] in base_carrying]
+        added = [entry for entry in all_added if entry[0] in new_carrying]
+        say(f"instances in {name}: {len(all_removed)} only in the base and {len(all_added)} only in the change, "
+            f"of them {len(removed)} and {len(added)} of base cells")
+        if not (removed or added):
             continue
-        for key, base_index, new_index in pairs:
-            polygons = (region_of(base_cell, base_index) ^ region_of(new_cell, new_index)).count()
-            labels = texts_of(base_cell, base_index)
-            labels.subtract(texts_of(new_cell, new_index))
-            labels = sum(abs(count) for count in labels.values())
-            if polygons or labels:
-                shape_diffs[key].append((name, polygons, labels))
-        base_counts = instance_counts(base, base_cell, base_carrying)
-        new_counts = instance_counts(new, new_cell, new_carrying)
-        if base_counts != new_counts:
-            instance_diffs.append((base_cell, new_cell, base_counts - new_counts, new_counts - base_counts))
-        if name == arguments.top:
-            say(f"top cell {name}: {plural(sum(base_counts.values()), 'instance')} of base cells in the base, "
-                f"{sum(new_counts.values())} in the change")
+        instance_cells.append(name)
+        for side, layout, entries in (("base", base, removed), ("change", new, added)):
+            if entries:
+                say(f"base cells only in the {side}: "
+                    + examples([f"{layout.cell_name(index)} at {place}" for index, _, place in entries]))
+        touched = [layers.label(key) for key in base_keys
+                   if any(base_tree.flat[(index, key)] for index, _, _ in removed)
+                   or any(new_tree.flat[(index, key)] for index, _, _ in added)]
+        say(f"changed base cells in {name} touch " + (", ".join(touched) if touched else "no base layer"))
+    only_one = sorted(set(differences.only[0]) & {base.cell_name(index) for index in base_carrying}
+                      | set(differences.only[1]) & {new.cell_name(index) for index in new_carrying})
     if only_one:
         say(f"{len(only_one)} base cells are in one file only: {examples(only_one)}")
+    if instance_cells or only_one:
+        problems.append(f"gds instances of base cells differ in {plural(len(instance_cells), 'cell')} "
+                        f"({examples(instance_cells)})" if instance_cells
+                        else f"gds base cells in one file only ({examples(only_one)})")
 
-    # Report per layer
-    problems = []
-    for key in base_keys:
-        for name, polygons, labels in shape_diffs.get(key, []):
-            say(f"{layers.label(key)}: own shapes of {name} differ by {plural(polygons, 'polygon')} and "
-                f"{plural(labels, 'label')}")
-    if shape_diffs:
-        cells = {entry[0] for entries in shape_diffs.values() for entry in entries}
-        problems.append(f"gds shapes differ in {plural(len(cells), 'cell')} on "
-                        + ", ".join(layers.label(key) for key in base_keys if key in shape_diffs))
-
-    # Flatten only the changed instances to show which layers they touch
-    for base_cell, new_cell, removed, added in instance_diffs:
-        say(f"instances in {base_cell.name}: {sum(removed.values())} only in the base, {sum(added.values())} only in "
-            "the change")
-        for side, layout, keys in (("base", base, removed), ("change", new, added)):
-            if keys:
-                say(f"only in the {side}: {examples([describe(layout, key) for key in keys])}")
-        base_scratch = pick_instances(base, base_cell, removed)
-        new_scratch = pick_instances(new, new_cell, added)
-        touched = []
-        for key, base_index, new_index in pairs:
-            polygons = (region_of(base_scratch, base_index, True) ^ region_of(new_scratch, new_index, True)).count()
-            if polygons:
-                touched.append(layers.label(key))
-                say(f"{layers.label(key)}: changed instances in {base_cell.name} differ by "
-                    f"{plural(polygons, 'polygon')}")
-        if not touched:
-            say(f"changed instances in {base_cell.name} touch no base layer after flattening")
-    if instance_diffs or only_one:
-        cells = [entry[0].name for entry in instance_diffs]
-        problems.append(f"gds instances of base cells differ in {plural(len(cells), 'cell')} ({examples(cells)})"
-                        if cells else f"gds base cells in one file only ({examples(only_one)})")
+    # Count the shapes that each layer loses and gains, over every placement of the changed cells
+    counts = collections.defaultdict(lambda: [0, 0])
+    known = {}
+    for (name, key), (removed, added) in differences.shapes.items():
+        placements = differences.placements(name, base_tree, arguments.top, known)
+        counts[key][0] += placements * removed
+        counts[key][1] += placements * added
+    for name, entries in differences.instances.items():
+        placements = differences.placements(name, base_tree, arguments.top, known)
+        for side, tree in ((0, base_tree), (1, new_tree)):
+            for index, size, _ in entries[side]:
+                for key in keys:
+                    counts[key][side] += placements * size * tree.flat[(index, key)]
+    rows = []
+    for key in keys:
+        removed, added = counts[key]
+        if not (removed or added):
+            continue
+        base_total, new_total = base_tree.flat[(base_top.cell_index(), key)], new_tree.flat[(new_top.cell_index(), key)]
+        if base_total - removed + added != new_total:
+            raise CheckError(f"shape counts of {layers.label(key)} do not add up: {base_total} in the base, "
+                             f"{removed} removed, {added} added, {new_total} in the change")
+        name = layers.names.get(key, "unnamed")
+        rows.append((name, f"{key[0]}/{key[1]}", layers.kind(key), base_total, new_total, removed, added))
 
     if not problems:
-        say(f"gds: {len(base_keys)} base layers match in {plural(len(names), 'cell')}")
-    return problems, len(names)
+        say(f"gds: {plural(len(base_keys), 'base layer')} equal in {plural(len(common), 'cell')}")
+    return problems, len(common), rows, len(keys)
 
 
-# DEF
+# Table of changed layers
 
-def read_components(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"no DEF {path}")
-    say(f"reading the components of {path}")
-    opener = gzip.open if path.endswith(".gz") else open
-    design = units = declared = None
-    components = {}
-    tokens = []
-    start = 0
-    inside = False
-    try:
-        with opener(path, "rt") as handle:
-            for number, line in enumerate(handle, 1):
-                if not inside:
-                    match = re.match(r"\s*(DESIGN|UNITS DISTANCE MICRONS|COMPONENTS)\s+(\S+)\s*;", line)
-                    if match and match[1] == "DESIGN":
-                        design = match[2]
-                    elif match and match[1] == "UNITS DISTANCE MICRONS":
-                        units = match[2]
-                    elif match:
-                        declared = int(match[2])
-                        inside = True
-                    continue
-                words = line.split()
-                if words[:2] == ["END", "COMPONENTS"] and not tokens:
-                    break
-                if words and not tokens:
-                    start = number
-                for word in words:
-                    if word != ";":
-                        tokens.append(word)
-                        continue
-                    name, entry = parse_component(tokens, path, start)
-                    if name in components:
-                        raise CheckError(f"{path}:{start}: component {name} is placed twice")
-                    components[name] = entry
-                    tokens = []
-            else:
-                raise CheckError(f"{path} has no complete COMPONENTS section")
-    except (OSError, UnicodeDecodeError, EOFError, ValueError) as error:
-        raise CheckError(f"cannot read {path}: {error}")
-    if design is None or units is None:
-        raise CheckError(f"{path} has no DESIGN or UNITS statement")
-    if declared != len(components):
-        raise CheckError(f"{path} declares {declared} components and lists {len(components)}")
-    return design, units, components
+def text_table(rows, compared):
+    lines = [f"Layers that differ from the base: {len(rows)} of {compared} compared"]
+    if rows:
+        cells = [HEADINGS] + [tuple(f"{value:,}" if isinstance(value, int) else value for value in row)
+                              for row in rows]
+        widths = [max(len(row[column]) for row in cells) for column in range(len(HEADINGS))]
+        for row in cells:
+            lines.append("  ".join(value.ljust(width) if column < 3 else value.rjust(width)
+                                   for column, (value, width) in enumerate(zip(row, widths))).rstrip())
+    return lines
 
 
-def parse_component(tokens, path, line):
-    def unparsed():
-        return CheckError(f"{path}:{line}: unparsed component: {' '.join(tokens)[:120]}")
-
-    if len(tokens) < 3 or tokens[0] != "-":
-        raise unparsed()
-    master = tokens[2]
-    status, location, orientation = "UNPLACED", None, None
-    position = 3
-    while position < len(tokens):
-        if tokens[position] != "+" or position + 1 >= len(tokens):
-            raise unparsed()
-        keyword = tokens[position + 1]
-        position += 2
-        if keyword in PLACEMENTS:
-            words = tokens[position:position + 5]
-            if len(words) < 5 or words[0] != "(" or words[3] != ")" or words[4] not in ORIENTATIONS:
-                raise unparsed()
-            try:
-                location = (int(words[1]), int(words[2]))
-            except ValueError:
-                raise unparsed()
-            status, orientation = keyword, words[4]
-            position += 5
-        elif keyword == "UNPLACED":
-            status = "UNPLACED"
-        elif keyword in ("SOURCE", "WEIGHT", "REGION", "EEQMASTER", "MASKSHIFT", "HALO", "ROUTEHALO", "GENERATE",
-                         "PROPERTY"):
-            # Skip attributes that do not place the cell
-            end = position
-            while end < len(tokens) and tokens[end] != "+":
-                end += 1
-            if end == position:
-                raise unparsed()
-            position = end
-        else:
-            raise unparsed()
-    return tokens[1], (master, status, location, orientation)
+def rst_table(rows, compared):
+    if not rows:
+        return [f"The change's GDS equals the base's on all {compared} layers."]
+    lines = [f".. list-table:: Layers that differ from the base ({len(rows)} of {compared} layers compared)",
+             "   :header-rows: 1", ""]
+    for row in [HEADINGS] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {value:,}" if isinstance(value, int) else f"     - {value}" for value in row[1:])
+    return lines
 
 
-def compare_def(arguments):
-    base_design, base_units, base = read_components(arguments.base_def)
-    new_design, new_units, new = read_components(arguments.def_file)
-    for path, design in ((arguments.base_def, base_design), (arguments.def_file, new_design)):
-        if design != arguments.top:
-            raise CheckError(f"{path} holds design {design}, not {arguments.top}")
-    if base_units != new_units:
-        raise CheckError(f"DEF units differ, {base_units} against {new_units} per um")
-    say(f"{len(base)} components in the base, {len(new)} in the change")
-
-    # Sort the differences by kind
-    kinds = {kind: [] for kind in ("added", "removed", "resized", "moved", "turned", "status changed")}
-    for name, (master, status, location, orientation) in base.items():
-        other = new.get(name)
-        if other is None:
-            kinds["removed"].append(name)
-            continue
-        if other[0] != master:
-            kinds["resized"].append(f"{name} ({master} to {other[0]})")
-        if other[1] != status:
-            kinds["status changed"].append(f"{name} ({status} to {other[1]})")
-        if other[2] != location:
-            kinds["moved"].append(f"{name} ({location} to {other[2]})")
-        if other[3] != orientation:
-            kinds["turned"].append(f"{name} ({orientation} to {other[3]})")
-    kinds["added"] = [name for name in new if name not in base]
-
-    problems = []
-    for kind, names in kinds.items():
-        if names:
-            say(f"components {kind}: {len(names)}, {examples(names)}")
-            problems.append(f"{len(names)} {kind}")
-    if problems:
-        return ["def components " + ", ".join(problems)], len(base)
-    say(f"def: {len(base)} components match in master, status, location and orientation")
-    return [], len(base)
+def write_tables(out, arguments, rows, compared):
+    source = f"{arguments.gds} against {arguments.base_gds}"
+    with open(os.path.join(out, f"{TABLE_NAME}.txt"), "w") as handle:
+        handle.write(f"Generated by scripts/base_layers.py from {source}\n\n")
+        handle.write("\n".join(text_table(rows, compared)) + "\n")
+    with open(os.path.join(out, f"{TABLE_NAME}.rst"), "w") as handle:
+        handle.write(f".. Generated by scripts/base_layers.py from {source}\n\n")
+        handle.write("\n".join(rst_table(rows, compared)) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Base-layer check of a metal-only change")
     parser.add_argument("--base-gds", required=True)
-    parser.add_argument("--base-def", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out")
     parser.add_argument("--layer-properties", help="kit layer properties, by default from PDK_ROOT")
     arguments = parser.parse_args()
     start = time.monotonic()
+
+    # Remove the tables of an earlier run, so that a failed run leaves none behind
+    if arguments.out:
+        os.makedirs(arguments.out, exist_ok=True)
+        for suffix in ("txt", "rst"):
+            path = os.path.join(arguments.out, f"{TABLE_NAME}.{suffix}")
+            if os.path.exists(path):
+                os.remove(path)
 
     status = 2
     try:
@@ -416,15 +404,20 @@ def main():
         layers = LayerSet(properties)
         say(f"layer names from {properties}")
 
-        gds_problems, cells = compare_gds(arguments, layers)
-        def_problems, components = compare_def(arguments)
-        problems = gds_problems + def_problems
+        problems, cells, rows, compared = compare_gds(arguments, layers)
+        for line in text_table(rows, compared):
+            say(line)
+        if arguments.out:
+            write_tables(arguments.out, arguments, rows, compared)
+            say(f"table of changed layers in {os.path.join(arguments.out, TABLE_NAME)}.txt and .rst")
+
         elapsed = time.monotonic() - start
         if problems:
             summary = "FAIL " + "; ".join(problems)
             status = 1
         else:
-            summary = f"PASS base layers match in {plural(cells, 'cell')}, {components} components unchanged"
+            summary = (f"PASS base layers match in {plural(cells, 'cell')}, "
+                       f"{len(rows)} of {compared} layers differ, none of them a base layer")
             status = 0
         summary += f" ({elapsed:.0f} s)"
     except CheckError as error:
@@ -436,10 +429,9 @@ def main():
 
     # Write the report
     if arguments.out:
-        os.makedirs(arguments.out, exist_ok=True)
         with open(os.path.join(arguments.out, "base_layers.rpt"), "w") as handle:
-            handle.write(f"Base-layer check of {arguments.gds} and {arguments.def_file}\n")
-            handle.write(f"against {arguments.base_gds} and {arguments.base_def}\n\n")
+            handle.write("Generated by scripts/base_layers.py\n")
+            handle.write(f"Base-layer check of {arguments.gds} against {arguments.base_gds}\n\n")
             handle.write("\n".join(report) + "\n")
     return status
 

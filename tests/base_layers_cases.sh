@@ -1,46 +1,22 @@
 #!/usr/bin/env bash
 # Base-layer check on cases built from a routed layout
 set -uo pipefail
-if [ $# -lt 3 ]; then
-    echo "usage: $0 BASE.gds BASE.def WORK_DIR [TOP]" >&2
+if [ $# -lt 2 ]; then
+    echo "usage: $0 BASE.gds WORK_DIR [TOP]" >&2
     exit 2
 fi
 base_gds=$(realpath "$1")
-base_def=$(realpath "$2")
-mkdir -p "$3"
-work=$(realpath "$3")
-top=${4:-chios_ofdr}
+mkdir -p "$2"
+work=$(realpath "$2")
+top=${3:-chios_ofdr}
 cd "$(dirname "$0")/.."
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+python=${PYTHON_EXE:-python3}
 status=0
 
-# Move one standard cell by one site in a DEF copy
-awk '
-/^UNITS DISTANCE MICRONS/ { site = 0.48 * $4 }
-/^COMPONENTS / { inside = 1 }
-/^END COMPONENTS/ { inside = 0 }
-inside && !done && $3 ~ /^sg13g2_/ && $5 == "PLACED" && $6 == "(" {
-    $7 += site; done = 1
-    print "base layer cases: def_moved moves " $2 " to x " $7 > "/dev/stderr"
-    print "    " $0
-    next
-}
-{ print }
-' "$base_def" 2>&1 > "$work/moved.def" || status=1
-
-# Swap one master for a cell of the same size in a DEF copy
-awk '
-/^COMPONENTS / { inside = 1 }
-/^END COMPONENTS/ { inside = 0 }
-inside && !done && $3 == "sg13g2_nand2_1" {
-    sub(/ sg13g2_nand2_1 /, " sg13g2_nor2_1 "); done = 1
-    print "base layer cases: def_resized turns " $2 " into sg13g2_nor2_1" > "/dev/stderr"
-}
-{ print }
-' "$base_def" 2>&1 > "$work/resized.def" || status=1
-
 # Write GDS copies with a moved cell, an Activ shape and a Metal2 shape
-python3 - "$base_gds" "$work" "$top" <<'EOF' || status=1
+rm -f "$work/metal.gds" "$work/metal.layer" "$work/activ.gds" "$work/moved.gds" "$work/truncated.gds"
+"$python" - "$base_gds" "$work" "$top" <<'EOF' || status=1
 import os
 import sys
 
@@ -58,11 +34,14 @@ layout.read(gds)
 top = layout.cell(top_name)
 site = round(0.48 / layout.dbu)
 
-# Add a Metal2 rectangle
-shapes = top.shapes(layout.layer(*numbers["Metal2.drawing"]))
+# Add a Metal2 rectangle and note its layer for the table check
+metal = numbers["Metal2.drawing"]
+shapes = top.shapes(layout.layer(*metal))
 box = shapes.insert(db.DBox(100, 100, 101, 101))
 layout.write(os.path.join(work, "metal.gds"))
-print(f"base layer cases: metal adds Metal2 box {box.dbox}", flush=True)
+with open(os.path.join(work, "metal.layer"), "w") as handle:
+    handle.write(f"Metal2.drawing {metal[0]}/{metal[1]}\n")
+print(f"base layer cases: metal adds Metal2 box {box.dbox} on {metal[0]}/{metal[1]}", flush=True)
 shapes.erase(box)
 
 # Add an Activ rectangle
@@ -84,12 +63,16 @@ layout.write(os.path.join(work, "moved.gds"))
 print(f"base layer cases: gds_moved moves {instance.cell.name} from {before} to {instance.dcplx_trans}", flush=True)
 EOF
 
+# Cut a copy of the base short, so that it cannot be read
+head -c 1000000 "$base_gds" > "$work/truncated.gds"
+rm -f "$work/missing.gds"
+
 # Run one case and check its verdict and reason
 run_case() {
-    local name=$1 expect=$2 reason=$3 gds=$4 def=$5
+    local name=$1 expect=$2 reason=$3 gds=$4
     echo "base layer cases: $name runs"
-    python3 scripts/base_layers.py --base-gds "$base_gds" --base-def "$base_def" --gds "$gds" --def "$def" \
-        --top "$top" --out "$work/$name" > "$work/$name.log" 2>&1
+    "$python" scripts/base_layers.py --base-gds "$base_gds" --gds "$gds" --top "$top" --out "$work/$name" \
+        > "$work/$name.log" 2>&1
     local code=$?
     local verdict
     verdict=$(grep -E '^base layers: (PASS|FAIL)' "$work/$name.log" | tail -n 1)
@@ -101,18 +84,40 @@ run_case() {
     fi
     echo "base layer cases: FAIL: $name did not give the expected result ($expect, $reason)"
     status=1
+    return 1
 }
 
-run_case good pass "" "$base_gds" "$base_def"
-run_case metal pass "" "$work/metal.gds" "$base_def"
-run_case def_moved 1 "def components 1 moved" "$base_gds" "$work/moved.def"
-run_case def_resized 1 "def components 1 resized" "$base_gds" "$work/resized.def"
-run_case gds_moved 1 "gds instances of base cells differ in 1 cell ($top)" "$work/moved.gds" "$base_def"
-run_case gds_activ 1 "gds shapes differ in 1 cell on Activ.drawing" "$work/activ.gds" "$base_def"
-run_case missing_def 2 "no DEF" "$base_gds" "$work/missing.def"
+# Check the rows of a case's table (name, GDS, removed, added)
+check_table() {
+    local name=$1
+    shift
+    local table=$work/$name/changed_layers.txt
+    local expected actual
+    expected=$(printf '%s\n' "$@")
+    if [ -f "$table" ] && [ -f "$work/$name/changed_layers.rst" ]; then
+        actual=$(awk 'listed { print $1, $2, $(NF - 1), $NF } /^Layer / { listed = 1 }' "$table")
+    else
+        actual="no table"
+    fi
+    if [ "$actual" = "$expected" ]; then
+        echo "base layer cases: $name: table lists ${expected:-no layer}"
+        return 0
+    fi
+    echo "base layer cases: FAIL: $name table lists [${actual//$'\n'/; }], expected [${expected//$'\n'/; }]"
+    status=1
+}
+
+run_case good pass "" "$base_gds" && check_table good
+read -r metal_name metal_key < "$work/metal.layer" || { metal_name=unknown; metal_key=unknown; }
+run_case metal pass "" "$work/metal.gds" && check_table metal "$metal_name $metal_key 0 1"
+run_case gds_moved 1 "gds instances of base cells differ in 1 cell ($top)" "$work/moved.gds"
+run_case gds_activ 1 "gds shapes differ in 1 cell on Activ.drawing 1/0" "$work/activ.gds" \
+    && check_table gds_activ "Activ.drawing 1/0 0 1"
+run_case missing_gds 2 "no layout $work/missing.gds" "$work/missing.gds"
+run_case unreadable_gds 2 "cannot read $work/truncated.gds" "$work/truncated.gds"
 
 if [ $status -eq 0 ]; then
-    echo "base layer cases: PASS, the good and metal cases pass and every bad case fails for its reason"
+    echo "base layer cases: PASS, the good and metal cases pass with their tables, every bad case fails for its reason"
 else
     echo "base layer cases: FAIL"
 fi
