@@ -463,7 +463,7 @@ Release 1.4 carries spare cells, so that a later fix can be made by a metal-only
      - 8, 1
      - the spares' inputs (low), and a constant 1 for a fix
 
-A spare's inputs are tied low, each tie-low cell driving at most 8 pins (the default fanout limit of the kit's Liberty), all within its island: 61 pins on 8 tie-low cells. The tie-high cell's output and the diodes stay open until a fix needs them. Every spare output stays open: it has no net, so it loads nothing and toggles nothing.
+A spare's inputs are tied low, each tie-low cell driving at most 8 pins (the default fanout limit of the kit's Liberty), all within its island: 56 pins on 8 tie-low cells. The tie-high cell's output and the diodes stay open until a fix needs them. Every spare output stays open: it has no net, so it loads nothing and toggles nothing.
 
 A fix of the planned size takes the spares of several islands in its unit's region, whose finer grid puts 4 to 16 islands 150 um apart over each control unit. The island carries no a221oi or nand4, which the Release 1.1 change used: a fix builds them from an a22oi or a21oi with a NAND, or from two NANDs and a NOR.
 
@@ -483,9 +483,9 @@ Release 1.4 buffers every port that has a load or a driver at its pin: each inpu
 Metal-only change (Release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A later fix is a scripted stage on Release 1.4's routed and filled database. It reads a change file that names, in netlist terms, the new gates (name, cell, and the net on each pin, ``new:`` before a net that the change adds) and the loads of a net that move to another (``move NET INSTANCES NEW``). Gates are mapped in the file's order, each onto the free spare of its cell nearest to the centre of the pins on the nets it joins; a spare is free while no output has a net, and a gate joined only to new nets is refused, so the file names an existing net on every gate. A spare flip-flop keeps the clock that the layout gave it, since the stage touches no clock net: its gate names the clock port instead of a net on the clock pin (``CLK=clock:aclk``), and only a free spare whose clock pin the tree's buffers join to that port is taken. Its reset pin is joined to a leaf of the unit's reset tree, and its scan pins stay tied low, so it joins no chain. The stage lifts the don't-touch mark for each move and sets it again, disconnects the spare's inputs from their tie cell, connects its pins and the moved loads, removes a tie net left without a load, takes the wires off every touched net, and routes those nets again (incremental global route, then detailed route). It refuses a change that touches a clock net, and stops if any instance was added, removed, resized, moved, turned or loosened. Fill and decap cells stay where they stand; the block has no metal fill of its own, so none is redone.
+A later fix is a scripted stage on Release 1.4's routed and filled database. It reads a change file that names, in netlist terms, the new gates (name, cell, and the net on each pin, ``new:`` before a net that the change adds) and the loads of a net that move to another (``move NET INSTANCES NEW``). Gates are mapped in the file's order, each onto the free spare of its cell nearest to the centre of the pins on the nets it joins; a spare is free while no output has a net, and a gate joined only to new nets is refused, so the file names an existing net on every gate. A spare flip-flop keeps the clock that the layout gave it, since the stage touches no clock net: its gate names the clock port instead of a net on the clock pin (``CLK=clock:aclk``), and only a free spare whose clock pin the tree's buffers join to that port is taken. Its reset pin is joined to a leaf of the unit's reset tree, and its scan pins stay tied low, so it joins no chain, unless the file asks for a chain (Release 1.4.1): a pin named ``tree:NET`` takes the net, among NET and the nets that its buffers drive, that has a pin nearest to the spare and fewer than 8 loads (used for the reset and ``scan_en``), and ``SCD=chain:LIST`` splices the flip-flop into the chain, of those listed, whose flip-flop lies nearest: the spare's scan input takes the net on that flip-flop's scan input, which moves to the spare's output, and the stage writes the new chain order. A move may also name one pin (``move NET pin:INSTANCE/PIN NEW``), and a net that the change leaves without a load is removed, so its driver's output stays open like a spare's. The stage lifts the don't-touch mark for each move and sets it again, disconnects the spare's inputs from their tie cell, connects its pins and the moved loads, removes a tie net left without a load, takes the wires off every touched net, and routes those nets again (incremental global route, then detailed route). The routing layers of the change can be narrowed (Release 1.4.1: Metal2 and Metal3); every net with wires above them is then held as it is during the detailed route, so the router reroutes only the touched nets and moves nothing on the upper layers. It refuses a change that touches a clock net, and stops if any instance was added, removed, resized, moved, turned or loosened. Fill and decap cells stay where they stand; the block has no metal fill of its own, so none is redone.
 
-The changed layout then gets the same extraction and timing as a release, equivalence against the changed RTL (through its synthesis, as for a release), sign-off's routing, antenna, LVS and timing checks, and the base-layer check: the change's GDS against the base's on every layer that is not a metal or via layer (Activ, GatPoly, Cont, the implants, wells and markers), cell by cell, and each instance's master, status, place and orientation in the two DEFs. A new wire can break an antenna rule where it is long on a low layer, and a metal-only change cannot add a diode: the router climbs to an upper layer near the gate, and where that does not suffice the change joins one of the island's spare diodes to the net.
+The changed layout then gets the same extraction and timing as a release, equivalence against the changed RTL (through its synthesis, as for a release), sign-off's routing, antenna, LVS and timing checks, sign-off's frozen table (from Release 1.4.1 on: the base's ports, pins, outline, cells and their places, clock tree, and the metal layers that the change leaves alone, against the base's final DEF), and the base-layer check: the change's GDS against the base's, cell by cell, on every layer, failing on any difference on a layer that is not a metal or via layer (Activ, GatPoly, Cont, the implants, wells and markers), with a table of the layers that differ and their shape counts, which are the masks to be made again. A new wire can break an antenna rule where it is long on a low layer, and a metal-only change cannot add a diode: the router climbs to an upper layer near the gate, and where that does not suffice the change joins one of the island's spare diodes to the net.
 
 Scan
 ----
@@ -708,8 +708,8 @@ The two resets in each order:
 * ``aresetn``, then ``rst_n`` during the sweep that the first reset ends: the fall comes while the ``aclk`` domain is in reset and is not recorded. If ``aresetn`` was released first, the fall sets ``DONE``.
 * Both at power-up: ``DONE`` reads 0 and no sweep is busy.
 
-**Counter reads during core reset.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset (``STATUS.CORE_RESET`` at 1 at the edge that ends the read's address handshake) is answered at once with OKAY and read data 0, the counters' reset value, without an access to the core. A counter read taken while the core is out of reset goes to the core as before and returns the count. If the core enters reset before such a read completes, the read is answered with SLVERR and data 0, as any access already under way in the core is. Window accesses keep SLVERR, with data 0 and no effect, while the core is in reset and while a sweep is busy.
+**Counter reads during core reset.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset (``STATUS.CORE_RESET`` at 1 at the edge that ends the read's address handshake) is answered at once with OKAY and read data 0, the counters' reset value, without an access to the core. A counter read taken while the core is out of reset goes to the core as before and returns the count. If the core enters reset before such a read completes, the read is answered with SLVERR and data 0, as any access already under way in the core is. Window accesses keep SLVERR, with data 0 and no effect, while the core is in reset and while a sweep is busy. Writes to the counters' addresses never reach the core: they are answered OKAY and have no effect, in reset or not, as in Release 1.4. The slave answers a counter read in core reset from its own logic, which is out of reset, so no transfer reaches the core while it is in reset; the answer is the value that the counters hold in reset.
 
 In the cycle in which the core leaves reset, ``STATUS.CORE_RESET`` falls one ``clk`` cycle after the core's reset is released, and the slave samples it at its ``aclk`` edge. A counter read taken at an edge at which it still reads 1 gets OKAY and 0 from the slave, and one taken at the next edge goes to the core and gets OKAY with the count, which is 0 after the reset too. A counter read is therefore answered OKAY with 0 around the core's reset on both sides of that edge. Release 1.4's rule that a core access in the first four ``aclk`` cycles after ``rst_n`` rises can get SLVERR now holds for window accesses only, and for a counter read that the reset overtakes.
 
-**Implementation.** The change is made on Release 1.4's routed database by the metal-only stage (Metal-only change, in the Floorplan section). Its change file is derived from the synthesis of the changed RTL against Release 1.3's: the registers whose inputs the change alters are found by an equivalence job between the two synthesized netlists, and the cones of those inputs and of the new registers are taken from the new netlist, reusing every net of the routed netlist that has the same structure. Cells of a kind that the islands lack are written as island cells of the same function. The three new registers are spare scan flip-flops: ``DONE`` on ``aclk`` in an island of the AXI4-Lite slave's region, the two followers on ``clk`` near the sequencer. Each takes its reset from a leaf of the ``aclk`` domain's reset tree, and joins a scan chain of its own clock by metal: its scan input takes the net that feeds the scan input of the nearest flip-flop of such a chain, that flip-flop's scan input moves to the new register's output, and its scan enable takes a leaf of the ``scan_en`` tree. ``DONE`` joins chain 7, and each follower the nearest of chains 0 to 6. The new wires are routed on the lower metal layers only (see the Release 1.4.1 record for the layers), so the upper metal and via layers stay as they are.
+**Implementation.** The change is made on Release 1.4's routed database by the metal-only stage (Metal-only change, in the Floorplan section). Its change file is derived from the synthesis of the changed RTL against Release 1.3's: the registers whose inputs the change alters are found by an equivalence job between the two synthesized netlists, and the cones of those inputs and of the new registers are taken from the new netlist, reusing every net of the routed netlist that has the same structure. Cells of a kind that the islands lack are written as island cells of the same function. The three new registers are spare scan flip-flops: ``DONE`` on ``aclk`` in an island of the AXI4-Lite slave's region, the two followers on ``clk`` near the sequencer. Each takes its reset from a leaf of the ``aclk`` domain's reset tree, and joins a scan chain of its own clock by metal: its scan input takes the net that feeds the scan input of the nearest flip-flop of such a chain, that flip-flop's scan input moves to the new register's output, and its scan enable takes a leaf of the ``scan_en`` tree. ``DONE`` joins chain 7, and each follower the nearest of chains 0 to 6, which in Release 1.4's layout is chain 2 for both, so chain 2 becomes the longest by two flip-flops and a shift takes two more cycles. The change is routed on Metal2 and Metal3 alone. The existing nets that it touches are routed again on those two layers as well, so where they had segments on Via3 to Metal5, those masks change by the removal of the segments; TopVia1 to TopMetal2 keep Release 1.4's shapes. The layers and shape counts are in the integration notes.

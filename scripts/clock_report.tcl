@@ -105,6 +105,17 @@ if {![dict size $registers] || ![dict size $srams]} {
     exit 1
 }
 
+# Write every arrival for a comparison between layouts
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+    set file [open $::env(CLOCK_ARRIVALS) w]
+    puts $file "# Clock arrivals at the $corner corner of $::env(CLOCK_DB), written by scripts/clock_report.tcl"
+    dict for {pin time} [dict merge $registers $srams] {
+        puts $file [format "%s %.4f" $pin $time]
+    }
+    close $file
+    puts "clock report: wrote [dict size [dict merge $registers $srams]] arrivals to $::env(CLOCK_ARRIVALS)"
+}
+
 # Judge insertion delay and skew over both clocks together
 set times [concat [dict values $registers] [dict values $srams]]
 set earliest [tcl::mathfunc::min {*}$times]

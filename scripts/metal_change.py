@@ -115,15 +115,17 @@ class Signatures:
         self.functions = functions
 
     def source(self, key):
-        # Quarters of the patterns at 1/2, 1/8, 7/8 and a bias of the source's own, so that rare conjunctions such
-        # as one address of a decoder are met often enough
+        # Eighths of the patterns at 1/2, 1/8, 7/8 and five biases of the source's own, so that rare conjunctions
+        # such as one address of a decoder are met often enough
         generator = random.Random(hashlib.sha256(key.encode()).digest())
-        quarter = self.width // 4
-        words = [generator.getrandbits(quarter) for _ in range(10)]
-        low = words[1] & words[2] & words[3]
-        high = words[4] | words[5] | words[6]
-        own = [words[7] & words[8], words[0], words[7] | words[8]][generator.randrange(3)]
-        return words[0] | low << quarter | high << 2 * quarter | own << 3 * quarter
+        part = self.width // 8
+        value = 0
+        for index in range(8):
+            words = [generator.getrandbits(part) for _ in range(3)]
+            bias = [1, 0, 2][index] if index < 3 else generator.randrange(3)
+            segment = [words[0] & words[1] & words[2], words[0], words[0] | words[1] | words[2]][bias]
+            value |= segment << (index * part)
+        return value
 
     def value(self, net):
         stack = [net]
@@ -215,8 +217,9 @@ def main():
     parser.add_argument("--scan-enable", required=True, help="scan enable port")
     parser.add_argument("--prefix", required=True, help="prefix of new gate and net names")
     parser.add_argument("--title", required=True, help="first comment line of the change file")
-    parser.add_argument("--term-candidates", type=int, default=2000, help="nets tried in pairs for a patch term")
-    parser.add_argument("--min-ones", type=int, default=64, help="fewest patterns on which a patch term is 1")
+    parser.add_argument("--term-candidates", type=int, default=300, help="nets tried in pairs for a patch term")
+    parser.add_argument("--max-fanout", type=int, default=8, help="loads a routed net may have after the change")
+    parser.add_argument("--min-ones", type=int, default=32, help="fewest patterns on which a patch term is 1")
     parser.add_argument("--patterns", type=int, default=65536, help="random patterns of the simulation")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -254,11 +257,22 @@ def main():
     new_values = Signatures(new, outputs, functions, new_drivers, args.patterns)
     db_values = Signatures(db, outputs, functions, db_drivers, args.patterns)
     db_by_value = {}
+    value_nets = defaultdict(list)
     for net, (inst, _) in sorted(db_drivers.items(), key=lambda item: (
             bool(item[1][0]) and bool(eco_diff.TRANSPARENT.match(db.instances[item[1][0]][0])), item[0])):
         if inst and eco_diff.TIE.match(db.instances[inst][0]):
             continue
         db_by_value.setdefault(db_values.value(net), net)
+        value_nets[db_values.value(net)].append(net)
+
+    # Of the routed nets with one value, take the one with the most room below the fanout limit
+    added_loads = defaultdict(int)
+
+    def roomiest(value, new_net):
+        candidates = [net for net in value_nets.get(value, []) if sources_cover(new_net, net)]
+        if not candidates:
+            return None
+        return max(candidates, key=lambda net: args.max_fanout - len(db_loads.get(net, [])) - added_loads[net])
     print(f"metal change: {len(db_by_value)} distinct values over {args.patterns} patterns in the routed netlist, "
           f"{time.time() - start:.0f} s")
 
@@ -362,17 +376,15 @@ def main():
                     fail(f"register {inst} of the new netlist is neither new nor in the routed netlist")
                 stack.pop()
                 continue
-            found = db_by_value.get(new_values.value(current))
-            if found is not None and not sources_cover(current, found):
-                found = None
-            found = found or db_by_hash.get(new_hash[current])
+            found = roomiest(new_values.value(current), current) or db_by_hash.get(new_hash[current])
             if found is not None:
                 net_map[current] = ("net", found)
+                added_loads[found] += len(new_loads.get(current, []))
                 reused.add(found)
                 stack.pop()
                 continue
-            found = db_by_value.get(new_values.value(current) ^ new_values.mask)
-            if found is not None and sources_cover(current, found):
+            found = roomiest(new_values.value(current) ^ new_values.mask, current)
+            if found is not None:
                 net_map[current] = ("new", new_name("n"))
                 inverted.append((found, net_map[current][1]))
                 stack.pop()
@@ -421,10 +433,17 @@ def main():
             for second in covering[index:]:
                 if first & second == value:
                     return [term_values[first], term_values[second]]
+        for index, first in enumerate(covering):
+            for later, second in enumerate(covering[index + 1:], index + 1):
+                both = first & second
+                for third in covering[later + 1:]:
+                    if both & third == value:
+                        return [term_values[first], term_values[second], term_values[third]]
         return None
 
     def net_word(pin, net):
         return f"{pin}={net}"
+
 
     # A changed input that differs from the routed one by an OR or an AND-NOT of a term is patched at the register
     def patch_root(name, pin, old_net, new_net):
@@ -437,7 +456,16 @@ def main():
         found = term(added or removed, old_net, new_net)
         if found is None:
             return None
+        factors = list(found)
         output = new_name("n")
+        if len(found) == 3:
+            # Two of three factors through a NAND and an inverter
+            pair = new_name("n")
+            both = new_name("n")
+            gate_patch.append(f"gate {new_name('g')} sg13g2_nand2_1 {net_word('A', found[0])} {net_word('B', found[1])} "
+                              f"Y=new:{pair}")
+            gate_patch.append(f"gate {new_name('g')} sg13g2_inv_1 A=new:{pair} Y=new:{both}")
+            found = [f"new:{both}", found[2]]
         if added:
             # new = old | term
             if len(found) == 1:
@@ -459,7 +487,7 @@ def main():
                 gate_patch.append(f"gate {new_name('g')} sg13g2_a21oi_1 {net_word('A1', found[0])} "
                                   f"{net_word('A2', found[1])} B1=new:{inverse} Y=new:{output}")
         kind = "OR" if added else "AND-NOT"
-        print(f"metal change: {name}:{pin} is its routed input {kind} {' AND '.join(found)}")
+        print(f"metal change: {name}:{pin} is its routed input {kind} {' AND '.join(factors)}")
         return output
 
     # Cones of the changed inputs and of the new registers' data inputs
@@ -495,14 +523,17 @@ def main():
             if pin in outputs[cell]:
                 words.append(f"{pin}=new:{register_net[net]}")
                 continue
+            if pin == "RESET_B":
+                # The stage takes a leaf of the reset's buffer tree near the spare, so name the tree's root
+                root = db_by_value.get(new_values.value(net))
+                if root is None or not sources_cover(net, root):
+                    fail(f"the reset of new register {name} is not a net of the routed netlist")
+                words.append(f"RESET_B=tree:{root}")
+                continue
             map_net(net)
             kind, target = net_map[net]
             if kind == "tie":
                 fail(f"new register {name} has {pin} tied, which the change file does not take")
-            if pin == "RESET_B":
-                if kind != "net":
-                    fail(f"the reset of new register {name} is not a net of the routed netlist")
-                words.append(f"RESET_B=tree:{target}")
             else:
                 words.append(f"{pin}={target}" if kind == "net" else f"{pin}=new:{target}")
         if clock not in chain_of:
@@ -535,6 +566,21 @@ def main():
             results.append(result)
             words.append(f"{island_output}=new:{result}")
             gate_lines.append(" ".join(words) + f"  # {inst}")
+
+    # Stop where the change would load a routed net beyond the fanout limit
+    final_loads = {}
+    for line in register_lines + gate_lines:
+        for word in line.split("#")[0].split()[3:]:
+            pin, net = word.split("=", 1)
+            if not re.match(r"^(new|tree|chain|clock):", net) and pin not in ("Y", "X", "Q", "Q_N"):
+                final_loads[net] = final_loads.get(net, len(db_loads.get(net, []))) + 1
+    for net, _, _ in moves:
+        final_loads[net] = final_loads.get(net, len(db_loads.get(net, []))) - 1
+    for target in [target for _, _, target in moves if not target.startswith("new:")]:
+        final_loads[target] = final_loads.get(target, len(db_loads.get(target, []))) + 1
+    over = {net: loads for net, loads in final_loads.items() if loads > args.max_fanout}
+    if over:
+        fail(f"the change loads routed nets beyond {args.max_fanout}: {sorted(over.items())[:5]}")
 
     # Write the change file
     with open(args.out, "w") as out:

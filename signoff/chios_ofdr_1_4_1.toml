@@ -92,9 +92,10 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register and window word is 32 bits wide and word aligned, so address bits 1:0 are ignored as the interface states"
 
-# The change keeps Release 1.4's base layers, clock tree, ports, pins and outline, and the metal and via layers above
-# those the change's wires take
+# The change keeps Release 1.4's base layers, clock tree, ports, pins and outline, and the top metal layers. Its new
+# wires run on Metal2 and Metal3 alone, but the nets that it touches are routed again there, and 24 of them lose the
+# Via3 to Metal5 segments that they had, so those layers are not kept.
 [frozen]
 start = "build/chios_ofdr_1_4/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
