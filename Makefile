@@ -1131,10 +1131,15 @@ release-1-4-1: $(R141)/files.f
 	@$(R141_MAKE) $(R141_BUILD)/final.gds
 
 # Equivalence of the layout with the changed RTL in both steps, the four-state reset check on the RTL, synthesized and
-# routed netlists, the scan flush at the new chain lengths, and the clock report
+# routed netlists, the scan flush at the new chain lengths, and the clock report. The layout step reads a copy of the
+# routed netlist whose three used spare flip-flops carry the names of the registers they stand for, because the
+# checker pairs registers by name and could not pair three renamed ones on its own.
 release-1-4-1-checks: $(R141)/files.f
+	@mkdir -p $(R141_BUILD)/checks
+	@python3 scripts/spare_names.py $(R141_BUILD)/final.v $(R141_BUILD)/checks/named.v --change $(R141_CHANGE) \
+	    --spares $(R141_BUILD)/spares_used.txt
 	@failed=0; \
-	$(R141_MAKE) equivalence || failed=1; \
+	$(R141_MAKE) equivalence CHECK_NETLIST=$(R141_BUILD)/checks/named.v || failed=1; \
 	$(R141_MAKE) reset-check reset-check-routed reset-check-routed-bad || failed=1; \
 	$(R141_MAKE) scan-flush || failed=1; \
 	$(R141_MAKE) clock-report || failed=1; \

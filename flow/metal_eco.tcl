@@ -659,5 +659,13 @@ puts "flow: every instance keeps its master, place and orientation"
 check_antennas -report_file $report_dir/metal_eco.antenna.rpt
 connect_supplies
 save_stage final 1
+
+# List the spare that each gate of the change became
+set file [open $build_dir/spares_used.txt w]
+puts $file "# Gates of $change_file and their spares, written by flow/metal_eco.tcl"
+foreach name [lsort [array names spares]] {
+    puts $file "$name [$spares($name) getName] [[$spares($name) getMaster] getName]"
+}
+close $file
 write_verilog $build_dir/final.v
 puts "flow: wrote $build_dir/final.v"

@@ -539,7 +539,7 @@ def main():
         if clock not in chain_of:
             fail(f"no scan chains are given for clock {clock}")
         words += [f"SCE=tree:{args.scan_enable}", f"SCD=chain:{chain_of[clock]}"]
-        register_lines.append(" ".join(words))
+        register_lines.append(" ".join(words) + f"  # register {name}")
 
     # Copied gates as island cells, and inverters of routed nets whose complement the change needs
     gate_lines = []
