@@ -1028,7 +1028,9 @@ R141_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(R141_BUILD) FLOW_SDC=$(SDC) FLOW_LE
 
 .PHONY: release-1-4-1-source release-1-4-1-synth release-1-4-1-diff release-1-4-1-change release-1-4-1 \
     release-1-4-1-bench release-1-4-1-checks release-1-4-1-signoff release-1-4-1-base-layers \
-    release-1-4-1-clock-compare release-1-4-1-clock-compare-bad
+    release-1-4-1-clock-compare release-1-4-1-clock-compare-bad release-1-4-1-antenna-strict \
+    release-1-4-1-views release-1-4-1-views-trial release-1-4-1-views-compare release-1-4-1-views-compare-bad \
+    release-1-4-1-pins release-1-4-1-pins-bad
 
 ifeq ($(ECO_BUILD),)
 $(R141)/src.sum: $(R13)/files.f $(R141_PATCHES) scripts/eco_design.py FORCE
@@ -1184,6 +1186,48 @@ release-1-4-1-clock-compare-bad:
 release-1-4-1-base-layers: $(R141)/files.f
 	@$(MAKE) --no-print-directory release-1-4-1
 	$(METAL_BASE_CHECK) --gds $(R141_BUILD)/final.gds --out $(R141_BUILD)/base_layers
+
+# The stricter antenna rules on the changed layout's GDS
+release-1-4-1-antenna-strict: $(R141)/files.f
+	@$(MAKE) --no-print-directory release-1-4-1
+	$(R141_MAKE) antenna-strict
+
+# Hand-off views of Release 1.4.1, their check, the trial top on them, and their ports and arcs against Release 1.4's
+# views, with every table entry that moved by more than the trial's bound of 0.025 ns listed
+R141_VIEW_TOLERANCE := 0.025
+
+release-1-4-1-views: $(R141)/files.f
+	@$(MAKE) --no-print-directory release-1-4-1
+	$(R141_MAKE) views check-views check-views-bad VIEWS_BAD=$(R141_BUILD)/views/bad
+
+release-1-4-1-views-trial: $(R141)/files.f
+	$(R141_MAKE) views-trial views-trial-bad TRIAL=build/views_trial_1_4_1
+
+release-1-4-1-views-compare: $(R141)/files.f
+	@$(R14_MAKE) views
+	@$(MAKE) --no-print-directory release-1-4-1-views
+	@failed=0; for view in slow fast shift_slow shift_fast; do \
+	    python3 scripts/views_compare.py $(R14_BUILD)/views/$(DESIGN)_$$view.lib $(R141_BUILD)/views/$(DESIGN)_$$view.lib \
+	        --report $(R141_VIEW_TOLERANCE) || failed=1; \
+	done; test $$failed -eq 0
+
+# The comparison must fail a shift view against a functional one, whose ports have arcs that the shift view lacks
+release-1-4-1-views-compare-bad:
+	@if python3 scripts/views_compare.py $(R14_BUILD)/views/$(DESIGN)_slow.lib $(R141_BUILD)/views/$(DESIGN)_shift_slow.lib \
+	    --report $(R141_VIEW_TOLERANCE) > $(R141_BUILD)/views/compare_bad.log 2>&1; then \
+	    echo "make: the views comparison passed a shift view against a functional one"; exit 1; fi
+	@grep -q "FAIL .* is only in the base's view" $(R141_BUILD)/views/compare_bad.log \
+	    || { cat $(R141_BUILD)/views/compare_bad.log; echo "make: the comparison failed for another reason"; exit 1; }
+	@echo "make: the views comparison failed a shift view against a functional one, as it must"
+
+# The abstract's pins and outline against Release 1.1's
+release-1-4-1-pins: $(R141)/files.f
+	@$(R141_MAKE) $(R141_BUILD)/views/chios_ofdr.lef
+	python3 scripts/lef_pins.py compare $(R141_BUILD)/views/chios_ofdr.lef $(R13_PINS)
+
+release-1-4-1-pins-bad: $(R141)/files.f
+	@$(R141_MAKE) $(R141_BUILD)/views/chios_ofdr.lef
+	python3 scripts/lef_pins.py bad-cases $(R141_BUILD)/views/chios_ofdr.lef $(R13_PINS) --work $(R141_BUILD)/pins_bad
 
 # Whole sign-off of Release 1.4.1, then the idle-power ratio and the grid current from its run
 release-1-4-1-signoff: signoff-home $(R141)/files.f

@@ -330,8 +330,8 @@ The plan for Release 1.4 (the specification's subsections Spare cells, Port buff
    * - SP9
      - low
      - "Every layer below Metal1" leaves the top metals to change unseen, and GDS layers have no order.
-     - The check compares every layer that is not a metal or via layer (Activ, GatPoly, Cont, pSD, NWell and the markers in the layout) cell by cell, and all instances in the DEFs; the stage routes only on Metal2 to Metal5, so the top metals change only with the supply grid, which the stage leaves alone.
-     - ``make release-1-4-base-layers`` and ``release-1-4-base-layers-bad`` (moved and resized cells, a moved cell and an Activ shape in the GDS fail, a Metal2 shape passes).
+     - The check compares every layer that is not a metal or via layer (Activ, GatPoly, Cont, pSD, NWell and the markers in the layout) cell by cell, and all instances in the DEFs; the stage routes only on Metal2 to Metal5, so the top metals change only with the supply grid, which the stage leaves alone. From Release 1.4.1 the instances are judged by sign-off's frozen table, and the check compares the GDS alone and lists the layers that differ.
+     - ``make release-1-4-base-layers`` and ``release-1-4-base-layers-bad`` (a moved cell and an Activ shape in the GDS, a missing and an unreadable GDS fail, a Metal2 shape passes and is listed).
    * - SP10
      - medium
      - A bound of 25 um from the pin leaves 5 um of core, too little where 12 pins lie within 10 um, and ``clk`` and ``rst_n`` have no row nearer than the north macros' halos allow.
@@ -357,3 +357,73 @@ The plan for Release 1.4 (the specification's subsections Spare cells, Port buff
      - Arithmetic: 42 + 35 islands is 77, not 75; utilization rises over the outline's planned 62% unstated; the power figure rested on no run.
      - The plan gives the measured counts of the layout and the utilization.
      - The specification's Count paragraph and the release record.
+
+Release 1.4.1 end-of-sweep flag
+-------------------------------
+
+The change plan for Release 1.4.1 (the specification's section Release 1.4.1 end-of-sweep flag, the interface's ``STATUS`` row and access rules, and a plan of the RTL, the mapping onto spares and the frozen table) was reviewed apart from its writing, from the requirements, the specification and that plan alone, not the RTL, the flow or the layout. The review worked the flag cycle by cycle through every end of a sweep, both ``clk`` phases, set and clear together and each order of the resets, and the counter rule through the core handshake; those held. Rows MC1 to MC11 keep what it showed, with the fix and the cover, which are the runs of the changed layout and the bench of the Release 1.4.1 copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MC1
+     - high
+     - The stage takes the wires off every touched net and routes them again on the change's layers, so a touched net that had Via3 to Metal5 segments loses them, and a frozen list that names those layers fails. ``sweep_busy`` and the decode and register nets of the read multiplexer are such nets.
+     - The new wires stay on Metal2 and Metal3 and every net with wires above them is held during the detailed route. The frozen table keeps TopVia1 to TopMetal2 only, and the masks that change are listed with their shape counts: 24 touched nets lost 80 Via3, 209 Metal4, 54 Via4 and 136 Metal5 shapes, and nothing was added above Metal3.
+     - Sign-off's frozen check (10 of 10 items with the four top layers; the first run, which named Via3 to Metal5 too, failed those four layers) and ``make release-1-4-1-base-layers``.
+   * - MC2
+     - high
+     - No step adds a buffer, so a long new wire or a reused net near its fanout limit can break slew, capacitance or fanout limits, and a new flip-flop on the ungated root can miss hold into a chain neighbour on a gated leaf in shift mode.
+     - Spares are taken nearest to their nets (the sequencer's and the slave's regions overlap), and the change file's reused nets keep within the fanout limit of 8. The first layout loaded ``rebuffer24977`` with 11 pins; the derivation now takes the equivalent net with the most room and stops beyond 8. A remaining miss would get a spare buffer or delay cell in the change file.
+     - Sign-off's electrical (19 of 19 after the fix, 13 of 19 before) and slack checks (39 of 39, func and shift, every corner).
+   * - MC3
+     - medium
+     - A flip-flop whose data and output are both new nets, and whose reset, scan input and scan enable are chosen after its place, joins no net with pins, so the stage refuses it or has no centre to place it by.
+     - The change file lists each gate once a net that it joins has pins (a routed net, or a new net that a gate listed earlier drives or loads); reset, scan enable and scan input are joined after every gate is placed, from the nearest leaf of their tree and the nearest chain flip-flop.
+     - ``make release-1-4-1`` (the stage's log) and ``make release-1-4-1-change``.
+   * - MC4
+     - medium
+     - The three used spare flip-flops keep their island names, and an equivalence job that pairs registers by name leaves three unpaired on each side.
+     - The stage lists the spare of each gate, the change file names each new register, and the layout's equivalence step reads a copy of the routed netlist with those names. Without it the job ended undecided.
+     - ``make release-1-4-1-checks`` (EQUIVALENT in both steps) and sign-off's equiv check.
+   * - MC5
+     - medium
+     - A bench that checks only a fall on one ``clk`` phase misses a mutant that drops the held term, since a fall at an ``aclk``-coincident edge is then never sampled.
+     - The bench's change adds directed cases on both phases, the one-cycle gap among them, with set and clear together, each reset order and the counter reads at the core's reset edges.
+     - The Release 1.4.1 bench and its mutants.
+   * - MC6
+     - medium
+     - The requirements let no port accept a transfer while the logic behind it is in reset, and a counter read in core reset now ends OKAY.
+     - The slave, which is out of reset, answers the read from its own logic with the counters' reset value, and nothing reaches the core; the specification states it.
+     - The specification's counter paragraph; the bench's counter-read cases.
+   * - MC7
+     - low
+     - The plan did not say what a write to a counter's address gets in core reset.
+     - Such writes never needed the core and are answered OKAY with no effect, in reset or not, as in Release 1.4; the specification says so.
+     - The specification's counter paragraph.
+   * - MC8
+     - low
+     - Both followers stand in one island and join the same chain, which grows by two.
+     - Kept: chain 2 holds 2,236 flip-flops against 2,233 or 2,234 for chains 0, 1 and 3 to 6, so a shift takes two more cycles; the chain order file and the scan flush follow it.
+     - ``make release-1-4-1-checks`` (scan flush, 8 of 8 chains).
+   * - MC9
+     - low
+     - A long new wire on a low layer can break an antenna rule, and the router's diode would add an instance, which stops the stage.
+     - The change's nets are checked by sign-off's antenna check and the stricter copy of the antenna deck; a spare diode would be joined by a change-file line.
+     - Sign-off's antenna check (1 of 1) and the strict antenna run of the release record.
+   * - MC10
+     - low
+     - The error term of a read taken at the slave is correct only if the same ``core_in_reset`` sample decides between answering at once and going to the core.
+     - Both use the slave's one sample at the edge that takes the read; the bench checks a counter read at the edges around the core's reset release.
+     - The Release 1.4.1 bench (counter reads in reset).
+   * - MC11
+     - low
+     - The specification counted 61 tied pins in an island; the island's kinds give 56.
+     - Corrected to 56 pins on 8 tie-low cells, as every island of Release 1.4's final DEF has.
+     - The specification's Spare cells subsection.
