@@ -1027,7 +1027,7 @@ R141_MAKE = $(MAKE) --no-print-directory BUILD=$(R141_BUILD) FILE_LIST=$(R141)/f
 R141_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(R141_BUILD) FLOW_SDC=$(SDC) FLOW_LEVEL_SETTINGS=$(R14_SETTINGS)
 
 .PHONY: release-1-4-1-source release-1-4-1-synth release-1-4-1-diff release-1-4-1-change release-1-4-1 \
-    release-1-4-1-bench release-1-4-1-checks release-1-4-1-signoff release-1-4-1-base-layers \
+    release-1-4-1-bench release-1-4-1-mutants release-1-4-1-mutants-bad release-1-4-1-checks release-1-4-1-signoff release-1-4-1-base-layers \
     release-1-4-1-clock-compare release-1-4-1-clock-compare-bad release-1-4-1-antenna-strict \
     release-1-4-1-views release-1-4-1-views-trial release-1-4-1-views-compare release-1-4-1-views-compare-bad \
     release-1-4-1-pins release-1-4-1-pins-bad
@@ -1058,6 +1058,24 @@ release-1-4-1-synth: $(R141)/files.f
 
 release-1-4-1-bench: $(R141)/files.f
 	cd $(R141_SRC) && BENCH_BUILD=../bench bash tests/run_bench.sh
+
+# The mutants of the change against the copy's bench, each of which must fail a run
+release-1-4-1-mutants: $(R141)/files.f
+	bash tests/release_1_4_1_mutants.sh $(R141_SRC) $(R141)/mutants
+
+# A patch that changes only a comment must survive, and the run must then fail
+release-1-4-1-mutants-bad: $(R141)/files.f
+	@rm -rf $(R141)/mutants_bad && mkdir -p $(R141)/mutants_bad/patches
+	@cd $(R141_SRC) && cp rtl/chios_ofdr.v /tmp/chios_ofdr_141_$$$$.v \
+	    && sed -i 's|// Register file on the AXI4-Lite clock|// Register file on aclk|' /tmp/chios_ofdr_141_$$$$.v \
+	    && { diff -u rtl/chios_ofdr.v /tmp/chios_ofdr_141_$$$$.v | sed -e '1s|^--- .*|--- a/rtl/chios_ofdr.v|' \
+	        -e '2s|^+++ .*|+++ b/rtl/chios_ofdr.v|' > ../mutants_bad/patches/comment.patch; rm /tmp/chios_ofdr_141_$$$$.v; }
+	@if JOBS=1 bash tests/release_1_4_1_mutants.sh $(R141_SRC) $(R141)/mutants_bad/work $(R141)/mutants_bad/patches \
+	    > $(R141)/mutants_bad/run.log 2>&1; then cat $(R141)/mutants_bad/run.log; \
+	    echo "make: the mutant run passed a patch that changes nothing"; exit 1; fi
+	@grep -q 'mutant comment: SURVIVED' $(R141)/mutants_bad/run.log \
+	    || { cat $(R141)/mutants_bad/run.log; echo "make: the mutant run failed for another reason"; exit 1; }
+	@echo "make: the mutant run failed on a patch that changes nothing, as it must"
 
 # Register inputs that the change alters: Release 1.4's synthesized netlist (equal to Release 1.3's) against the changed
 # copy's, the new registers cut to inputs of both

@@ -101,7 +101,7 @@ A domain's reset takes effect 2 cycles of its clock after the pin falls and ends
 
 What a reset of one domain alone does:
 
-* ``rst_n`` alone clears the core. A sweep in progress is abandoned at once, with no drain. ``dma_valid`` falls, so a frame that is leaving is cut off without ``dma_last``. The counters clear. The configuration registers and the sticky status flags in the ``aclk`` domain keep their values. While the core is in reset, any AXI4-Lite access that needs the core (the window memory and the counters) is answered with SLVERR and has no effect, and ``STATUS.CORE_RESET`` reads 1. An access that is already under way in the core when the reset takes effect is answered with SLVERR too. If it is a window write that the core had already carried out, the word keeps the new value, so after such an answer the word holds either its old or its new value (the order of the write and the reset is free). Register accesses work as usual. The window memories keep their contents, because the SRAMs are not accessed while the core is in reset.
+* ``rst_n`` alone clears the core. A sweep in progress is abandoned at once, with no drain. ``dma_valid`` falls, so a frame that is leaving is cut off without ``dma_last``. The counters clear. The configuration registers and the sticky status flags in the ``aclk`` domain keep their values. While the core is in reset, any AXI4-Lite access that needs the core (the window memory and the counters) is answered with SLVERR and has no effect, and ``STATUS.CORE_RESET`` reads 1. From Release 1.4.1 a counter read that the slave takes in core reset is answered OKAY with data 0 instead (section Release 1.4.1 end-of-sweep flag). An access that is already under way in the core when the reset takes effect is answered with SLVERR too. If it is a window write that the core had already carried out, the word keeps the new value, so after such an answer the word holds either its old or its new value (the order of the write and the reset is free). Register accesses work as usual. The window memories keep their contents, because the SRAMs are not accessed while the core is in reset.
 * ``aresetn`` alone clears the ``aclk`` domain. The slave accepts no transfer while the reset lasts (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low). Every register returns to its reset value. The core sees ``CTRL.ENABLE`` fall, which ends a sweep in progress as if ``sweep_active`` had fallen, so it drains and delivers its complete frames. A window access whose request reached the core before the reset took effect is completed in the SRAM, and its response is lost.
 
 A core access that is accepted by the slave in the first 4 ``aclk`` cycles after ``rst_n`` rises can get SLVERR, because the core may still be in reset. Later accesses get OKAY. An access presented in the first cycle after ``aresetn`` rises waits until the slave leaves reset (at most 3 ``aclk`` cycles) and then completes normally.
@@ -686,7 +686,7 @@ Release 1.4.1 end-of-sweep flag
 
 Release 1.4.1 is Release 1.4 with two changes to the register file, made on the metal layers alone. Ports, pins, outline, macros, clocks, constraints and targets are those of Release 1.4, and so is Release 1.3's goal of at most 240 mW at full load.
 
-**STATUS.DONE.** Bit 5 of ``STATUS`` is a sticky flag that records each end of a sweep. A driver that polls ``STATUS.BUSY`` can miss an end, because back-to-back sweeps leave ``BUSY`` low for as little as one ``clk`` cycle (see below). ``DONE`` is cleared by writing 1 to bit 5 with byte strobe 0, like bits 0 to 4, and a fall of ``BUSY`` at the edge of that write keeps it set. It resets with ``aresetn`` only, so it keeps its value through ``rst_n``.
+**STATUS.DONE.** Bit 5 of ``STATUS`` is a sticky flag that records each end of a sweep. A driver that polls ``STATUS.BUSY`` can miss an end, because back-to-back sweeps leave ``BUSY`` low for as little as one ``clk`` cycle (see below). ``DONE`` is cleared by writing 1 to bit 5 with byte strobe 0, like bits 0 to 4, at the ``aclk`` edge that completes the write's handshake; a fall of ``BUSY`` that sets ``DONE`` at that same edge keeps it set. It resets with ``aresetn`` only, so it keeps its value through ``rst_n``.
 
 ``DONE`` is set by every fall of the sequencer's busy register, which ``STATUS.BUSY`` reads, whatever ended the sweep:
 
@@ -699,7 +699,7 @@ A rise of ``sweep_active`` that is ignored (``CTRL.ENABLE`` at 0, or a sweep sti
 
 ``BUSY`` is a ``clk`` register and ``DONE`` an ``aclk`` register, and ``aclk`` has an edge only on every second ``clk`` edge. The busy register's value is therefore followed by a register on the ungated ``clk``, and a fall found by the two (busy register low, follower high) is held by a second ``clk`` register for one more cycle. The fall is thus presented for exactly two ``clk`` cycles, which contain one ``aclk`` edge, and ``DONE`` is set at that edge: the first ``aclk`` edge after the ``clk`` edge at which ``BUSY`` fell. A read takes ``BUSY`` and ``DONE`` at the same edge, so only a read whose data are taken at that first edge can see ``BUSY`` low and ``DONE`` still 0. Both ``clk`` registers and ``DONE`` are on ungated clocks, so the flag needs no opening of the register file's clock gate, and all three reset with the ``aclk`` domain's synchronized reset.
 
-The shortest time ``BUSY`` can be low is one ``clk`` cycle. The busy register falls at the edge after four quiet cycles, and a rise of ``sweep_active`` captured with ``CTRL.ENABLE`` at 1 starts the next sweep at the next edge, since the start needs only ``BUSY`` low at that edge. Such a gap sets ``DONE`` like any other, whichever of the two ``clk`` edges of an ``aclk`` cycle it falls on.
+The shortest time ``BUSY`` can be low is one ``clk`` cycle. The busy register falls at the edge after four quiet cycles, and a rise of ``sweep_active`` captured with ``CTRL.ENABLE`` at 1 starts the next sweep at the next edge, since the start needs only ``BUSY`` low at that edge. Such a gap sets ``DONE`` like any other, whichever of the two ``clk`` edges of an ``aclk`` cycle it falls on. With the rules at the pins kept (the next rise at least 1,280 cycles after the fall of ``sweep_active``), so short a gap comes after a sweep that ended before its ``sweep_sync`` or whose readout was held by ``dma_ready``. A readout end follows the core's cycle parity, so for one release of ``rst_n`` it falls on the same phase of ``aclk`` every time; other ends fall on either phase.
 
 The two resets in each order:
 

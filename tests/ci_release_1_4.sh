@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration checks of Release 1.4
+# Continuous integration checks of Releases 1.4 and 1.4.1
 set -uo pipefail
 cd "$(dirname "$0")/.."
 . tests/ci_disk.sh
@@ -35,6 +35,15 @@ signoff_verdict() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+signoff_verdict_1_4_1() {
+    local log=$1
+    shift
+    signoff run signoff/chios_ofdr_1_4_1.toml -j "$threads" "$@" > "$log" 2>&1
+    local status=$?
+    tail -n 12 "$log"
+    [ $status -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
 mkdir -p build/ci
 
 # Layout at full size through the GDS at make's thread counts, its gate, the spare islands and port buffers, and the
@@ -55,13 +64,25 @@ check release-1-4-checks make release-1-4-checks
 # The abstract's pins against Release 1.1's, and the moved and renamed pins that the comparison must fail
 check release-1-4-pins make release-1-4-pins release-1-4-pins-bad
 
-# The metal-only change stage on the trial change, its equivalence with the changed RTL and its base layers, and the
-# moved, resized and added cells and shapes that the base-layer check must fail
+# The base-layer check's failing cases: a moved cell, an added Activ shape, a missing and an unreadable GDS
 check release-1-4-base-layers-bad make release-1-4-base-layers-bad
 prune_build build/chios_ofdr_1_4/base_layers_cases
-check release-1-4-metal-eco make release-1-4-metal-eco
-check release-1-4-metal-eco-checks make release-1-4-metal-eco-checks
-prune_build build/metal_eco_trial
+
+# Release 1.4.1: its copy and bench on the RTL, the change file derived again from the two syntheses, the metal-only
+# stage on Release 1.4's routed database, and the changed layout's checks. The first metal-only trial is left to make
+# (release-1-4-metal-eco), since this stage covers it.
+check release-1-4-1-source make release-1-4-1-source
+check release-1-4-1-bench make release-1-4-1-bench
+check release-1-4-1-change make release-1-4-1-change
+check release-1-4-1-flow make release-1-4-1
+check release-1-4-1-checks make release-1-4-1-checks
+check release-1-4-1-clock-compare make release-1-4-1-clock-compare release-1-4-1-clock-compare-bad
+check release-1-4-1-base-layers make release-1-4-1-base-layers
+
+# Sign-off's frozen table on the changed layout: base layers, clock tree, ports, pins and outline kept
+rm -rf build/signoff/ci_1_4_1_frozen
+check release-1-4-1-frozen signoff_verdict_1_4_1 build/ci/frozen_1_4_1.log --only frozen --out build/signoff/ci_1_4_1_frozen
+prune_build build/chios_ofdr_1_4_1 final.def synth.v
 prune_build build/chios_ofdr_1_4 final.def synth.v
 
 echo "ci 1.4: ${failures[*]:-no failures}"
