@@ -236,6 +236,41 @@ enable, the head's condition, a stage's shift, a beat delay register) and the lo
 survivors are 0, 1, 7 and 16 over all modules and 95 and 99 in control logic, all in units that Release 1.3 does not
 change, for the reasons given above for Release 1.0 and 1.1.
 
+Release 1.4.1 bench and mutants
+-------------------------------
+
+The Release 1.4.1 copy (Release 1.3's with the change's RTL, model and bench patches of ``eco/``, its cases written
+again by its own model) runs the 12 runs of the Release 1.1 bench and two new directed runs, 14 in all
+(``make release-1-4-1-bench``):
+
+* ``done`` times every read and write from the ``sweep_active`` pin and the AXI4-Lite handshakes alone, so it runs on
+  the netlists too. It finds the first ``aclk`` edge after ``BUSY`` falls with placed ``STATUS`` reads (``BUSY`` 0 and
+  ``DONE`` 0 at that edge, ``DONE`` 1 one cycle later) for three kinds of end (sync taken, no sync, readout held by
+  ``dma_ready``), each on both ``clk`` phases, and searches the rise of ``sweep_active`` for the shortest gap, at which
+  the second sweep starts and ``DONE`` is still set (one cycle less gives ``OVERLAP``). It checks set and clear at the
+  same edge, a clear one cycle later, writes of 0 and with byte strobe 0 low, ``CTRL.ENABLE`` cleared, ignored rises,
+  ``rst_n`` during a sweep and while idle, and the resets in each order.
+* ``reset_reads`` reads the counters at every edge around the release of ``rst_n`` on both phases (OKAY with 0), and
+  lets a core reset overtake a counter read at 17 offsets (OKAY with 0, then SLVERR, then OKAY with the count, in
+  that order). Window reads and writes keep SLVERR in reset and while busy.
+
+The change alters these expectations of the earlier runs, which the bench patch changes with it:
+
+* The flags mask takes bit 5, so every sweep that starts now ends with ``DONE`` in its expected flags (the model's
+  sweep table sets it), and clearing the flags clears ``DONE`` too (``sustained``, ``sweeps``, ``backpressure``,
+  ``window``, ``clamps``, ``restarts``, ``skip``).
+* ``resets``: a counter read in core reset now expects OKAY with 0 instead of SLVERR with 0; a reset inside a sweep
+  now expects ``DONE``, and so does the sweep that ``aresetn`` ended.
+* ``axi``: the zero-step check now expects ``ZERO_STEP`` and ``DONE``; ``skip``: sweep 6 expects ``CLAMP_HIGH`` and
+  ``DONE``.
+* The AXI4-Lite unit bench connects the slave's two new pins, expects OKAY for counter reads in reset and checks
+  ``DONE`` in a section of its own.
+
+Eight mutants of the change (``tests/cases/release_1_4_1/``, ``make release-1-4-1-mutants``) each make at least one
+run fail; the folder's notes list the faults and the runs that catch them. ``make release-1-4-1-mutants-bad`` shows
+the runner failing on a patch that changes only a comment. The bench was written from the specification without the
+RTL change; the mutants were written after it, from the changed lines.
+
 Own checks
 ----------
 
@@ -306,8 +341,20 @@ Each check below fails on a bad input of its own, which CI or its make target sh
      - Release 1.4's spare islands whole, FIXED and placed as in detailed placement, every spare output open, every spare input on its island's tie-low cells with at most 8 pins a cell, the spare flip-flops clocked by the tree, and every port with one fixed buffer within 20 um of the row nearest its pin
      - ``make release-1-4-ports-bad`` (``tests/bad_spares_ports.py``): the buffer of ``aclk`` moved 100 um inward, a spare inverter's output on a tie net, a spare flip-flop loosened to PLACED
    * - ``make release-1-4-base-layers`` (``scripts/base_layers.py``)
-     - A metal-only change against its base: every non-metal layer of the GDS equal cell by cell, and every instance's master, status, place and orientation equal in the DEFs
-     - ``make release-1-4-base-layers-bad`` (``tests/base_layers_cases.sh``): a component moved by one site and one resized in the DEF, a cell moved and an Activ shape added in the GDS, a missing DEF; a Metal2 shape added must pass
+     - A metal-only change against its base: every non-metal layer of the GDS equal cell by cell, and a table of the layers that differ with their shape counts (the instances in the DEFs are sign-off's frozen table's)
+     - ``make release-1-4-base-layers-bad`` (``tests/base_layers_cases.sh``): a cell moved and an Activ shape added in the GDS, a missing and an unreadable GDS; a Metal2 shape added must pass and be listed
+   * - ``make release-1-4-1-change`` (``scripts/metal_change.py``)
+     - The change file derived again from the two syntheses and Release 1.4's routed netlist, equal to the committed one; each island decomposition checked against the kit cell's Liberty function on every input; no reused net loaded beyond 8
+     - None of its own: the equivalence of the changed layout with the changed RTL (``make release-1-4-1-checks``) fails on a wrong change file
+   * - ``make release-1-4-1-clock-compare`` (``scripts/clock_compare.py``)
+     - Clock arrivals at every register and SRAM clock pin of Release 1.4.1 against Release 1.4's, both corners, within 10 ps
+     - ``make release-1-4-1-clock-compare-bad``: the fast arrivals against the slow ones
+   * - ``make release-1-4-1-views-compare`` (``scripts/views_compare.py``)
+     - Release 1.4.1's four timing models against Release 1.4's: the same ports, directions, capacitances and arcs, new arcs and entries that moved by more than 0.025 ns listed
+     - ``make release-1-4-1-views-compare-bad``: a shift model against a functional one
+   * - ``make release-1-4-1-mutants`` (``tests/release_1_4_1_mutants.sh``)
+     - Each mutant of the change fails at least one run of the copy's bench
+     - ``make release-1-4-1-mutants-bad``: a patch that changes a comment
    * - ``make release-1-4-pins``
      - As for Release 1.3, on Release 1.4's abstract
      - ``make release-1-4-pins-bad``
@@ -321,4 +368,4 @@ Each check below fails on a bad input of its own, which CI or its make target sh
 Not checked
 -----------
 
-The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist of every level, and on the routed netlist only for Release 1.4 (``make release-1-4-checks``, with its spares, port buffers, tree and fill: 3 of 3 passed in the working checkout at the commit that added it, on the layout of final DEF 649aa8b6...); its failing case (the reset of the ``dma_valid`` flip-flop cut) runs on the synthesized netlist of every level and on Release 1.4's routed netlist. It watches the ports, so a spare flip-flop's own state is covered by sign-off's gate-level runs from random starts and all ones, not by this check. The metal-only change stage was tried on two changes of one cell each, a spare inverter and a spare flip-flop (runs, Release 1.4: trial of the metal-only change stage), not on a change of the planned size, a long new wire or a spare diode; CI runs the first trial only. The Release 1.1 difference job can leave points undecided when the machine is loaded, and then fails (seen once, runs, Released layouts rebuilt byte for byte). The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
+The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist of every level, and on the routed netlist only for Releases 1.4 and 1.4.1 (``make release-1-4-checks`` and ``make release-1-4-1-checks``, with their spares, port buffers, tree and fill: 3 of 3 passed on each); its failing case (the reset of the ``dma_valid`` flip-flop cut) runs on the synthesized netlist of every level and on both routed netlists. It watches the ports, so a spare flip-flop's own state is covered by sign-off's gate-level runs from random starts and all ones, not by this check. The metal-only change stage was tried on two changes of one cell each, a spare inverter and a spare flip-flop (runs, Release 1.4: trial of the metal-only change stage), and used for Release 1.4.1 (30 spares); no change has yet joined a spare diode. CI runs the Release 1.4.1 change and no longer the one-cell trials, which make still runs. The Release 1.1 difference job can leave points undecided when the machine is loaded, and then fails (seen once, runs, Released layouts rebuilt byte for byte). The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
