@@ -1030,7 +1030,7 @@ R141_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(R141_BUILD) FLOW_SDC=$(SDC) FLOW_LE
     release-1-4-1-bench release-1-4-1-mutants release-1-4-1-mutants-bad release-1-4-1-checks release-1-4-1-signoff release-1-4-1-base-layers \
     release-1-4-1-clock-compare release-1-4-1-clock-compare-bad release-1-4-1-antenna-strict \
     release-1-4-1-views release-1-4-1-views-trial release-1-4-1-views-compare release-1-4-1-views-compare-bad \
-    release-1-4-1-pins release-1-4-1-pins-bad
+    release-1-4-1-pins release-1-4-1-pins-bad release-1-4-1-tables
 
 ifeq ($(ECO_BUILD),)
 $(R141)/src.sum: $(R13)/files.f $(R141_PATCHES) scripts/eco_design.py FORCE
@@ -1246,6 +1246,14 @@ release-1-4-1-pins: $(R141)/files.f
 release-1-4-1-pins-bad: $(R141)/files.f
 	@$(R141_MAKE) $(R141_BUILD)/views/chios_ofdr.lef
 	python3 scripts/lef_pins.py bad-cases $(R141_BUILD)/views/chios_ofdr.lef $(R13_PINS) --work $(R141_BUILD)/pins_bad
+
+# The tables of the integration notes: the mask layers that change and the spares used, by region (runs/, written
+# by scripts/base_layers.py and scripts/spare_usage.py)
+release-1-4-1-tables: release-1-4-1-base-layers
+	@sed 's|build/chios_ofdr_1_4_1/final.gds against build/chios_ofdr_1_4/final.gds|Release 1.4.1'"'"'s GDS against Release 1.4'"'"'s|' \
+	    $(R141_BUILD)/base_layers/changed_layers.rst > runs/release_1_4_1_layers.rst
+	python3 scripts/spare_usage.py --islands $(R14_BUILD)/reports/spares.txt --def $(R14_BUILD)/final.def \
+	    --used $(R141_BUILD)/spares_used.txt --out runs/release_1_4_1_spares.rst
 
 # Whole sign-off of Release 1.4.1, then the idle-power ratio and the grid current from its run
 release-1-4-1-signoff: signoff-home $(R141)/files.f

@@ -274,6 +274,55 @@ gave it (``aclk`` in the AXI slave's region, ``clk`` elsewhere), so its gate nam
 and its reset pin joins a leaf of the unit's reset tree. The stage was tried on two changes, one spare inverter and
 one spare flip-flop (``runs/release_1_4_metal_trial.rst``).
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is Release 1.4 with two changes to the register file, made on the metal and via layers alone
+(specification, section Release 1.4.1 end-of-sweep flag). Ports, pins, outline, macros, clocks, constraints, modes and
+the base layers are Release 1.4's, and it is a drop-in for Release 1.4 at the ports, the pins and the views:
+
+* **Software.** ``STATUS`` bit 5 ``DONE`` is set at the end of every sweep, whatever ended it (the readout done,
+  ``CTRL.ENABLE`` cleared, a sweep without sync, ``rst_n`` during the sweep), also when back-to-back sweeps leave
+  ``BUSY`` low for a single ``clk`` cycle. It is cleared by writing ``0x0000_0020`` to ``STATUS`` and resets with
+  ``aresetn`` only. A driver that waits for a sweep to end polls ``DONE`` and then clears it, instead of polling
+  ``BUSY``; a read can see ``BUSY`` at 0 one ``aclk`` cycle before ``DONE`` reads 1. A read of ``STROBES``,
+  ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset is answered OKAY with data 0, where Release
+  1.4 answered SLVERR; window accesses keep SLVERR in reset and while busy. A driver that wrote 1 to every flag bit
+  of ``STATUS`` (``0xFF``) to clear the flags now clears ``DONE`` as well.
+* **Abstract.** ``make release-1-4-1-views`` writes the ten views to ``build/chios_ofdr_1_4_1/views/``. The outline and
+  all 267 pins equal Release 1.1's (``make release-1-4-1-pins``).
+* **Timing models.** Take the new models, netlist and SPEF. Against Release 1.4's models (``make
+  release-1-4-1-views-compare``) every port, direction, capacitance and arc is kept. Entries that moved by more than
+  0.025 ns: the clock-to-output of ``s_axi_arready`` is up to 0.35 ns later at the slow corner (0.12 ns at the fast
+  one), since the register that drives it now also drives the change's logic, ``s_axi_rdata[1]``'s is up to 0.08 ns
+  earlier, the setup of ``s_axi_rready`` grew by up to 0.08 ns, and the minimum period of ``aclk`` that the model
+  states rose by 0.41 ns to well under its 15.625 ns. The shift models gain one arc, a recovery check of ``aresetn``
+  against ``clk``: in scan mode ``aresetn`` reaches the change's two ``clk`` registers directly. The trial in the
+  small top passed 120 of 120 comparisons, the largest difference 0.006 ns (``make release-1-4-1-views-trial``).
+* **Clock.** No clock net changed (sign-off's frozen check keeps the clock tree). Arrivals at every register and SRAM
+  clock pin equal Release 1.4's within 6.5 ps at the slow corner and 2.9 ps at the fast one, through the coupling of
+  the rerouted signal wires beside the tree (``make release-1-4-1-clock-compare``). Time the SoC's tree as for Release
+  1.4.
+* **Scan.** The change's three flip-flops join the chains by metal: ``DONE`` chain 7 (317 flip-flops) and its two
+  ``clk`` registers chain 2 (2,236), the other chains keep Release 1.4's lengths. Regenerate the test patterns from the
+  1.4.1 netlist; a shift takes two cycles more.
+* **Power.** @POWER@
+* **Masks.** The base layers (Activ, GatPoly, Cont, the implants, wells and markers) are Release 1.4's in every cell,
+  as are TopVia1 to TopMetal2. Nine metal and via masks change. The change's own wires run on Metal1 to Metal3 and
+  Via1 and Via2 (pin access on Metal1), and the nets that it touches lost their segments on Via3 to Metal5, which are
+  therefore removals only:
+
+.. include:: ../runs/release_1_4_1_layers.rst
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The change took 30 of the 2,988 spare cells (27 logic cells and 3 flip-flops), all but two in the islands of the AXI4-Lite
+slave and the sequencer; the other two stand in one island of the regular grid next to the AXI4-Lite slave's region.
+The tie cells and the diodes were not used. ``build/chios_ofdr_1_4_1/spares_used.txt`` lists the spare of each gate.
+
+.. include:: ../runs/release_1_4_1_spares.rst
+
 Single-engine derivative
 ------------------------
 

@@ -240,8 +240,9 @@ Release 1.4.1 bench and mutants
 -------------------------------
 
 The Release 1.4.1 copy (Release 1.3's with the change's RTL, model and bench patches of ``eco/``, its cases written
-again by its own model) runs the 12 runs of the Release 1.1 bench and two new directed runs, 14 in all
-(``make release-1-4-1-bench``):
+again by its own model) runs the 12 runs of the Release 1.1 bench (``make release-1-4-1-bench``). Sign-off allows a
+bench twelve runs, so the two new directed tests run inside the ``axi`` run, after its own checks; each can also be
+run alone as ``+test=done`` or ``+test=reset_reads``:
 
 * ``done`` times every read and write from the ``sweep_active`` pin and the AXI4-Lite handshakes alone, so it runs on
   the netlists too. It finds the first ``aclk`` edge after ``BUSY`` falls with placed ``STATUS`` reads (``BUSY`` 0 and
@@ -261,8 +262,8 @@ The change alters these expectations of the earlier runs, which the bench patch 
   ``window``, ``clamps``, ``restarts``, ``skip``).
 * ``resets``: a counter read in core reset now expects OKAY with 0 instead of SLVERR with 0; a reset inside a sweep
   now expects ``DONE``, and so does the sweep that ``aresetn`` ended.
-* ``axi``: the zero-step check now expects ``ZERO_STEP`` and ``DONE``; ``skip``: sweep 6 expects ``CLAMP_HIGH`` and
-  ``DONE``.
+* ``axi``: the zero-step check now expects ``ZERO_STEP`` and ``DONE``, and the run goes on with ``reset_reads`` and
+  ``done``; ``skip``: sweep 6 expects ``CLAMP_HIGH`` and ``DONE``.
 * The AXI4-Lite unit bench connects the slave's two new pins, expects OKAY for counter reads in reset and checks
   ``DONE`` in a section of its own.
 

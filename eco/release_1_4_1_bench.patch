@@ -1,18 +1,3 @@
-diff --git a/design.json b/design.json
-index 0951c74..a328435 100644
---- a/design.json
-+++ b/design.json
-@@ -81,7 +81,9 @@
-       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-       "+test=restarts",
-       "+test=axi",
--      "+test=skip"
-+      "+test=skip",
-+      "+test=done",
-+      "+test=reset_reads"
-     ]
-   },
-   "spec": "doc/specification.rst",
 diff --git a/tb/stimulus_player.sv b/tb/stimulus_player.sv
 index 8ce3247..9d70e0b 100644
 --- a/tb/stimulus_player.sv
@@ -36,7 +21,7 @@ index 8ce3247..9d70e0b 100644
    // inputs carry the same phasor at half the amplitude, because no spectrum of such a sweep is checked.
    task automatic phasor_sweep(input int length, input int sync_at, input int amplitude);
 diff --git a/tb/tb_chios_ofdr.sv b/tb/tb_chios_ofdr.sv
-index 498f60f..e68c797 100644
+index 498f60f..d841154 100644
 --- a/tb/tb_chios_ofdr.sv
 +++ b/tb/tb_chios_ofdr.sv
 @@ -28,7 +28,8 @@ module tb_chios_ofdr;
@@ -1018,7 +1003,17 @@ index 498f60f..e68c797 100644
    // run selection
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1514,6 +2442,14 @@ module tb_chios_ofdr;
+@@ -1507,13 +2435,23 @@ module tb_chios_ofdr;
+         test_restarts();
+       end
+       "axi": begin
+-        start_watchdog(60000);
++        start_watchdog(1110000);
+         test_axi();
++        test_reset_reads();
++        test_done();
+       end
+       "skip": begin
          start_watchdog(120000);
          test_skip();
        end
