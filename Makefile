@@ -1030,7 +1030,8 @@ R141_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(R141_BUILD) FLOW_SDC=$(SDC) FLOW_LE
     release-1-4-1-bench release-1-4-1-mutants release-1-4-1-mutants-bad release-1-4-1-checks release-1-4-1-signoff release-1-4-1-base-layers \
     release-1-4-1-clock-compare release-1-4-1-clock-compare-bad release-1-4-1-antenna-strict \
     release-1-4-1-views release-1-4-1-views-trial release-1-4-1-views-compare release-1-4-1-views-compare-bad \
-    release-1-4-1-pins release-1-4-1-pins-bad release-1-4-1-tables
+    release-1-4-1-pins release-1-4-1-pins-bad release-1-4-1-tables \
+    release-1-4-1-paths release-1-4-1-paths-bad release-1-4-1-power-checks
 
 ifeq ($(ECO_BUILD),)
 $(R141)/src.sum: $(R13)/files.f $(R141_PATCHES) scripts/eco_design.py FORCE
@@ -1200,6 +1201,24 @@ release-1-4-1-clock-compare-bad:
 	@grep -q 'FAIL .* moved' $(R141_CLOCK)/bad.log || { cat $(R141_CLOCK)/bad.log; echo "make: the comparison failed for another reason"; exit 1; }
 	@tail -1 $(R141_CLOCK)/bad.log; echo "make: the clock comparison failed arrivals of another corner, as it must"
 
+# Setup and hold of every path through the change's spares, both modes, every corner, on the final extraction
+release-1-4-1-paths: $(R141)/files.f
+	@failed=0; for mode in func shift; do \
+	    $(R141_ENV) FLOW_MODE=$$mode $(VIEW_COMMAND) scripts/change_paths.tcl > $(R141_BUILD)/logs/change_paths_$$mode.log 2>&1 \
+	        || failed=1; grep '^change paths:' $(R141_BUILD)/logs/change_paths_$$mode.log; \
+	done; test $$failed -eq 0
+
+# The same report must fail on a list of spares that names one the layout lacks
+release-1-4-1-paths-bad: $(R141)/files.f
+	@mkdir -p $(R141_BUILD)/paths_bad
+	@{ cat $(R141_BUILD)/spares_used.txt; echo "done_missing spare_99_99 sg13g2_inv_1"; } > $(R141_BUILD)/paths_bad/spares_used.txt
+	@if $(R141_ENV) FLOW_MODE=func CHANGE_SPARES=$(R141_BUILD)/paths_bad/spares_used.txt $(VIEW_COMMAND) \
+	    scripts/change_paths.tcl > $(R141_BUILD)/paths_bad/run.log 2>&1; then \
+	    echo "make: the change's path report passed a missing spare"; exit 1; fi
+	@grep -q 'FAIL  spare spare_99_99' $(R141_BUILD)/paths_bad/run.log \
+	    || { tail -5 $(R141_BUILD)/paths_bad/run.log; echo "make: the report failed for another reason"; exit 1; }
+	@echo "make: the change's path report failed on a missing spare, as it must"
+
 # The change's GDS against Release 1.4's: the layers that differ, with their shape counts, none of them a base layer
 release-1-4-1-base-layers: $(R141)/files.f
 	@$(MAKE) --no-print-directory release-1-4-1
@@ -1261,6 +1280,10 @@ release-1-4-1-signoff: signoff-home $(R141)/files.f
 	@echo "make: whole sign-off of Release 1.4.1, log in $(R141_BUILD)/logs/signoff.log"
 	@signoff run signoff/chios_ofdr_1_4_1.toml $(SIGNOFF_FLAGS) --out $(R141_SIGNOFF_RUN) \
 	    > $(R141_BUILD)/logs/signoff.log 2>&1; status=$$?; grep -v '^ *note:' $(R141_BUILD)/logs/signoff.log; exit $$status
+	@$(MAKE) --no-print-directory release-1-4-1-power-checks
+
+# The idle-power ratio and the grid current from the whole sign-off's run
+release-1-4-1-power-checks: $(R141)/files.f
 	$(R141_MAKE) idle-power SUSTAINED_REPORT=$(R141_SIGNOFF_RUN)/report.json
 	$(R141_MAKE) grid-current IR_RUN=$(R141_SIGNOFF_RUN)/ir
 

@@ -51,3 +51,20 @@ After the Release 1.4 release run (commit 2ffb346, final DEF 649aa8b6...), its d
 ``make released-check`` and CI hold Release 1.4's layout byte for byte as well. That release run is its only rebuild
 from a fresh clone so far; CI's rebuild of it at make's thread counts is recorded in the README.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes no stage script of the released layouts: its metal-only stage (``flow/metal_eco.tcl``) runs only
+on Release 1.4's routed database, and its new options are off by default, with which the two metal-only trials
+rebuilt their final DEFs unchanged. ``make released-check`` now covers Releases 1.0 to 1.4:
+
+=========  ======================  ===============================================  ==========================================
+Commit     Time                    Release 1.0 / 1.1 / 1.2 / 1.3 / 1.4 final DEF    Result
+=========  ======================  ===============================================  ==========================================
+3afaca1    15:38:46 to 16:27:16    13adb12b... / 7877edb0... / 6d93035c... /        OK, OK, OK, OK, OK
+                                   9ac808ba... / 649aa8b6...
+=========  ======================  ===============================================  ==========================================
+
+The run started from a fresh clone with ``build/`` and ``HOME`` empty, beside the Release 1.4.1 stage's checks and
+the stricter antenna run in the working checkout.
+

@@ -53,6 +53,24 @@ chios_ofdr_1_4,setup_slack_ns,0.337758
 chios_ofdr_1_4,synth_cells,145712
 chios_ofdr_1_4,timed_endpoints,67307
 chios_ofdr_1_4,wire_length_um,6.68067e+06
+chios_ofdr_1_4_1,bench_idle_end_ns,31892.5
+chios_ofdr_1_4_1,bench_idle_start_ns,644.5
+chios_ofdr_1_4_1,bench_load_end_ns,101950
+chios_ofdr_1_4_1,bench_load_start_ns,69147.9
+chios_ofdr_1_4_1,bench_samples_per_frame,256
+chios_ofdr_1_4_1,cell_area_um2,2.40905e+06
+chios_ofdr_1_4_1,core_area_um2,5.43409e+06
+chios_ofdr_1_4_1,die_area_um2,5.6454e+06
+chios_ofdr_1_4_1,excepted_endpoints,1972
+chios_ofdr_1_4_1,exceptions,15
+chios_ofdr_1_4_1,hold_slack_ns,0.100359
+chios_ofdr_1_4_1,max_delays_ns,63.4375
+chios_ofdr_1_4_1,period_ns,7.8125
+chios_ofdr_1_4_1,power_mw,237.401
+chios_ofdr_1_4_1,setup_slack_ns,0.337776
+chios_ofdr_1_4_1,synth_cells,145709
+chios_ofdr_1_4_1,timed_endpoints,67325
+chios_ofdr_1_4_1,wire_length_um,6.68481e+06
 chios_ofdr_eco,bench_idle_end_ns,31892.5
 chios_ofdr_eco,bench_idle_start_ns,644.5
 chios_ofdr_eco,bench_load_end_ns,101950
