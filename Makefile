@@ -1031,7 +1031,8 @@ R141_ENV = DESIGN_TOP=$(DESIGN) FLOW_BUILD=$(R141_BUILD) FLOW_SDC=$(SDC) FLOW_LE
     release-1-4-1-clock-compare release-1-4-1-clock-compare-bad release-1-4-1-antenna-strict \
     release-1-4-1-views release-1-4-1-views-trial release-1-4-1-views-compare release-1-4-1-views-compare-bad \
     release-1-4-1-pins release-1-4-1-pins-bad release-1-4-1-tables \
-    release-1-4-1-paths release-1-4-1-paths-bad release-1-4-1-power-checks
+    release-1-4-1-paths release-1-4-1-paths-bad release-1-4-1-power-checks \
+    release-1-4-1-picture
 
 ifeq ($(ECO_BUILD),)
 $(R141)/src.sum: $(R13)/files.f $(R141_PATCHES) scripts/eco_design.py FORCE
@@ -1273,6 +1274,12 @@ release-1-4-1-tables: release-1-4-1-base-layers
 	    $(R141_BUILD)/base_layers/changed_layers.rst > runs/release_1_4_1_layers.rst
 	python3 scripts/spare_usage.py --islands $(R14_BUILD)/reports/spares.txt --def $(R14_BUILD)/final.def \
 	    --used $(R141_BUILD)/spares_used.txt --out runs/release_1_4_1_spares.rst
+
+# Picture of the change's area: the islands (magenta) and the spares that the change used (green)
+release-1-4-1-picture: $(R141)/files.f
+	@$(MAKE) --no-print-directory release-1-4-1
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(R141_BUILD)/final.gds --def $(R141_BUILD)/final.def \
+	    --used $(R141_BUILD)/spares_used.txt --window 330 440 1230 1040 --output $(R141_BUILD)/chios_ofdr_change.png
 
 # Whole sign-off of Release 1.4.1, then the idle-power ratio and the grid current from its run
 release-1-4-1-signoff: signoff-home $(R141)/files.f

@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 ISLAND_COLOUR = 0xff00ff
 PORT_COLOUR = 0x0000ff
+USED_COLOUR = 0x00c000
 MARK_LAYER = 255
 
 
@@ -31,6 +32,8 @@ def read_marks(def_path):
                 if found:
                     key = ("island", found.group(2)) if found.group(2) else ("port", found.group(1))
                     groups.setdefault(key, []).append((int(found.group(3)), int(found.group(4))))
+                    if found.group(2):
+                        groups.setdefault(("spare", found.group(1)), []).append((int(found.group(3)), int(found.group(4))))
     if units is None or not inside:
         sys.exit(f"spare picture: {def_path} has no UNITS or no COMPONENTS")
     return units, groups
@@ -41,9 +44,19 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", help="spares_used.txt of a metal-only change, whose spares are marked too")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="area in um")
     args = parser.parse_args()
 
     units, groups = read_marks(args.def_path)
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            if line.strip() and not line.startswith("#"):
+                used.add(line.split()[1])
+        missing = used - {name for kind, name in groups if kind == "spare"}
+        if missing:
+            sys.exit(f"spare picture: {len(missing)} used spares are not in {args.def_path}, such as {sorted(missing)[0]}")
     islands = sum(1 for kind, name in groups if kind == "island")
     ports = sum(1 for kind, name in groups if kind == "port")
     if not islands or not ports:
@@ -62,7 +75,14 @@ def main():
     scale = 1.0 / (units * layout.dbu)
     island_layer = layout.layer(MARK_LAYER, 0)
     port_layer = layout.layer(MARK_LAYER, 1)
+    used_layer = layout.layer(MARK_LAYER, 2)
     for (kind, name), corners in groups.items():
+        if kind == "spare":
+            if name in used:
+                x, y = corners[0]
+                top.shapes(used_layer).insert(db.Box(int(x * scale), int(y * scale), int(x * scale), int(y * scale))
+                                              .enlarged(int(4 / layout.dbu)))
+            continue
         xs = [x for x, y in corners]
         ys = [y for x, y in corners]
         box = db.Box(int(min(xs) * scale), int(min(ys) * scale), int(max(xs) * scale), int(max(ys) * scale))
@@ -78,12 +98,15 @@ def main():
         properties = node.current()
         if properties.source_layer == MARK_LAYER:
             marked = properties.dup()
-            marked.fill_color = ISLAND_COLOUR if properties.source_datatype == 0 else PORT_COLOUR
+            marked.fill_color = [ISLAND_COLOUR, PORT_COLOUR, USED_COLOUR][properties.source_datatype]
             marked.frame_color = marked.fill_color
             marked.dither_pattern = 0
             view.set_layer_properties(node, marked)
         node.next()
-    view.zoom_fit()
+    if args.window:
+        view.zoom_box(db.DBox(*args.window))
+    else:
+        view.zoom_fit()
     view.save_image(args.output, 1200, 800)
     print(f"spare picture: wrote {args.output}")
 
