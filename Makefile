@@ -1295,9 +1295,9 @@ release-1-4-1-power-checks: $(R141)/files.f
 	$(R141_MAKE) grid-current IR_RUN=$(R141_SIGNOFF_RUN)/ir
 
 # Released layouts: Releases 1.0 (block), 1.1 (frame skip ECO), 1.2 (single-engine derivative), 1.3 (power
-# recovery) and 1.4 (spare cells and port buffers) rebuilt from this checkout, each final DEF equal byte for byte to
-# the release run's (tests/cases/released/final_defs.sha256, the sha256 of the release runs of commits b000545,
-# 83e04c3 and 2ffb346). The block's rtl/, the Release 1.1 patches and the Release 1.3 sources are those of the
+# recovery), 1.4 (spare cells and port buffers) and 1.4.1 (end-of-sweep flag on the metal layers) rebuilt from this
+# checkout, each final DEF equal byte for byte to the release run's (tests/cases/released/final_defs.sha256, the
+# sha256 of the release runs of commits b000545, 83e04c3, 2ffb346 and 8561fa1). The block's rtl/, the Release 1.1 patches and the Release 1.3 sources are those of the
 # releases, and the stage scripts keep the released layouts at their settings' defaults. The thread counts are make's defaults, with which the
 # released layouts were built.
 RELEASED_DEFS := tests/cases/released/final_defs.sha256
@@ -1310,6 +1310,7 @@ released-check:
 	@$(MAKE) --no-print-directory single-final
 	@$(MAKE) --no-print-directory release-1-3-final
 	@$(MAKE) --no-print-directory release-1-4-final
+	@$(MAKE) --no-print-directory release-1-4-1
 	@sha256sum --check $(RELEASED_DEFS)
 
 # The comparison must fail on a list with one digest changed

@@ -306,7 +306,10 @@ the base layers are Release 1.4's, and it is a drop-in for Release 1.4 at the po
 * **Scan.** The change's three flip-flops join the chains by metal: ``DONE`` chain 7 (317 flip-flops) and its two
   ``clk`` registers chain 2 (2,236), the other chains keep Release 1.4's lengths. Regenerate the test patterns from the
   1.4.1 netlist; a shift takes two cycles more.
-* **Power.** @POWER@
+* **Power.** 237.4 mW in the sustained run at the typical corner, of which 67.3 mW in the SRAMs, 0.004 mW over Release
+  1.4 (sign-off, recording run of Release 1.4.1). Idle standard-cell power is 4.19% of the sustained figure (7.13 mW),
+  the static drop 0.115% on ``VDD`` and 0.112% on ``VSS``, and the worst grid segment carries 71.6% of its current
+  limit, all as in Release 1.4.
 * **Masks.** The base layers (Activ, GatPoly, Cont, the implants, wells and markers) are Release 1.4's in every cell,
   as are TopVia1 to TopMetal2. Nine metal and via masks change. The change's own wires run on Metal1 to Metal3 and
   Via1 and Via2 (pin access on Metal1), and the nets that it touches lost their segments on Via3 to Metal5, which are

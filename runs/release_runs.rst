@@ -352,3 +352,59 @@ synthesized netlist, scan flush of all eight chains, clock report (insertion 2.4
 corner, SRAM clock pins 0.232 to 0.282 ns ahead). ``make release-1-4-antenna-strict``: 0 markers in 31 categories
 (49.9 minutes).
 
+
+Release 1.4.1
+-------------
+
+A recording run on the working checkout (the layout of ``make release-1-4-1``, final DEF fe1d3c90..., figures
+committed as 8561fa1) with every check but DRC (``make release-1-4-1-signoff SIGNOFF_FLAGS="--record --only ..."``,
+16:07 to 16:38), and then a release run from a fresh clone of commit 8561fa1 with ``build/`` linked to an empty folder
+and ``HOME`` set to an empty folder: ``make release-1-4-1-signoff SIGNOFF_FLAGS=--release`` (16:47:50 to 17:32:29),
+then ``make release-1-4-1-power-checks``, ``make release-1-4-1-pins release-1-4-1-pins-bad``, ``make
+release-1-4-1-views-compare release-1-4-1-views-compare-bad`` and ``make release-1-4-1-views-trial`` in the same clone
+(done at 17:40:25). The release run rebuilt Release 1.4 from synthesis (final DEF 649aa8b6..., Release 1.4's) and
+Release 1.4.1 from it by the metal-only stage (fe1d3c90..., the recorded layout's).
+
+.. list-table:: Release 1.4.1, recording run and release run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Recording run (working checkout)
+     - Release run (fresh clone, ``--release``)
+   * - Verdict
+     - SIGNOFF FAIL, 28 passed, mutants failed, DRC not run (record written)
+     - SIGNOFF FAIL, 30 passed, mutants failed, record 20 of 20
+   * - Mutants, all and control
+     - 25 of 30 (bar 26), 18 of 20
+     - the same
+   * - Frozen table
+     - 10 of 10 (ports, pins, pin order, outline, base layers, clock tree, TopVia1 to TopMetal2)
+     - the same
+   * - ``power_mw`` (goal at most 240)
+     - 237.401
+     - 237.401
+   * - Setup slack, slow; hold slack, every corner and mode (ns)
+     - +0.338, +0.100
+     - +0.338, +0.100
+   * - Clock latency, skew, port skew (ns); clock-pin slew (ps)
+     - 2.29, 0.28, 0.13; 69
+     - the same
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.115% (1.38 mV), 0.112%
+     - the same
+   * - Idle ratio; grid current, worst segment
+     - 4.19% (7.13 mW against 170.1 mW); 71.6% (a Metal1 rail of ``VDD``)
+     - the same
+   * - DRC
+     - not run
+     - 0 markers, 590 main rules (1,747 s); the kit's extra rules are left out of a release run of this size
+   * - Abstract's pins against Release 1.1's
+     -
+     - PASS, outline and all 267 pins; moved and renamed pins fail
+   * - Views check; comparison with Release 1.4's; trial in the small top
+     -
+     - 3,064 passed; ports and arcs kept in all four models; 120 of 120 passed, largest difference 0.006 ns
+
+The mutant check fails in both runs on the draw's mutant 29 (``signoff/pending``; runs, Release 1.4.1 record). The
+project's checks on the same layout in the working checkout are listed in that record.

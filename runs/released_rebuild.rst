@@ -68,3 +68,8 @@ Commit     Time                    Release 1.0 / 1.1 / 1.2 / 1.3 / 1.4 final DEF
 The run started from a fresh clone with ``build/`` and ``HOME`` empty, beside the Release 1.4.1 stage's checks and
 the stricter antenna run in the working checkout.
 
+The release run of Release 1.4.1 (commit 8561fa1, from a fresh clone) rebuilt Release 1.4's final DEF (649aa8b6...)
+and Release 1.4.1's (fe1d3c90...), equal to the layout of the recording run. That digest then joined the list, and
+``make released-check`` builds Release 1.4.1 from Release 1.4's database as well, so that it and CI hold six layouts
+byte for byte.
+
