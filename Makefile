@@ -384,7 +384,7 @@ signoff-home:
 	@if [ -z "$${HOME+set}" ]; then echo "make: set HOME before the sign-off, whose LVS extractor crashes without it"; exit 1; fi
 
 # Every level: the block, its Release 1.1 ECO, the single-engine derivative and Release 1.3, one whole run at a time
-signoff: signoff-block frame-skip-signoff single-signoff release-1-3-signoff
+signoff: signoff-block frame-skip-signoff single-signoff release-1-3-signoff release-1-4-signoff release-1-4-1-signoff
 
 signoff-block: signoff-home $(BUILD)/final.gds
 	@echo "make: whole sign-off, log in $(BUILD)/logs/signoff.log"
@@ -1351,7 +1351,7 @@ power-slack-bad: scripts/power_slack.py scripts/power_slack.tcl
 	@echo "make: power-slack failed the cut instances.tsv, as it must"
 
 clean:
-	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD) $(R14_BUILD) $(R14N_BUILD) $(METAL_ECO)
+	rm -rf $(BUILD) $(FS) $(SG) $(SG_BUILD) $(R13) $(R13_BUILD) $(R14_BUILD) $(R14N_BUILD) $(METAL_ECO) $(R141) $(R141_BUILD)
 
 # Continuous integration: the test command of the README
 ci:

@@ -269,7 +269,7 @@ inside its island and every output open:
 flip-flops lie within 133 um of an island's centre and all within 406 um. A change is written as a change file of new
 gates and moved loads and taken through ``make release-1-4-metal-eco`` (``METAL_CHANGE`` and ``METAL_PATCH`` name the
 change file and the RTL patch); ``make release-1-4-metal-eco-checks`` proves the changed layout against the changed RTL
-and compares its base layers and instances with Release 1.4's. A spare flip-flop keeps the clock that the layout
+and compares its GDS with Release 1.4's on every layer, listing the layers that differ. A spare flip-flop keeps the clock that the layout
 gave it (``aclk`` in the AXI slave's region, ``clk`` elsewhere), so its gate names the clock port (``CLK=clock:aclk``)
 and its reset pin joins a leaf of the unit's reset tree. The stage was tried on two changes, one spare inverter and
 one spare flip-flop (``runs/release_1_4_metal_trial.rst``).

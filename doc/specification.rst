@@ -483,7 +483,7 @@ Release 1.4 buffers every port that has a load or a driver at its pin: each inpu
 Metal-only change (Release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A later fix is a scripted stage on Release 1.4's routed and filled database. It reads a change file that names, in netlist terms, the new gates (name, cell, and the net on each pin, ``new:`` before a net that the change adds) and the loads of a net that move to another (``move NET INSTANCES NEW``). Gates are mapped in the file's order, each onto the free spare of its cell nearest to the centre of the pins on the nets it joins; a spare is free while no output has a net, and a gate joined only to new nets is refused, so the file names an existing net on every gate. A spare flip-flop keeps the clock that the layout gave it, since the stage touches no clock net: its gate names the clock port instead of a net on the clock pin (``CLK=clock:aclk``), and only a free spare whose clock pin the tree's buffers join to that port is taken. Its reset pin is joined to a leaf of the unit's reset tree, and its scan pins stay tied low, so it joins no chain, unless the file asks for a chain (Release 1.4.1): a pin named ``tree:NET`` takes the net, among NET and the nets that its buffers drive, that has a pin nearest to the spare and fewer than 8 loads (used for the reset and ``scan_en``), and ``SCD=chain:LIST`` splices the flip-flop into the chain, of those listed, whose flip-flop lies nearest: the spare's scan input takes the net on that flip-flop's scan input, which moves to the spare's output, and the stage writes the new chain order. A move may also name one pin (``move NET pin:INSTANCE/PIN NEW``), and a net that the change leaves without a load is removed, so its driver's output stays open like a spare's. The stage lifts the don't-touch mark for each move and sets it again, disconnects the spare's inputs from their tie cell, connects its pins and the moved loads, removes a tie net left without a load, takes the wires off every touched net, and routes those nets again (incremental global route, then detailed route). The routing layers of the change can be narrowed (Release 1.4.1: Metal2 and Metal3); every net with wires above them is then held as it is during the detailed route, so the router reroutes only the touched nets and moves nothing on the upper layers. It refuses a change that touches a clock net, and stops if any instance was added, removed, resized, moved, turned or loosened. Fill and decap cells stay where they stand; the block has no metal fill of its own, so none is redone.
+A later fix is a scripted stage on Release 1.4's routed and filled database. It reads a change file that names, in netlist terms, the new gates (name, cell, and the net on each pin, ``new:`` before a net that the change adds) and the loads of a net that move to another (``move NET INSTANCES NEW``). Gates are mapped in the file's order, each onto the free spare of its cell nearest to the centre of the pins on the nets it joins; a spare is free while no output has a net, and a gate joined only to new nets is refused, so the file names an existing net on every gate. A spare flip-flop keeps the clock that the layout gave it, since the stage touches no clock net: its gate names the clock port instead of a net on the clock pin (``CLK=clock:aclk``), and only a free spare whose clock pin the tree's buffers join to that port is taken. Its reset pin is joined to a leaf of the unit's reset tree, and its scan pins stay tied low, so it joins no chain, unless the file asks for a chain (Release 1.4.1): a pin named ``tree:NET`` takes the net, among NET and the nets that its buffers drive, that has a pin nearest to the spare and fewer than 8 loads (used for the reset and ``scan_en``), and ``SCD=chain:LIST`` splices the flip-flop into the chain, of those listed, whose flip-flop lies nearest: the spare's scan input takes the net on that flip-flop's scan input, which moves to the spare's output, and the stage writes the new chain order. A move may also name one pin (``move NET pin:INSTANCE/PIN NEW``), and a net that the change leaves without a load is removed, so its driver's output stays open like a spare's. The stage lifts the don't-touch mark for each move and sets it again, disconnects the spare's inputs from their tie cell, connects its pins and the moved loads, removes a tie net left without a load, takes the wires off every touched net, and routes those nets again (incremental global route, then detailed route). The routing layers of the change can be narrowed (Release 1.4.1: Metal2 and Metal3); every net with wires above them is then held as it is during the detailed route, so the router reroutes only the touched nets and moves no other net's wires on the upper layers; the touched nets themselves lose any segments that they had there. It refuses a change that touches a clock net, and stops if any instance was added, removed, resized, moved, turned or loosened. Fill and decap cells stay where they stand; the block has no metal fill of its own, so none is redone.
 
 The changed layout then gets the same extraction and timing as a release, equivalence against the changed RTL (through its synthesis, as for a release), sign-off's routing, antenna, LVS and timing checks, sign-off's frozen table (from Release 1.4.1 on: the base's ports, pins, outline, cells and their places, clock tree, and the metal layers that the change leaves alone, against the base's final DEF), and the base-layer check: the change's GDS against the base's, cell by cell, on every layer, failing on any difference on a layer that is not a metal or via layer (Activ, GatPoly, Cont, the implants, wells and markers), with a table of the layers that differ and their shape counts, which are the masks to be made again. A new wire can break an antenna rule where it is long on a low layer, and a metal-only change cannot add a diode: the router climbs to an upper layer near the gate, and where that does not suffice the change joins one of the island's spare diodes to the net.
 
