@@ -272,7 +272,8 @@ change file and the RTL patch); ``make release-1-4-metal-eco-checks`` proves the
 and compares its GDS with Release 1.4's on every layer, listing the layers that differ. A spare flip-flop keeps the clock that the layout
 gave it (``aclk`` in the AXI slave's region, ``clk`` elsewhere), so its gate names the clock port (``CLK=clock:aclk``)
 and its reset pin joins a leaf of the unit's reset tree. The stage was tried on two changes, one spare inverter and
-one spare flip-flop (``runs/release_1_4_metal_trial.rst``).
+one spare flip-flop (``runs/release_1_4_metal_trial.rst``), and made Release 1.4.1 with 30 spares (section Release
+1.4.1 below), whose flip-flops also join scan chains by metal.
 
 Release 1.4.1
 -------------

@@ -85,6 +85,7 @@ Clock arrivals against Release 1.4      16,133 pins, largest difference -6.5 ps 
 Paths through the change                setup at least +3.667 ns (slow), hold at least +0.178 ns (fast), func
                                         and shift modes; recovery into the spares +4.332 ns
 Strict antenna rules                    0 markers in 31 categories (47.9 min)
+DRC with the kit's extra rules          862 rules, 0 markers (``--only drc``, 3,834 s)
 Views against Release 1.4's             ports and arcs kept; a new recovery arc of ``aresetn`` against
                                         ``clk`` in the shift models; ``s_axi_arready`` clock-to-output +0.35 ns
 Views trial in the small top            120 of 120, largest difference 0.006 ns

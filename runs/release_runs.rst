@@ -398,7 +398,8 @@ Release 1.4.1 from it by the metal-only stage (fe1d3c90..., the recorded layout'
      - the same
    * - DRC
      - not run
-     - 0 markers, 590 main rules (1,747 s); the kit's extra rules are left out of a release run of this size
+     - 0 markers, 590 main rules (1,747 s); the kit's extra rules are left out of a release run of this size, and
+       passed apart on the same layout in the working checkout (862 rules, 0 markers, 3,834 s)
    * - Abstract's pins against Release 1.1's
      -
      - PASS, outline and all 267 pins; moved and renamed pins fail
