@@ -195,7 +195,7 @@ The derivative's plan (the specification's section Single-engine derivative with
    * - S6
      - low
      - A sweep of 1,024 to 1,279 strobes gives frame 0 alone on both products, so the frame count cannot tell them apart there.
-     - The specification names the sweep that can: at least 1,280 strobes with K = 0 and L = 0 or at least 3.
+     - The specification names the sweep that can: at least 1,280 strobes with K = 0 and L = 0 or at least 2.
      - None needed: no check depends on it, and software takes the engine count from the SoC's description.
    * - S7
      - low
@@ -205,7 +205,7 @@ The derivative's plan (the specification's section Single-engine derivative with
    * - S8
      - low
      - Both ``backpressure`` runs held back 9 beats with ``dma_ready`` low, 8 in the readout's queue and 1 offered on the port, where the specification allowed at most eight.
-     - The specification's sentence was the inexact part. It now says that at most eight beats are queued behind the one offered on the port, so at most nine leave in consecutive cycles after a stall. The readout (eight credits and an output register) is unchanged in Releases 1.0, 1.1 and 1.2. The DMA paces the port with ``dma_ready``, so the count asks nothing of the SoC's design, and the interface document states none.
+     - The specification's sentence was the inexact part. It says that at most eight beats are queued behind the one offered on the port and, since the readout goes on reading while they leave, that up to thirteen leave in consecutive cycles after a stall. The readout (eight credits and an output register) is unchanged in Releases 1.0, 1.1 and 1.2. The DMA paces the port with ``dma_ready``, so the count asks nothing of the SoC's design, and the interface document states none.
      - The held-back checker of ``make single-bench``, which limits the queue to 8 and the queue with the port to 9, and its bad inputs in ``make single-units-bad`` (queue and credits of 16, and nine credits).
 
 Release 1.3 power recovery

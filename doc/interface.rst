@@ -209,10 +209,10 @@ The slave has all five channels, a 12-bit byte address and 32-bit data, and runs
 
 * **Writes.** The slave waits until ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and takes both. The response follows on the B channel. A new write is taken only after the previous response has been accepted. Each byte lane whose ``s_axi_wstrb`` bit is high is written, in registers and in the window memory alike.
 * **Reads.** The slave takes a read address while no read response is pending, and returns the data on the R channel.
-* **Responses.** OKAY (``00``) or SLVERR (``10``). An access to an address that the map does not list gets OKAY, reads as 0 and has no effect.
+* **Responses.** OKAY (``00``) or SLVERR (``10``). An access to an address that the map does not list gets OKAY, reads as 0 and has no effect. The slave offers the response at the edge that takes the access when it answers the access itself (a register, an unmapped address, or an access that needs the core while the core is in reset), and within ten ``aclk`` cycles when the access needs the core, also when it waits for a window access on the other channel. With ``s_axi_bready`` and ``s_axi_rready`` high, the response handshake follows the edge that takes the access by 1 ``aclk`` cycle when the slave answers itself, by 3 for a counter read or a window access refused during a busy sweep, 5 for a window write, 6 for a window read, and up to 10 for an access that waits for a window access taken on the other channel.
 * **Order.** The read and write channels are independent. When a read and a write of the same register are taken in the same cycle, the read returns the value from before the write. Window accesses are carried out one at a time in the order in which they were taken, and a read taken in the same cycle as a write goes first.
-* **Window memory.** An access to the window memory is carried out by the core and gets SLVERR, with no effect and read data 0, while a sweep is busy (``STATUS.BUSY``) or the core is in reset. A window write that is under way when ``rst_n`` takes effect also gets SLVERR, and the word then holds either its old or its new value.
-* **Counters.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset gets OKAY and read data 0, the counters' reset value (Release 1.4.1; Releases 1.0 to 1.4 answer it with SLVERR and data 0). A counter read that the core's reset overtakes after the slave has taken it gets SLVERR and data 0.
+* **Window memory.** An access to the window memory is carried out by the core and gets SLVERR, with no effect and read data 0, while a sweep is busy (``STATUS.BUSY``) or the core is in reset. A window write that is under way when ``rst_n`` takes effect also gets SLVERR, and the word then holds either its old or its new value. A window access that meets the start of a sweep is either carried out with OKAY or refused with SLVERR and no effect; which of the two is free.
+* **Counters.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset gets OKAY and read data 0, the counters' reset value (Release 1.4.1; Releases 1.0 to 1.4 answer it with SLVERR and data 0). A counter read that the core's reset overtakes after the slave has taken it gets SLVERR and data 0. A counter read that meets the clear when ``sweep_sync`` is taken returns the count from before or after the clear; which is free.
 * **Reset.** While ``aresetn`` is in effect the slave takes no transfer and every valid and ready output is low.
 
 ``s_axi_bready`` and ``s_axi_rready`` drive the load enables of the response registers directly, so a response that is not accepted stays on the channel unchanged.
@@ -240,7 +240,7 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - ``STATUS``
      - RW1C, RO
      - 0x0000_0000
-     - Sticky flags, each cleared by writing 1: bit 0 ``CLAMP_HIGH`` (an increment above ``STEP`` - 1 was clamped), bit 1 ``CLAMP_LOW`` (a negative increment was clamped to 0), bit 2 ``ZERO_STEP`` (a ``sweep_sync`` was ignored because ``STEP`` was 0), bit 3 ``OVERLAP`` (a rise of ``sweep_active`` was ignored because a sweep was busy), bit 4 ``DROP`` (a frame was dropped), bit 5 ``DONE`` (Release 1.4.1: ``BUSY`` fell, whatever ended the sweep; it keeps its value through ``rst_n``). Read-only: bit 8 ``BUSY`` (a sweep is busy), bit 9 ``CORE_RESET`` (the core is in reset).
+     - Sticky flags, each cleared by writing 1: bit 0 ``CLAMP_HIGH`` (an increment above ``STEP`` - 1 was clamped), bit 1 ``CLAMP_LOW`` (a negative increment was clamped to 0), bit 2 ``ZERO_STEP`` (a ``sweep_sync`` was ignored because ``STEP`` was 0), bit 3 ``OVERLAP`` (a rise of ``sweep_active`` was ignored because a sweep was busy, whatever ``ENABLE`` held), bit 4 ``DROP`` (a frame was dropped), bit 5 ``DONE`` (Release 1.4.1: ``BUSY`` fell, whatever ended the sweep; it keeps its value through ``rst_n``). Read-only: bit 8 ``BUSY`` (a sweep is busy), bit 9 ``CORE_RESET`` (the core is in reset).
    * - 0x008
      - ``OFFSET_I``
      - RW
@@ -307,7 +307,7 @@ Bits that the table does not list read as 0 and ignore writes. Every register re
      - undefined
      - Word n (0 to 511): bits 15:0 w[n], bits 31:16 w[n + 512], unsigned Q0.16. Needs the core, and no sweep may be busy.
 
-The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, and ``STEP``, ``FRAME_LIMIT`` and ``FRAME_SKIP`` (Release 1.1) when its ``sweep_sync`` is taken, with the value that the register holds in the ``clk`` cycle after the edge that captures the sample with the pulse. A write that completes later takes effect at the next sweep. The specification's section on result buffers gives each case in which the skip meets another rule. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set. From Release 1.4.1, ``STATUS.DONE`` is set at the first ``aclk`` edge after ``BUSY`` falls, also after a gap of one ``clk`` cycle between back-to-back sweeps, so a driver that waits for the end of a sweep polls ``DONE`` and clears it by writing 1, instead of waiting for ``BUSY`` to read 0. A read that is taken at that first edge can see ``BUSY`` at 0 and ``DONE`` still at 0.
+The tracking fields (``OFFSET_I`` to ``INIT_INC``) are taken into the core's snapshot when a sweep starts, with the value that the register holds in the ``clk`` cycle after the edge that captures sample a (the specification's section Sweep sequencing), and ``STEP``, ``FRAME_LIMIT`` and ``FRAME_SKIP`` (Release 1.1) when its ``sweep_sync`` is taken, with the value that the register holds in the ``clk`` cycle after the edge that captures the sample with the pulse. A write that completes later takes effect at the next sweep. The specification's section on result buffers gives each case in which the skip meets another rule. The counters clear when ``sweep_sync`` is taken. A status flag that the core raises in the same cycle as a write of 1 to it stays set. From Release 1.4.1, ``STATUS.DONE`` is set at the first ``aclk`` edge after ``BUSY`` falls, also after a gap of one ``clk`` cycle between back-to-back sweeps, so a driver that waits for the end of a sweep polls ``DONE`` and clears it by writing 1, instead of waiting for ``BUSY`` to read 0. A read that is taken at that first edge can see ``BUSY`` at 0 and ``DONE`` still at 0.
 
 Single-engine derivative
 ------------------------
@@ -342,5 +342,8 @@ Single-engine derivative
    * - ``DROPS``, ``STATUS.DROP``
      - Frames dropped by either engine
      - Frames dropped by engine A
+   * - ``STATUS.DONE``, counter reads in core reset
+     - Release 1.4.1: ``DONE`` is set at each end of a sweep; a read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes in core reset gets OKAY and data 0
+     - Release 1.2: ``DONE`` reads as 0; such a read gets SLVERR and data 0
 
 Beyond frame 4,095 the numbers wrap as in the block. With ``FRAME_LIMIT`` at 0, a sweep of at least 1,049,600 strobes delivers frame 4,096 under ``dma_frame`` 0, and with ``FRAME_SKIP`` at 4,095 that is the first frame delivered.

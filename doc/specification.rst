@@ -113,12 +113,12 @@ Sweep sequencing
 
 A sweep goes through these phases. Sample n denotes the samples on the ADC ports in one ``clk`` cycle, together with ``sweep_active`` and ``sweep_sync`` of the same cycle.
 
-1. **Start.** Sample a is the first with ``sweep_active`` high after one with it low, so setting ``CTRL.ENABLE`` while ``sweep_active`` is already high starts nothing until the next rise. The sweep starts there if ``CTRL.ENABLE`` is 1 and no earlier sweep is busy. If a sweep is still busy, the rise is ignored and ``STATUS.OVERLAP`` is set. If ``CTRL.ENABLE`` is 0, the rise is ignored. At a start, the tracking fields of the configuration (``OFFSET_I``, ``OFFSET_Q``, ``GAIN_I``, ``GAIN_Q``, ``LOOP``, ``INIT_INC``) are copied into the core's snapshot, and the tracking unit is primed: sample a gives the first phase, and the loop restarts from ``INIT_INC``.
+1. **Start.** Sample a is the first with ``sweep_active`` high after one with it low, so setting ``CTRL.ENABLE`` while ``sweep_active`` is already high starts nothing until the next rise. The sweep starts there if ``CTRL.ENABLE`` is 1 and no earlier sweep is busy. If a sweep is still busy, the rise is ignored and ``STATUS.OVERLAP`` is set, whatever ``CTRL.ENABLE`` holds. If ``CTRL.ENABLE`` is 0, the rise is ignored. At a start, the tracking fields of the configuration (``OFFSET_I``, ``OFFSET_Q``, ``GAIN_I``, ``GAIN_Q``, ``LOOP``, ``INIT_INC``) are copied into the core's snapshot, and the tracking unit is primed: sample a gives the first phase, and the loop restarts from ``INIT_INC``.
 2. **Tracking.** The tracking unit runs on every sample from a on.
 3. **Sync.** Sample s is the first with ``sweep_sync`` high at or after a. If ``STEP`` is zero at that point, the pulse is ignored and ``STATUS.ZERO_STEP`` is set, and a later pulse of the same sweep is taken instead. When the pulse is taken, ``STEP`` and ``FRAME_LIMIT``, and from Release 1.1 ``FRAME_SKIP``, are copied into the snapshot, the counters clear, and the accumulator is set to zero at sample s. Pulses of ``sweep_sync`` after s, and pulses outside a started sweep, are ignored.
-4. **Strobes.** Samples s + 1 to e can give strobes, where e is the last sample with ``sweep_active`` high. ``CTRL.ENABLE`` at 0 counts as ``sweep_active`` low.
+4. **Strobes.** Samples s + 1 to e can give strobes, where e is the last sample with ``sweep_active`` high. ``CTRL.ENABLE`` at 0 counts as ``sweep_active`` low. A write that clears it at an ``aclk`` edge makes the sample captured at that edge and every later one count as low, and a write that sets it applies to a rise captured at that edge or later.
 5. **Drain.** After sample e, the units after the timing unit receive 512 flush samples of value zero, one per cycle. These push every complete frame out of the FFT engines, whose pipelines are built so that 512 samples after a frame's last one suffice. A frame that contains flush samples is never delivered.
-6. **Readout.** The sweep stays busy until every complete frame has been written to a result buffer and has left through the DMA port, or has been dropped. Then it is idle.
+6. **Readout.** The sweep stays busy until every complete frame has been written to a result buffer and has left through the DMA port, or has been dropped. Then it is idle: ``STATUS.BUSY`` falls once every unit after the start has been quiet for four cycles. When the readout is the last unit busy and the sweep's last beat is taken at ``clk`` edge L, ``BUSY`` falls at edge L + 5, and a rise of ``sweep_active`` captured at edge L + 5 or later starts the next sweep if ``CTRL.ENABLE`` is 1; one captured at L + 4 or earlier is ignored and sets ``STATUS.OVERLAP``.
 
 A sweep that ends before its ``sweep_sync`` is taken gives no strobes and no drain, and it is idle at the end of the tracking pipeline.
 
@@ -609,13 +609,13 @@ The table works the rules through for sweeps with ``dma_ready`` high, so that no
 
 **Drain.** The drain is the block's. The 512 flush samples after the last strobe push the last complete frame through engine A, and the readout then needs about 512 cycles for it, so the rule that the next rise of ``sweep_active`` comes at least 1,280 cycles after its fall holds unchanged with ``dma_ready`` high through the sweep. After back-pressure you wait for ``STATUS.BUSY`` to fall, as for the block. A sweep of fewer than 1,024 strobes delivers nothing, and ``STATUS.BUSY`` falls once its drain has passed through engine A.
 
-**Readout pacing.** The readout serves engine A only in cycles of parity 1, also when no other frame is pending. It therefore reads one word every second cycle, and a frame of 256 beats takes about 512 cycles to leave, which equals the frame period at one strobe per cycle. With ``dma_ready`` high a beat leaves at most every second cycle on average. While ``dma_ready`` is low, at most eight beats are queued behind the one offered on the port, so at most nine leave in consecutive cycles after a stall. At one strobe per cycle the readout has no spare rate, so time lost while ``dma_ready`` is low is not made up during the sweep, and the delays of several stalls add up. When engine A, writing a new frame into the slot that is still being read, comes to a word that has not been read, that frame is dropped by the drop rule, which gives the readout one frame period back. Below one strobe per cycle the readout catches up between frames.
+**Readout pacing.** The readout serves engine A only in cycles of parity 1, also when no other frame is pending. It therefore reads one word every second cycle, and a frame of 256 beats takes about 512 cycles to leave, which equals the frame period at one strobe per cycle. With ``dma_ready`` high a beat leaves at most every second cycle on average. While ``dma_ready`` is low, at most eight beats are queued behind the one offered on the port. The readout goes on reading while they leave: each beat loaded into the output registers returns a credit, the readout requests a word every second cycle while it holds a credit, and the word is in the queue four cycles after the cycle that requests it. Up to thirteen beats therefore leave in consecutive cycles after a stall. Thirteen leave only when the stall ends while the last two pairs of a frame are being read and the next frame is complete; elsewhere the most is twelve. At one strobe per cycle the readout has no spare rate, so time lost while ``dma_ready`` is low is not made up during the sweep, and the delays of several stalls add up. When engine A, writing a new frame into the slot that is still being read, comes to a word that has not been read, that frame is dropped by the drop rule, which gives the readout one frame period back. Below one strobe per cycle the readout catches up between frames.
 
 **Drop rule and counters.** The drop rule is the block's. A dropped frame writes no further words, ``DROPS`` counts it once, ``STATUS.DROP`` is set, and a delivered frame is always whole. ``STROBES`` counts every strobe of the sweep, ``FRAMES`` the frames whose last beat has been taken (even frames only), and ``DROPS`` the frames dropped by engine A. All three clear when the sweep's ``sweep_sync`` is taken. Once ``STATUS.BUSY`` has fallen, ``FRAMES`` plus ``DROPS`` equals the number of complete even frames f with K <= f and, where L is not 0, f < L.
 
 **BUSY and STATUS.** ``STATUS.BUSY`` falls by the block's rule, once every unit after the start has been quiet for four cycles. Engine B's terms of that rule are held inactive, so after the drain the rule waits for engine A, its result buffer and the readout alone. The other bits of ``STATUS`` behave as in the block.
 
-**Telling the products apart.** The two products have the same register map, reset values and ``STATUS`` bits, and no register holds an identifier, a version or the number of engines. Software written for one SoC knows which product that SoC contains and needs no check. Software that serves both can tell them apart only from a sweep. In the derivative ``dma_frame`` is always even, and for a sweep of at least 1,024 strobes with K = 0, L = 0 and no drop, ``FRAMES`` is floor((``STROBES`` - 1024) / 512) + 1, against floor((``STROBES`` - 1024) / 256) + 1 for the block. The difference shows only in a sweep of at least 1,280 strobes with K = 0 and L = 0 (or L of 3 or more), whose frame 1 the block delivers and the derivative does not; shorter sweeps give both products frame 0 alone. Because that needs a laser sweep, such software should take the engine count from the description of its SoC.
+**Telling the products apart.** The two products have the same register map, reset values and ``STATUS`` bits, and no register holds an identifier, a version or the number of engines. Software written for one SoC knows which product that SoC contains and needs no check. Software that serves both can tell them apart only from a sweep. In the derivative ``dma_frame`` is always even, and for a sweep of at least 1,024 strobes with K = 0, L = 0 and no drop, ``FRAMES`` is floor((``STROBES`` - 1024) / 512) + 1, against floor((``STROBES`` - 1024) / 256) + 1 for the block. The difference shows only in a sweep of at least 1,280 strobes with K = 0 and L = 0 (or L of 2 or more), whose frame 1 the block delivers and the derivative does not; shorter sweeps give both products frame 0 alone. Because that needs a laser sweep, such software should take the engine count from the description of its SoC.
 
 **Memories.** The derivative has seven macros, which take 0.643 mm2 (the rounded areas in the table add up to 0.644):
 
@@ -670,7 +670,7 @@ Release 1.3 is the block with the function of Release 1.1, frame skip included, 
 
 **Lines kept in place.** A delay line of D shifts (``gated_delay_line``) keeps its oldest word in a head register and the other D - 1 words where they were written. A write pointer counts 0 to D - 2 and wraps. On a shift the head register loads the word under the pointer, that word loads the new input, and the pointer advances, so the head holds the input of D shifts before, as the last word of a shift register did. Each of the D - 1 words has its own clock gate (``clock_gate``, an sg13g2_slgcp_1 cell) enabled on a shift whose pointer names that word, with ``scan_en`` as its test enable, so that a shift clocks the head, one word and the pointer instead of the whole line. The output comes from the head register, so the path from the line into the butterfly or the resampler taps is as before; the new path is the read multiplexer of D - 1 words into the head register, which lies between two registers.
 
-Neither the pointer nor the words are reset, as the shift registers' words were not. A reset therefore leaves every line's order as it was, and the outputs equal those of Release 1.1 on every cycle after any reset. Any start value of the pointer, unused codes included, reaches the range within one pass. The start content of a line, as before, reaches no delivered frame.
+The core reset clears the pointer (the line's shift count); the words and the head are not reset, as the shift registers' words were not. After a core reset the words written before it are therefore read back in another order than a shift register gives, until they are overwritten, so a line's output can differ from that of Release 1.1 for up to D - 1 shifts after the reset. No delivered frame changes: the beat delay's taps hold only samples taken after the reset from the 25th edge on, as in Release 1.1, and the FFT lines' stale words reach only the folds that every sweep discards (strobes 0 to 511 for engine A and 0 to 767 for engine B). An unused value of the pointer, which only a start without reset gives, returns to 0 at the first shift. The start content of a line, as before, reaches no delivered frame.
 
 * **FFT stages 4 to 7** (feedback lines of 32, 16, 8 and 4 words) use it with D = 32, 16, 8 and 4, shifted on the stage's valid input. Stages 8 and 9, with 2 and 1 words, stay as they were, since a line of two words clocks as many registers either way.
 * **Beat delay.** Position 0 of each channel stays a register that takes the ports on every cycle of the unit's clock, so that the port registers and their clock are as in Release 1.1. Positions 1 to 20 of both channels form one line of D = 21 over 28 bits (``adc_y`` over ``adc_x``), shifted on every cycle of the unit's clock, whose head is position 21. Positions 22 to 24 stay a shift register. The four taps are positions 21 to 24, as before.

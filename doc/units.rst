@@ -176,6 +176,10 @@ Delay line kept in place (Release 1.3)
      - Width
      - Timing
      - Meaning
+   * - ``reset_n``
+     - 1
+     - input, asynchronous, active low
+     - The core reset: clears the shift count
    * - ``test_enable``
      - 1
      - input
@@ -193,4 +197,4 @@ Delay line kept in place (Release 1.3)
      - registered
      - The word that entered ``DEPTH`` shifts before; after the n-th shift it holds the input of shift n - ``DEPTH`` + 1
 
-Inside, ``DEPTH - 1`` words stay in place behind a clock gate each and a head register drives ``out_data``. Neither the words, the head nor the pointer is reset. In ``fft_flop_stages`` the line of stage g (g = 0 for stage 4) is ``stage[g].in_place.u_line`` for g from 0 to 3; stages 8 and 9 keep ``stage[g].shift.line`` and ``stage[g].hold.line``. In ``beat_delay`` the line is ``u_line`` and holds positions 1 to 21, with position 0 in ``position_0_x`` and ``position_0_y`` and positions 22 to 24 in ``tap_x`` and ``tap_y``.
+Inside, ``DEPTH - 1`` words stay in place behind a clock gate each and a head register drives ``out_data``. The reset clears the shift count, which selects the word that a shift reads and writes; the words and the head are not reset. After a reset the words written before it are read back in another order than a shift register gives, until they are overwritten, so ``out_data`` can differ from a shift register's for up to ``DEPTH`` - 1 shifts. In ``fft_flop_stages`` the line of stage g (g = 0 for stage 4) is ``stage[g].in_place.u_line`` for g from 0 to 3; stages 8 and 9 keep ``stage[g].shift.line`` and ``stage[g].hold.line``. In ``beat_delay`` the line is ``u_line`` and holds positions 1 to 21, with position 0 in ``position_0_x`` and ``position_0_y`` and positions 22 to 24 in ``tap_x`` and ``tap_y``.

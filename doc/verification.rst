@@ -137,9 +137,9 @@ The readout's pace is checked at the DMA port by the bench's sink in every run, 
 
 The number of beats held back cannot be told at the port, because words read after the rise of ``dma_ready`` join them. ``tests/run_bench_single.sh`` therefore binds a second checker into the design, next to the fold order checker and like it left out of sign-off's runs. It counts the beats in the readout's queue and the one offered on the port while ``dma_ready`` is low.
 
-The checker first failed above eight beats in all, and both ``backpressure`` runs failed it on the derived RTL with 9 beats held back, 8 queued and 1 on the port (at 174,156.8 ns, and at 89,662.2 ns with ``ready=40``). The other runs passed, and the two failing runs showed no other error. The readout's eight credits cover the beats that are requested but not yet loaded into the output registers, so the beat on the port comes on top of them. It is held back as well and leaves first, so nine leave back to back after a long stall, where the specification then allowed eight. The readout is the same RTL in Releases 1.0, 1.1 and 1.2, the DMA paces the port with ``dma_ready``, and the interface document states no count, so the count asks nothing of the SoC's design. The specification's sentence was therefore corrected and the RTL was not changed (design review, S8). It now says that at most eight beats are queued behind the one offered on the port while ``dma_ready`` is low, so at most nine leave in consecutive cycles after a stall.
+The checker first failed above eight beats in all, and both ``backpressure`` runs failed it on the derived RTL with 9 beats held back, 8 queued and 1 on the port (at 174,156.8 ns, and at 89,662.2 ns with ``ready=40``). The other runs passed, and the two failing runs showed no other error. The readout's eight credits cover the beats that are requested but not yet loaded into the output registers, so the beat on the port comes on top of them. It is held back as well, so nine are held back after a long stall, where the specification then allowed eight. The readout is the same RTL in Releases 1.0, 1.1 and 1.2, the DMA paces the port with ``dma_ready``, and the interface document states no count, so the count asks nothing of the SoC's design. The specification's sentence was therefore corrected and the RTL was not changed (design review, S8). It says that at most eight beats are queued behind the one offered on the port while ``dma_ready`` is low, and that up to thirteen leave in consecutive cycles after a stall, because the readout goes on reading while they leave. No check of the bench counts the beats that leave in consecutive cycles: the thirteen rest on the readout's request latency as the specification gives it.
 
-The checker now holds that sentence and counts the queue and the port separately. It fails when the queue holds more than eight beats while ``dma_ready`` is low, and when the queue and the port together hold more than nine. ``dma_valid`` is one bit, so the second limit stands for the one beat on the port. Each run prints the largest counts as they rise. The pace check's allowance after a stall went from eight to nine held-back beats with the same sentence, and nothing else in it changed. Its largest excess after a stall is still 6, so the extra beat changed no verdict. On the derived RTL ``make single-bench`` then passed 12 of 12 runs in 40.4 s (``skip`` 33.9 s). Both ``backpressure`` runs reached 8 queued and 9 held back, and ``window`` and ``skip`` 7 and 8.
+The checker holds the first half of that sentence and counts the queue and the port separately. It fails when the queue holds more than eight beats while ``dma_ready`` is low, and when the queue and the port together hold more than nine. ``dma_valid`` is one bit, so the second limit stands for the one beat on the port. Each run prints the largest counts as they rise. The pace check's allowance after a stall went from eight to nine held-back beats with the same sentence, and nothing else in it changed. Its largest excess after a stall is still 6, so the extra beat changed no verdict. On the derived RTL ``make single-bench`` then passed 12 of 12 runs in 40.4 s (``skip`` 33.9 s). Both ``backpressure`` runs reached 8 queued and 9 held back, and ``window`` and ``skip`` 7 and 8.
 
 Each new check failed on a bad input, a patched copy of the derived sources that ``make single-units-bad`` makes under ``build/single_units_bad``. The target passes only when every failure below is seen.
 
