@@ -5,6 +5,14 @@ cut:   writes two netlists for a register-by-register equivalence job between th
        The registers that only the new one has become free inputs of both, so that every register input that the
        change alters shows as a difference, and nothing else does.
 
+cut-points: for an equivalence job that found differences but left points undecided, removes the registers whose
+       inputs were found to differ from both netlists of the job, a buffer from a new free input of both driving each
+       one's output net, so that
+       the next job decides the points left. No other compare point changes, since each removed register's output was
+       already a free variable that the job paired by name.
+
+order: writes the union of the differences of several rounds in the order of the registers in the new netlist.
+
 patch: takes the differences (a list of register inputs), copies into the database the fan-in cone that the new
        netlist gives each of them and each input of every new register, reusing database nets of equal structure,
        hangs each new flip-flop on the clock leaf of its nearest register of the same clock, splices it into the scan
@@ -179,6 +187,70 @@ def command_cut(args):
         for index, name in enumerate(added):
             out.write(f"eco_cut_{index} {name}\n")
     print(f"eco_diff: {len(added)} new registers cut to inputs; wrote {args.out_old}, {args.out_new}, {args.registers}")
+
+
+def read_points(path):
+    points = []
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            name, pin = line.rsplit(":", 1)
+            points.append((name, pin))
+    return points
+
+
+def instance_key(netlist, name):
+    """The netlist's key of a register named as the equivalence job names it, or None."""
+    if name in netlist.instances:
+        return name
+    escaped = name.replace("[", "\\[").replace("]", "\\]")
+    return escaped if escaped in netlist.instances else None
+
+
+def command_cut_points(args):
+    outputs = read_libs(args.lib)
+    old = eco_netlist.read(args.old)
+    new = eco_netlist.read(args.new)
+    points = read_points(args.points)
+    if not points:
+        fail(f"{args.points} lists no difference to cut")
+    for index, (name, pin) in enumerate(points):
+        if pin != "data":
+            fail(f"difference {name}:{pin} is not a register's data input, which the cut does not handle")
+        port = f"{args.prefix}{args.start + index}"
+        for netlist, label in ((old, "old"), (new, "new")):
+            key = instance_key(netlist, name)
+            if key is None or not re.match(r"^sg13g2_s?df", netlist.instances[key][0]):
+                fail(f"difference {name}:{pin} is not a flip-flop of the {label} netlist")
+            cell, pins = netlist.instances.pop(key)
+            out = [n for p, n in eco_netlist.pin_bits(pins) if (p in outputs[cell]) and n is not None]
+            if len(out) != 1:
+                fail(f"register {name} of the {label} netlist has {len(out)} joined outputs")
+            # A buffer from the new input drives the register's output net, which may be an output port
+            netlist.instances[f"{port}_buffer"] = [args.buffer, {"A": port, "X": out[0]}]
+            netlist.ports.append(("input", port, None, None))
+    eco_netlist.write(old, args.out_old)
+    eco_netlist.write(new, args.out_new)
+    print(f"eco_diff: {len(points)} differing registers cut to inputs {args.prefix}{args.start} onwards; "
+          f"wrote {args.out_old}, {args.out_new}")
+
+
+def command_order(args):
+    new = eco_netlist.read(args.new)
+    position = {name: index for index, name in enumerate(new.instances)}
+    union = []
+    for path in args.points:
+        for name, pin in read_points(path):
+            key = instance_key(new, name)
+            if key is None:
+                fail(f"difference {name}:{pin} is not an instance of {args.new}")
+            if (name, pin) in [(n, p) for n, p, _ in union]:
+                fail(f"difference {name}:{pin} was found in two rounds")
+            union.append((name, pin, position[key]))
+    union.sort(key=lambda item: (item[2], item[1]))
+    with open(args.out, "w") as out:
+        out.write("".join(f"{name}:{pin}\n" for name, pin, _ in union))
+    print(f"eco_diff: {len(union)} differences from {len(args.points)} rounds, in the new netlist's order")
 
 
 def command_patch(args):
@@ -708,6 +780,20 @@ def main():
     cut.add_argument("--out-new", required=True)
     cut.add_argument("--registers", required=True)
     cut.add_argument("--lib", action="append", required=True)
+    cut_points = sub.add_parser("cut-points")
+    cut_points.add_argument("--old", required=True, help="the old netlist of the job that found the differences")
+    cut_points.add_argument("--new", required=True, help="the new netlist of that job")
+    cut_points.add_argument("--points", required=True, help="the differences it found, REGISTER:PIN a line")
+    cut_points.add_argument("--out-old", required=True)
+    cut_points.add_argument("--out-new", required=True)
+    cut_points.add_argument("--prefix", default="eco_seen_", help="name of the new inputs, before their number")
+    cut_points.add_argument("--start", type=int, default=0, help="number of the first new input")
+    cut_points.add_argument("--buffer", default="sg13g2_buf_1", help="cell that drives each removed register's net")
+    cut_points.add_argument("--lib", action="append", required=True)
+    order = sub.add_parser("order")
+    order.add_argument("--new", required=True, help="the new netlist of the first round")
+    order.add_argument("--points", nargs="+", required=True, help="the differences of each round")
+    order.add_argument("--out", required=True)
     patch = sub.add_parser("patch")
     patch.add_argument("--new", required=True)
     patch.add_argument("--db", required=True)
@@ -729,6 +815,10 @@ def main():
     args = parser.parse_args()
     if args.command == "cut":
         command_cut(args)
+    elif args.command == "cut-points":
+        command_cut_points(args)
+    elif args.command == "order":
+        command_order(args)
     else:
         args.chain_clock = dict(enumerate(args.chain_clocks))
         command_patch(args)

@@ -94,6 +94,7 @@ check antenna-strict-cases make antenna-strict-bad
 check frame-skip-source make frame-skip-source
 check frame-skip-bench make frame-skip-bench
 check frame-skip-units make frame-skip-units
+check eco-diff-cases bash tests/eco_diff_cases.sh
 check frame-skip-eco make frame-skip
 check frame-skip-gate make frame-skip-gate
 check frame-skip-gate-cases bash tests/eco_gate_cases.sh
