@@ -216,19 +216,51 @@ clock-run:
 # Register inputs that a functional change alters: the equivalence job between the old and the new synthesized
 # netlist (their new registers cut to inputs) must end NOT-EQUIVALENT with every difference listed and none undecided,
 # or EQUIVALENT when the change alters nothing. The differences go to changed.txt as REGISTER:PIN.
+# eqcheck may stop once it has found differences, with the rest of the points undecided and the list marked as cut
+# short. The flip-flops whose inputs it found to differ are then taken out of both netlists, each output driven by a
+# buffer from a new input of both (scripts/eco_diff.py cut-points), and the job runs again on the points left, for
+# up to EQ_DIFF_ROUNDS rounds, until one ends with its list complete or EQUIVALENT. The union of the rounds, in the
+# order of the registers in the new netlist, is the difference list; a list found in one round keeps eqcheck's order.
+EQ_DIFF_ROUNDS ?= 8
+
+# The judge of one round: $(1) report, $(2) exit code, $(3) the round's differences. Exit 0: the list is complete;
+# 3: differences found, points left undecided; anything else fails.
+eco_diff_judge = python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); code = int(sys.argv[2]); \
+    said = r["exit_code"]; said == code or sys.exit(f"checks: the report says exit {said}, eqcheck ended with {code}"); \
+    code == 0 and (open(sys.argv[3], "w").close(), sys.exit(0)); \
+    d = r["diagnosis"]; c = r["comparison"]; \
+    (d.get("unmatched") or d.get("open")) and sys.exit("checks: the difference list is not complete"); \
+    d["failing"] or sys.exit("checks: NOT-EQUIVALENT with no difference listed"); \
+    names = [f["golden"] for f in d["failing"]]; \
+    open(sys.argv[3], "w").write("".join(n + "\n" for n in names)); \
+    left = d.get("undecided") or c.get("differences_truncated"); \
+    print(f"checks: {len(names)} register inputs differ" + (", points left undecided" if left else "")); \
+    sys.exit(3 if left else 0)' $(1) $(2) $(3)
+
 .PHONY: eco-diff-run
 eco-diff-run:
-	$(call eqcheck_job,$(EQ_DIFF)/job,layout)
-	@cp $(EQ_DIFF)/in/netlist.v $(EQ_DIFF)/job/in/netlist.v
-	@cp $(EQ_DIFF)/in/synthesized.v $(EQ_DIFF)/job/in/synthesized.v
-	@echo "checks: eqcheck of the old against the new synthesized netlist, log in $(EQ_DIFF)/job/run.log"
-	@cd "$$(realpath $(EQ_DIFF)/job)" && { timeout 3600 eqcheck --config job.yaml > run.log 2>&1; code=$$?; }; \
-	grep -h 'Verdict:' run.log | tail -1 | sed "s/^.*Verdict:/eqcheck:/"; \
-	case $$code in 0|1) ;; *) echo "checks: eqcheck gave no answer (exit $$code)"; exit 1;; esac; \
-	python3 -c 'import json, sys; r = json.load(open("report.json")); d = r["diagnosis"]; c = r["comparison"]; \
-	    bad = d.get("undecided") or c.get("differences_truncated") or d.get("unmatched") or d.get("open"); \
-	    sys.exit("checks: the difference list is not complete") if bad else None; \
-	    sys.exit("checks: NOT-EQUIVALENT with no difference listed") if r["exit_code"] == 1 and not d["failing"] else None; \
-	    names = [f["golden"] for f in d["failing"]]; \
-	    open("../changed.txt", "w").write("".join(n + "\n" for n in names)); \
-	    print(f"checks: {len(names)} register inputs differ")'
+	@rm -rf $(EQ_DIFF)/rounds $(EQ_DIFF)/changed.txt $(EQ_DIFF)/job_* $(EQ_DIFF)/in_* && mkdir -p $(EQ_DIFF)/rounds
+	@round=1; inputs=$(EQ_DIFF)/in; job=$(EQ_DIFF)/job; cut=0; lists=""; \
+	while :; do \
+	    rm -rf $$job && mkdir -p $$job/in || exit 1; \
+	    sed -e "s|@LIBERTY_FILES@|$(EQ_LIBERTY)|" -e "s|@TOP@|$(DESIGN)|" tools/eqcheck/layout.yaml > $$job/job.yaml; \
+	    cp $$inputs/netlist.v $$job/in/netlist.v && cp $$inputs/synthesized.v $$job/in/synthesized.v || exit 1; \
+	    echo "checks: eqcheck of the old against the new synthesized netlist, round $$round, log in $$job/run.log"; \
+	    ( cd "$$(realpath $$job)" && timeout 3600 eqcheck --config job.yaml > run.log 2>&1 ); code=$$?; \
+	    grep -h 'Verdict:' $$job/run.log | tail -1 | sed "s/^.*Verdict:/eqcheck:/"; \
+	    case $$code in 0|1) ;; *) echo "checks: eqcheck gave no answer (exit $$code)"; exit 1;; esac; \
+	    $(call eco_diff_judge,$$job/report.json,$$code,$(EQ_DIFF)/rounds/$$round.txt); status=$$?; \
+	    lists="$$lists $(EQ_DIFF)/rounds/$$round.txt"; \
+	    case $$status in 0) break;; 3) ;; *) exit 1;; esac; \
+	    if [ $$round -ge $(EQ_DIFF_ROUNDS) ]; then echo "checks: points still undecided after $$round rounds"; exit 1; fi; \
+	    next=$$((round + 1)); mkdir -p $(EQ_DIFF)/in_$$next; \
+	    python3 scripts/eco_diff.py cut-points --old $$inputs/netlist.v --new $$inputs/synthesized.v \
+	        --points $(EQ_DIFF)/rounds/$$round.txt --out-old $(EQ_DIFF)/in_$$next/netlist.v \
+	        --out-new $(EQ_DIFF)/in_$$next/synthesized.v --start $$cut $(addprefix --lib ,$(SLOW_LIBS)) || exit 1; \
+	    cut=$$((cut + $$(wc -l < $(EQ_DIFF)/rounds/$$round.txt))); \
+	    inputs=$(EQ_DIFF)/in_$$next; job=$(EQ_DIFF)/job_$$next; round=$$next; \
+	done; \
+	if [ $$round -eq 1 ]; then cp $(EQ_DIFF)/rounds/1.txt $(EQ_DIFF)/changed.txt; \
+	else python3 scripts/eco_diff.py order --new $(EQ_DIFF)/in/synthesized.v --points $$lists \
+	    --out $(EQ_DIFF)/changed.txt || exit 1; fi; \
+	echo "checks: $$(wc -l < $(EQ_DIFF)/changed.txt) register inputs differ, found in $$round rounds"
