@@ -31,7 +31,7 @@ Netlist difference
 The patched copy is synthesized with the 1.0 synthesis script and settings. Synthesis restructures logic well away from the change, so gate names and even unit cell counts differ between the two netlists; only register names match. The difference is therefore found by function, not by gate name:
 
 1. The 26 registers that only the new netlist has are the new ones: 12 ``u_axi.cfg_frame_skip``, 12 ``u_sequencer.snap_frame_skip`` and the two ``numbers_wrapped``.
-2. Their outputs are cut to free inputs of both netlists, and the equivalence checker compares the old synthesized netlist with the new one register by register. Each register input that differs is a changed point. On the trial synthesis these are 14: ``u_axi.s_axi_rdata[0]`` to ``[11]`` (the read multiplexer) and ``input_pending`` of each engine's result control (the complete-block rule). Every other point is proved equal.
+2. Their outputs are cut to free inputs of both netlists, and the equivalence checker compares the old synthesized netlist with the new one register by register. Each register input that differs is a changed point. On the trial synthesis these are 14: ``u_axi.s_axi_rdata[0]`` to ``[11]`` (the read multiplexer) and ``input_pending`` of each engine's result control (the complete-block rule). Every other point is proved equal. The checker may stop once it has found some differences and leave the other points undecided. The flip-flops found to differ are then taken out of both netlists, each output driven by a buffer from a new free input of both, and the job runs again on the points left, until a round ends with every point decided (at most eight rounds). The changed points are the union of the rounds, in the order of the registers in the new netlist.
 3. The ECO copies into the 1.0 database the fan-in cone, in the new netlist, of each changed point and of every input of each new register but its clock, back to register outputs, ports, macro outputs and tie cells. A cone net whose structure (cell functions and inputs, buffers and delay cells seen through, drive strength ignored) equals that of a net of the database is taken from the database instead of copied. Gates of the database that drove only the replaced inputs are then unloaded and are removed, repeatedly, down to registers and ports.
 4. Load isolation: each database net that new cells read is taken, among the nets of equal structure (the net and its buffer tree), from the one whose driver lies nearest the new loads of each unit. Where that driver is over 100 um from them, they reach it through one new buffer beside it, so that a start cell gains at most one load for each unit, and the long new net is the repair's to size and buffer. A trial without isolation left the engines' new comparators on a start register's output, which the repair may not resize, at -1.0 ns.
 

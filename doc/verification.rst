@@ -363,10 +363,10 @@ Each check below fails on a bad input of its own, which CI or its make target sh
      - The ECO stage stops when a start cell moves
      - A patch with one line more that moves ``u_axi.cfg_frame_limit[0]`` by 4.8 um
    * - Difference job (``make frame-skip-diff``)
-     - Register inputs, macro pins and outputs that the patched RTL changes, between the old and the new synthesized netlist; no difference may be undecided or left unlisted
-     - None of its own: the equivalence of the ECO's netlist with the patched RTL (``make frame-skip-checks``) fails if it misses a changed input
+     - Register inputs, macro pins and outputs that the patched RTL changes, between the old and the new synthesized netlist; no difference may be undecided or left unlisted once the rounds end (the same job lists Release 1.4.1's changed inputs)
+     - The equivalence of the ECO's netlist with the patched RTL (``make frame-skip-checks``) fails if it misses a changed input. ``tests/eco_diff_cases.sh`` (CI): the cut between rounds refuses a gate and a pin other than a data input, and the union of the rounds refuses a difference that two rounds list
 
 Not checked
 -----------
 
-The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist of every level, and on the routed netlist only for Releases 1.4 and 1.4.1 (``make release-1-4-checks`` and ``make release-1-4-1-checks``, with their spares, port buffers, tree and fill: 3 of 3 passed on each); its failing case (the reset of the ``dma_valid`` flip-flop cut) runs on the synthesized netlist of every level and on both routed netlists. It watches the ports, so a spare flip-flop's own state is covered by sign-off's gate-level runs from random starts and all ones, not by this check. The metal-only change stage was tried on two changes of one cell each, a spare inverter and a spare flip-flop (runs, Release 1.4: trial of the metal-only change stage), and used for Release 1.4.1 (30 spares); no change has yet joined a spare diode. CI runs the Release 1.4.1 change and no longer the one-cell trials, which make still runs. The Release 1.1 difference job can leave points undecided when the machine is loaded, and then fails (seen once, runs, Released layouts rebuilt byte for byte). The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
+The timing models and the abstract were tried only in the small top of ``make views-trial``, not in an SoC layout. The four-state reset check runs on the RTL and the synthesized netlist of every level, and on the routed netlist only for Releases 1.4 and 1.4.1 (``make release-1-4-checks`` and ``make release-1-4-1-checks``, with their spares, port buffers, tree and fill: 3 of 3 passed on each); its failing case (the reset of the ``dma_valid`` flip-flop cut) runs on the synthesized netlist of every level and on both routed netlists. It watches the ports, so a spare flip-flop's own state is covered by sign-off's gate-level runs from random starts and all ones, not by this check. The metal-only change stage was tried on two changes of one cell each, a spare inverter and a spare flip-flop (runs, Release 1.4: trial of the metal-only change stage), and used for Release 1.4.1 (30 spares); no change has yet joined a spare diode. CI runs the Release 1.4.1 change and no longer the one-cell trials, which make still runs. The difference jobs stop at the first differences that the checker finds, with the other points undecided (seen on every run of both jobs since CI's run of commit 13e7dff), and so run in rounds: ``make frame-skip-diff`` found 2, then 12, then none in three rounds, and Release 1.4.1's job 2 and then none in two, the same 14 and 2 changed inputs as the release records name. The fold order assertion reads signals inside the design, so the sign-off command's bench, netlist and mutant runs do not carry it. The decap cases run by hand (they take about a minute, or an hour on the whole layout), not in CI.
