@@ -209,7 +209,7 @@ The slave has all five channels, a 12-bit byte address and 32-bit data, and runs
 
 * **Writes.** The slave waits until ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, then raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, and takes both. The response follows on the B channel. A new write is taken only after the previous response has been accepted. Each byte lane whose ``s_axi_wstrb`` bit is high is written, in registers and in the window memory alike.
 * **Reads.** The slave takes a read address while no read response is pending, and returns the data on the R channel.
-* **Responses.** OKAY (``00``) or SLVERR (``10``). An access to an address that the map does not list gets OKAY, reads as 0 and has no effect. The slave offers the response at the edge that takes the access when it answers the access itself (a register, an unmapped address, or an access that needs the core while the core is in reset), and within ten ``aclk`` cycles when the access needs the core, also when it waits for a window access on the other channel. With ``s_axi_bready`` and ``s_axi_rready`` high, the response handshake follows the edge that takes the access by 1 ``aclk`` cycle when the slave answers itself, by 3 for a counter read or a window access refused during a busy sweep, 5 for a window write, 6 for a window read, and up to 10 for an access that waits for a window access taken on the other channel.
+* **Responses.** OKAY (``00``) or SLVERR (``10``). An access to an address that the map does not list gets OKAY, reads as 0 and has no effect. The slave offers the response at the edge that takes the access when it answers the access itself (a register, an unmapped address, or an access that needs the core while the core is in reset), and within ten ``aclk`` cycles when the access needs the core, also when it waits for a counter read or a window access on the other channel. With ``s_axi_bready`` and ``s_axi_rready`` high, the response handshake follows the edge that takes the access by 1 ``aclk`` cycle when the slave answers itself, by 3 for a counter read or a window access refused during a busy sweep, 5 for a window write, 6 for a window read, and up to 10 for an access that waits for a counter read or a window access taken on the other channel.
 * **Order.** The read and write channels are independent. When a read and a write of the same register are taken in the same cycle, the read returns the value from before the write. Window accesses are carried out one at a time in the order in which they were taken, and a read taken in the same cycle as a write goes first.
 * **Window memory.** An access to the window memory is carried out by the core and gets SLVERR, with no effect and read data 0, while a sweep is busy (``STATUS.BUSY``) or the core is in reset. A window write that is under way when ``rst_n`` takes effect also gets SLVERR, and the word then holds either its old or its new value. A window access that meets the start of a sweep is either carried out with OKAY or refused with SLVERR and no effect; which of the two is free.
 * **Counters.** A read of ``STROBES``, ``FRAMES`` or ``DROPS`` that the slave takes while the core is in reset gets OKAY and read data 0, the counters' reset value (Release 1.4.1; Releases 1.0 to 1.4 answer it with SLVERR and data 0). A counter read that the core's reset overtakes after the slave has taken it gets SLVERR and data 0. A counter read that meets the clear when ``sweep_sync`` is taken returns the count from before or after the clear; which is free.
